@@ -1,0 +1,341 @@
+=================================
+XPIC receiver block specification
+=================================
+
+The block is the cross-polar interference canceller of a dual-polarization
+microwave backhaul modem. Each polarization (H and V) carries one 14 MHz
+channel of up to 256-QAM at 11.11 Msym/s. Timing recovery delivers one complex
+sample per polarization every 12 cycles of the 133.33 MHz core clock. A 2x2
+complex feed-forward equalizer (FFE) of four 12-tap sub-filters removes the
+linear channel and the cross-polar leakage, two modulo slicers decide the
+symbols, four LMS updaters adapt the FFE, and a feedback-matrix estimator
+either cancels post-cursor interference (link training) or only estimates it
+for the far-end Tomlinson-Harashima precoder. The block is one flat level,
+``xpic``, in IHP SG13G2.
+
+The port list, the register ring, the register map and the outcome of
+colliding requests are given in the interface specification (doc/interface.rst).
+
+Data flow
+=========
+
+Sub-filter ``pq`` produces a part of output ``p`` from the samples of
+polarization ``q``. The HV sub-filter, for example, feeds the H output from V
+samples. Each sub-filter has its own multiply-accumulate lane and its own tap
+RAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - job
+   * - sequencer
+     - ``u_seq``
+     - pass schedule, tap and history addresses, bank select, sample
+       acceptance, tap initialization
+   * - sample line
+     - ``u_smp_h``, ``u_smp_v``
+     - input registers, 12-deep delay line, one sample a cycle in tap order
+   * - FFE lane
+     - ``u_lane_hh``, ``u_lane_hv``, ``u_lane_vh``, ``u_lane_vv``
+     - tap RAM, tap capture, rounding, two-stage complex multiply, accumulator
+   * - LMS updater
+     - ``u_lms_hh``, ``u_lms_hv``, ``u_lms_vh``, ``u_lms_vv``
+       (``u_lms_h``, ``u_lms_v`` with ``LMS_LANES`` = 2)
+     - error times conjugate sample, rounding shift, saturating add,
+       shadow-bank write
+   * - history
+     - ``u_hist_h``, ``u_hist_v``
+     - history RAM, one write a symbol, one read a cycle for the updaters
+   * - slicer
+     - ``u_slc_h``, ``u_slc_v``
+     - sum of two lanes, feedback subtraction, modulo or clamp, decision,
+       error, soft and hard outputs
+   * - feedback-matrix estimator
+     - ``u_fbm``
+     - 16 complex taps, decision history, two cancellation lanes, two update
+       lanes
+   * - coefficient exporter
+     - ``u_cfx``
+     - snapshot of the feedback matrix, framing, valid/ready stream
+   * - registers
+     - ``u_regs``, ``u_ring``
+     - core registers and tap access, ring node and its crossing to the core
+
+The error of output ``p`` updates both sub-filters that feed ``p``, with the
+sample history of their input polarization. ``u_lms_hh`` and ``u_lms_vh``
+therefore read the H history, and ``u_lms_hv`` and ``u_lms_vv`` the V history.
+
+Arithmetic
+==========
+
+All quantities are two's complement integers. The model in model/ is the
+reference, and the RTL matches it bit for bit. We write ``rnd(v, s)`` for
+``(v + 2**(s-1)) >> s`` with an arithmetic shift (rounding half up), and
+``sat(v, b)`` for clamping ``v`` to the range of a ``b``-bit signed number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+     - rule
+   * - sample ``x``
+     - Q1.9, 10 bits, I and Q
+     - as received
+   * - stored FFE or feedback tap ``w``
+     - Q2.14, 16 bits
+     - a RAM word or ring word holds I in [31:16] and Q in [15:0]
+   * - filter tap ``wf``
+     - Q2.10, 12 bits
+     - ``sat(rnd(w, 4), 12)``
+   * - FFE output ``y_pq``
+     - LSB 2^-19, full precision
+     - sum over k = 0 to 11 of ``wf_pq[k] * x_q(n-k)``, complex
+   * - decision ``d``
+     - LSB 2^-4, odd integer ``2m+1``, m from -8 to 7
+     - level ``(2m+1)/16`` in each of I and Q
+   * - feedback term ``b_p``
+     - LSB 2^-19
+     - sum over q and j = 1 to 4 of ``(wf(f_pq[j]) * d_q(n-j)) << 5``
+   * - slicer input ``z_p``
+     - LSB 2^-19, 28 bits
+     - ``y_pH + y_pV - b_p`` in training, ``y_pH + y_pV`` in precoding
+   * - reduced input ``r``
+     - Q1.19, 20 bits
+     - precoding: the low 20 bits of ``z``, sign-extended (modulo 2);
+       training: ``sat(z, 20)``
+   * - hard output ``m``
+     - 4 bits
+     - ``r >> 16``
+   * - soft output
+     - Q1.11, 12 bits
+     - ``sat(rnd(r, 8), 12)``
+   * - error ``e``
+     - LSB 2^-8, 6 bits
+     - ``sat(rnd((d << 15) - v, 11), 6)``, where ``v`` is ``r`` in precoding
+       and ``z`` in training
+   * - modulo count ``c``
+     - 3 bits
+     - ``sat((z - r) >> 20, 3)`` in precoding, 0 in training
+   * - extended decision ``dx``
+     - LSB 2^-4, 9 bits
+     - ``d + 32*c``
+   * - FFE update
+     - 16 bits
+     - ``w[k] = sat(w[k] + rnd(e_p * conj(x_q), mu), 16)``
+   * - feedback update
+     - 16 bits
+     - ``f[j] = sat(f[j] + rnd(e_p * conj(dx_q), mu_fb), 16)``
+
+Complex products are formed in full: ``(a + jb)(c + jd)`` has real part
+``ac - bd`` and imaginary part ``ad + bc``. The products of the FFE need 23
+bits, a lane's sum of 12 products 26 bits and the sum of two lanes 27 bits, so
+the slicer input is kept at 28 bits. In training mode the error is taken from
+the unclamped slicer input, which lets it saturate while the equalizer is far
+from converged. In precoding mode the error never exceeds 16 LSB.
+
+The update rule
+===============
+
+Symbol ``n`` is the n-th sample accepted since the last initialization. The
+taps used for symbol ``n`` are ``w(n)``, and the update made while symbol ``n``
+is filtered gives
+
+``w(n+1)[k] = sat(w(n)[k] + rnd(e_p(n-2) * conj(x_q(n-2-k)), mu), 16)``
+
+so the error of symbol ``n`` is first in the taps used for symbol ``n+3``. The
+sample ``x_q(n-2-k)`` is the one that tap ``k`` multiplied when symbol ``n-2``
+was filtered. The feedback taps follow the same rule:
+
+``f(n+1)[j] = sat(f(n)[j] + rnd(e_p(n-2) * conj(dx_q(n-2-j)), mu_fb), 16)``
+
+Errors, decisions and samples of symbols before the first one after
+initialization count as zero. A frozen or stopped sub-filter keeps its taps
+(``w(n+1) = w(n)``).
+
+With ``LMS_LANES`` = 2 one updater serves both sub-filters of an output:
+sub-filter ``pq`` is updated in pass ``n`` only if ``n`` is even for the
+direct sub-filters (HH, VV) and odd for the cross ones (HV, VH). In the other
+passes that sub-filter keeps its taps.
+
+Symbol schedule
+===============
+
+Each lane runs one pass of 12 multiply-accumulates per symbol, taps 11 down to
+1 first and tap 0, the newest sample, last. The pass for symbol ``n`` starts in
+the cycle after the last product of symbol ``n-1``, so its first 11 products
+use samples that are already in the delay line, and only the last product
+waits for its sample. A sample that arrives exactly 12 cycles after the
+previous one finds every lane at tap 0 and goes straight into the last
+product. The block therefore takes one symbol every 12 cycles with a latency
+of a few cycles, not of a whole pass.
+
+The first pass after initialization, and after the equalizer is enabled, runs
+taps 11 to 1 before any sample can be taken. A sample in those 11 cycles is
+dropped and flagged, like one that comes less than 12 cycles after the
+previous accepted sample.
+
+The cycle table below is for back-to-back symbols. Cycle 0 is the clock edge at
+which ``smp_valid`` is seen high at the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - 0
+     - sample captured in the input register next to the pins
+   * - 1
+     - sample moved to the lane band
+   * - 2 to 4
+     - tap-0 product (rounded tap and sample into the first multiply stage,
+       second multiply stage, accumulate)
+   * - 5 to 6
+     - lane sums moved to the slicer, sum of two lanes and feedback
+       subtraction
+   * - 7 to 8
+     - modulo or clamp, slice, soft rounding, output register
+   * - 9
+     - ``dec_valid`` high at the pin
+
+The sample-in to decision-out latency must stay within 19 cycles. The
+testbench measures it in every run (``FIGURE latency_cycles``), together with
+the sustained interval of one symbol every 12 cycles
+(``FIGURE cycles_per_symbol``).
+
+Taps sit in two banks of each tap RAM. A pass reads the active bank on port A,
+and the value read is both the filter's tap and the updater's base. The updater
+writes ``w(n+1)`` into the other bank on port B a fixed number of cycles later,
+in the same tap order, so a tap is written before the next pass reads it, and a
+read and a write never meet on one address in one cycle. The banks of a lane
+swap only when its pass has completed with its sample and its update wrote all
+12 words. The error of symbol ``n-2`` must reach all four updaters before the
+first tap of pass ``n`` leaves the RAM, which leaves room for two transport
+stages each way between the slicers and the lanes.
+
+In training mode the slicer of symbol ``n`` subtracts the feedback taps times
+the decisions of ``n-1`` to ``n-4``. Decision ``n-1`` is ready about 10 cycles
+before symbol ``n`` is sliced, and the feedback term is computed in that time.
+
+Settings and mode changes
+=========================
+
+Settings travel with each symbol through the pipeline. A pass runs ahead of
+its sample, so the lane settings (co-polar-only, FFE freeze, FFE step size) are
+taken when the pass starts, and the slicer settings (mode, co-polar-only,
+feedback freeze, feedback step size, export interval) when the sample is
+accepted. The update of a pass writes all 12 words with that pass's settings,
+and the feedback update with the error of symbol ``n`` uses the slicer
+settings of symbol ``n``.
+
+As a result a lane setting written while the block idles between two symbols
+applies from the second symbol after the gap, because the pass of the first
+one has already started. A setting written while the equalizer is disabled
+applies from the first symbol after enable. Every register write over the ring
+answers with the indices of the first symbols that see it (see the interface
+specification), so a testbench can tell exactly where a change took effect.
+
+A disable, or a new initialization, abandons a waiting pass. Its shadow writes
+are then never swapped in, and the pass runs again after enable.
+
+In co-polar-only mode the HV and VH lanes stop together with their updaters
+and RAMs, their banks stop swapping, and their sums count as zero. The cross
+terms of the feedback matrix stop too: they are neither subtracted nor
+updated.
+
+In precoding mode the estimator correlates the error with past extended
+decisions and does not subtract its estimate. In training mode the modulo
+count is zero, so the extended decision equals the decision.
+
+Initialization and resets
+=========================
+
+After the core reset, and after a write of the ``init`` bit, the sequencer
+writes every word of the four tap RAMs and the two history RAMs through port B
+in 256 cycles. The HH and VV main taps (index 5) are 1.0 (``0x4000`` in I) in
+both banks, every other word is zero, and the active bank is bank 0. The
+feedback taps, the delay lines, the decision and error histories and the
+symbol counter are cleared at the same time. No sample is taken until
+initialization ends, and tap accesses over the ring are refused until then.
+
+The two clock domains have a reset each, asserted asynchronously and released
+through a synchronizer in their own domain. With ``test_mode`` high the
+synchronizers are bypassed, so that a tester holds the resets from the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - effect
+   * - ``rst_n``
+     - core (``clk``)
+     - registers to defaults, every pass abandoned, outputs idle, tap
+       initialization after release; ring accesses answer with the fixed error
+       value while it lasts
+   * - ``ring_rst_n``
+     - ring (``ring_clk``)
+     - ring node cleared, ``ring_out`` low, frames ignored while it lasts; the
+       core keeps running, and an access already handed to the core is
+       completed or dropped whole
+
+Neither reset disturbs the other domain. The words held across the crossing
+have no reset, so a reset of either side in mid-handshake can never make the
+core execute a command that was not sent.
+
+Clocks, gating and test
+=======================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mode ``func``
+     - mode ``shift``
+   * - ``clk``
+     - 7.5 ns
+     - 40 ns
+   * - ``ring_clk``
+     - 50 ns, asynchronous to ``clk``
+     - 40 ns
+
+Every register bank sits behind a clock gate (``xpic_clock_gate``, around
+``sg13g2_slgcp_1`` with its test enable on ``scan_en``). Lane, updater,
+history, estimator and exporter gates close when their unit has no pass, so
+with ``smp_valid`` low only the clock trunk up to the gates toggles. At least
+90% of the flops are behind gates. The SRAM clocks are gated by their port
+enables in the same way.
+
+Scan ports stand in the RTL with their outputs tied low, and the chains are
+stitched after placement: chains 0 to 6 on ``clk`` and chain 7 on
+``ring_clk``. No chain mixes clocks or ends on a synchronizer's first stage.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - port A
+     - port B
+   * - ``tap_hh``, ``tap_hv``, ``tap_vh``, ``tap_vv``
+     - filter read, one a cycle
+     - updater write, one a cycle; initialization and ring access
+   * - ``hist_h``, ``hist_v``
+     - updater read, one a cycle
+     - one sample write a symbol; clearing
+
+Every macro is an RM_IHPSG13_2P_256x32_c2_bm_bist behind the wrapper
+``xpic_sram_2p``, which ties the BIST inputs low and ``A_DLY`` and ``B_DLY``
+high. Bank ``b`` of a tap RAM holds tap ``k`` at address ``16*b + k``. A
+history RAM holds the sample of symbol ``n`` at address ``n mod 16``, I in
+[25:16] and Q in [9:0].
+
+The macro's clock-to-output is 5.3 ns at the slow corner, so its read data
+goes into a register at the pin edge with no logic in between. Tap rounding
+goes into the first multiply stage. The inputs need up to 1.03 ns of hold at
+the slow corner on ``DIN`` and ``BM``, which is met by clocking each macro up to
+0.5 ns ahead of its registers and by delay cells at the pin edge.
