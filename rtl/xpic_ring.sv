@@ -81,9 +81,11 @@ module xpic_ring (
   assign idle         = ~req & ~settling;
   assign start        = execute & idle & ~early & ~core_down_ring;
   assign answer_ready = req & (ack_ring | core_down_ring);
-  assign load_answer  = answer_ready & ~early & ~ring_frame;
+  assign load_answer  = answer_ready & ~ring_frame;
 
   // Frame tracking and handshake
+  // An answer that comes back while a frame shifts is dropped together with
+  // the request, so a late answer never overwrites an incoming command.
   always_ff @(posedge ring_clk or negedge ring_rst_sync_n) begin
     if (!ring_rst_sync_n) begin
       frame_last <= 1'b0;
