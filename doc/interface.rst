@@ -185,6 +185,15 @@ a multiple of ``N``. It holds the taps that symbol ``n + 3`` will use. If the
 previous frame has not moved completely by then, the snapshot is skipped and
 ``STATUS.export_skip`` is set; the frame number counts only frames sent.
 
+The header of a frame is valid on the pins one cycle after its snapshot, so
+with ``cfx_ready`` held high the last word moves 18 cycles after the snapshot.
+A snapshot counts as skipped when any word of the previous frame, its last word
+included, has not moved at an edge before the one that takes the snapshot. With
+``cfx_ready`` high, snapshots therefore need to be at least 19 cycles apart,
+and an export interval of 1 sends every second snapshot. Initialization zeroes
+the frame number, but a frame whose header is already valid is still sent
+whole.
+
 Register ring
 =============
 
@@ -235,6 +244,52 @@ equalizer runs, and two ring-side synchronizer stages for the acknowledge. A
 frame that starts while the previous command is still with the core is early:
 the previous answer is lost, the new command is not executed, and the next
 answer has bits 38 and 36 set.
+
+Node timing
+-----------
+
+``ring_out`` is the flip-flop of bit 39 itself. The bit that leaves at an edge
+is on ``ring_out`` before that edge, so the first answer bit can be read before
+the first edge of the frame.
+
+Edges here are rising edges of ``ring_clk``. We count the edges of a gap from
+the execution edge, which is edge 1. With ``clk`` at 7.5 ns and ``ring_clk`` at
+50 ns, an answer is loaded at the following edge. The next frame may start at
+the edge after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - answer loaded at edge
+   * - any, while the node sees the core in reset
+     - 1 (the error value)
+   * - answered by the core within 2 cycles of ``clk``, such as a register
+     - 4
+   * - answered within 12 cycles, such as a tap read during one pass
+     - 6
+   * - answered within 20 cycles
+     - 7
+
+A frame is early when ``ring_frame`` is high at an edge while the node still
+waits for the acknowledge of the previous command. With a register access this
+is the case for a gap of 3 edges or less. During the early frame the previous
+command leaves the node with bit 39 clear, because that command was executed
+but its answer is dropped. The answer of the early frame has bits 39, 38 and 36
+set and every other bit zero.
+
+The error value needs no handshake, which is why it is loaded at the execution
+edge. A command whose acknowledge has not reached the node when ``rst_n`` is
+asserted is answered with the error value, even if the core has already carried
+it out. A frame executed at one of the first three edges after ``rst_n`` rises
+can still be answered with the error value. From the fourth edge on, the core
+executes it.
+
+While ``ring_rst_n`` is low the segment is cleared and ``ring_out`` is low. The
+reset is released through two synchronizer stages, so the first frame after it
+must not start before the fourth edge after ``ring_rst_n`` rises. A command
+that is with the core when the ring reset comes is completed there, and its
+answer is lost.
 
 Registers
 =========
