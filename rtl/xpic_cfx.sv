@@ -31,6 +31,7 @@ module xpic_cfx (
   logic        buffer_clk;
   logic        number_clk;
   logic        data_clk;
+  logic [31:0] next_word;
 
   assign busy    = loaded | cfx_valid;
   assign take    = snap_valid & ~busy & ~clear;
@@ -90,6 +91,14 @@ module xpic_cfx (
     end
   end
 
+  // Word selection
+  always_comb begin
+    next_word = words[16];
+    for (int i = 0; i < 16; i++)
+      if (index == 5'(i))
+        next_word = words[i];
+  end
+
   // Output registers
   // cfx_ready has a short input budget, so it goes only into these enables
   // and the clock gate of the data word, never through a register.
@@ -114,7 +123,7 @@ module xpic_cfx (
     if (!rst_n)
       cfx_data <= '0;
     else
-      cfx_data <= words[index];
+      cfx_data <= next_word;
   end
 
 endmodule
