@@ -1,0 +1,147 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it: ordinary operation, limits and mode
+changes, and the budgets. Only faults that a case could show were kept. Each
+one is fixed in the block and interface specifications and has a test or a
+run of its own. The test names are the testbench's runs (``+test=NAME``, see
+tb/README.rst) and the layout runs of runs/.
+
+Checked and found to hold: the run-ahead pass at one symbol every 12 cycles,
+the update delay with three to six cycles of slack after two transport stages,
+a latency of about 9 to 11 cycles, the accumulator and update widths, tap
+rounding and error saturation at their extremes, the SRAM read path, the pin
+counts on every edge, idle power against its limit, co-polar-only power near
+60% of full load, and static IR drop on the Metal1 rails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 30 28
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - 1
+     - high
+     - A ring read of an FFE tap during back-to-back traffic finds port A
+       reading and port B writing in every cycle. The read either never
+       completes, so the handshake hangs and a later disable never arrives,
+       or it steals an updater write and one tap keeps its old value.
+     - While the equalizer runs, a tap read takes the word from the
+       filter's own port A read of that tap, or from port B in a cycle
+       without an updater write, within one pass. Shadow-bank access and tap
+       writes are allowed only while disabled.
+     - ``workload``: all 48 taps in use are read during the sustained
+       workload, each value is checked against the model, and the decisions
+       stay bit-exact.
+   * - 2
+     - high
+     - A pass waits at tap 0 for its sample. While idle, a disable or a mode
+       change never takes effect, and a sample in the first cycles after
+       initialization or enable waits up to 10 cycles, a lag that never
+       shrinks at 12-cycle spacing and puts the whole run at 19 to 20 cycles
+       of latency.
+     - The first pass after initialization and after enable runs taps 11 to
+       1 before a sample is taken, and a sample in those 11 cycles is dropped
+       and flagged. A disable abandons a waiting pass at once. Lane settings
+       are taken at the pass start and slicer settings with the sample.
+     - ``FIGURE latency_cycles`` in every run; ``startup``: a sample in the
+       first cycle after initialization and after enable, a disable and mode
+       changes while idle.
+   * - 3
+     - medium
+     - A freeze, co-polar-only or step-size change at the read boundary of a
+       pass cuts off the updater's last writes while the banks still swap.
+       The lane then filters with new taps on some indices and two-symbol-old
+       taps on the rest for the whole freeze.
+     - Settings travel with each symbol. An update writes all 12 words with
+       its own pass's settings, and the swap is committed only when its pass
+       completes.
+     - ``settings``: freeze, co-polar-only and step size toggled with
+       back-to-back symbols, bit-exact, each change located by its write
+       stamp.
+   * - 4
+     - medium
+     - A tap write or read that executes during the 256-cycle tap
+       initialization after a core reset: the write is overwritten, and the
+       read steals an initialization cycle or misses its frame.
+     - Tap accesses are refused and flagged until initialization ends.
+       Registers answer at once.
+     - ``resets``: a tap write and a tap read in the first cycle after
+       ``rst_n`` rises.
+   * - 5
+     - medium
+     - ``ring_rst_n`` asserted while the core samples a held write word:
+       its bits clear at different moments, and the core writes a value
+       nobody sent to a register nobody addressed. The same holds for the
+       answer word when ``rst_n`` is asserted.
+     - The held words have no reset. Only the request, the acknowledge and
+       the two state machines are reset, each side holds its word until the
+       other's signal falls, and after its own reset a side starts a new
+       handshake only once the other's signal reads low.
+     - ``resets``: each reset asserted inside the handshake window. Sign-off
+       does not judge reset-domain crossings, so this test is the only
+       check.
+   * - 6
+     - medium
+     - The plan's feedback taps for symbol n held errors up to n-2, while
+       the FFE rule is n-3, so the two loops followed different rules in the
+       model and the RTL.
+     - The feedback taps used for symbol n include the errors up to symbol
+       n-3, like the FFE taps.
+     - ``training``: training mode bit-exact against the model, then to
+       precoding and back.
+   * - 7
+     - medium
+     - Ring frames back to back: the read answer crosses back through two
+       synchronizers and reaches the segment after the next frame has
+       started shifting, so stale bits go out and the late load overwrites
+       the incoming command.
+     - The interface specification gives a minimum gap of 10 ``ring_clk``
+       edges between frames, derived from the round trip, and an early frame
+       is not executed and is flagged in the next answer.
+     - ``ring``: frames at the minimum gap and back to back.
+   * - 8
+     - medium
+     - With ``cfx_ready`` registered at its pin the exporter sees ready a
+       cycle late, and every word of a frame moves twice (34 words for 17).
+     - ``cfx_ready`` drives the load enables of the coefficient output
+       registers directly (3.9 ns of budget), the one exception to
+       registered ports.
+     - ``export``: ready held high over a frame (exactly 17 words) and ready
+       toggling.
+   * - 9
+     - medium
+     - SRAM input hold at the slow corner is 1.03 ns on ``DIN`` and ``BM``
+       (1.2 ns at 0.6 ns clock slew), not the 0.85 ns of the address. A flop
+       next to the pin gives 0.3 to 0.4 ns, so most of about 200 data pins
+       need two delay cells.
+     - Each macro is clocked up to 0.5 ns ahead of its registers, and the
+       rest is repaired with delay cells at the pin edge, counted in the
+       area.
+     - Hold at both corners with the early macro clocks, from the first
+       routed run (not yet run: the block has been taken through placement
+       only).
+   * - 10
+     - medium
+     - The H column's lane band with ``hist_h`` in the stack is about 200 by
+       1054 um for two lanes, two updaters and the sample line, about 78%
+       dense, above what placement can keep at the pin edges. The first
+       outline also gave 51% utilization, not 53%.
+     - The history RAMs move to the hub, each lane band gets about 390 um
+       and is sized from the first synthesis to be at most about 60% full,
+       and the outline is derived again for 53%.
+     - The placement density map and the L-shaped utilization of the first
+       placed run (runs/).
+   * - 11
+     - medium
+     - About 1,540 tied macro pins become one tie cell each after the
+       floorplan's tie repair, and hold repair adds about 500 cells, none of
+       them in the synthesis count that sets ``LMS_LANES``.
+     - The estimate counts logic cells at synthesis, ties and buffers aside,
+       and each macro's constant pins share a few tie cells at its pin edge.
+     - Synthesis and placed cell counts side by side in runs/.
