@@ -13,7 +13,7 @@ S_END, S_SAMPLE, S_WINDOW, S_RESET, S_RING_RESET, S_READY, S_MARK, S_DRAIN, S_QU
 R_END, R_FRAME = range(2)
 
 # answer checks
-CHECK_NONE, CHECK_MASKED, CHECK_TAPS, CHECK_EITHER = range(4)
+CHECK_NONE, CHECK_MASKED, CHECK_TAPS, CHECK_EITHER, CHECK_ONE_OF = range(5)
 
 ANSWERED = 0x80
 REFUSED = 0x40
@@ -60,10 +60,12 @@ class Run:
         self.taps = []
         self.flags = 0
         self.results = []
+        self.saturated = {"ffe": 0, "feedback": 0, "filter": 0}
 
         # timeline
         self.cycle = 0
         self.next_fall = 1
+        self.last_fall = -100
         self.sample_cycles = []
         self.accepted_cycles = []
 
@@ -130,11 +132,12 @@ class Run:
     def frame(self, command, data=0, check=CHECK_NONE, status=ANSWERED, expect=0,
               data_mask=0xFFFFFFFF, status_mask=0xFF, fall=None, gap=10):
         if fall is None:
-            fall = self.next_fall
-        assert fall >= self.next_fall - 10 + gap, "frame %d overlaps the previous one" % fall
+            fall = max(self.next_fall, self.fall_at_or_after_cycle(self.cycle))
+        assert fall >= self.last_fall + SHIFTS + gap, "frame %d overlaps the previous one" % fall
         self.ring.append([R_FRAME, fall, command, data, (check << 8) | status, expect,
                           data_mask, status_mask])
-        self.next_fall = fall + SHIFTS + 1 + 10
+        self.last_fall = fall
+        self.next_fall = fall + SHIFTS + 10
         return fall
 
     def frame_after_cycle(self, cycle):
@@ -147,13 +150,20 @@ class Run:
                           data_mask=mask, **kw)
 
     def write(self, address, value, fall=None, check=True, gap=10, lane_from=None,
-              slicer_from=None):
+              slicer_from=None, advance=True, effect=True):
         """Register or tap write with its effect on the model."""
         fall = self.frame(0x80 | address, value, fall=fall, gap=gap)
         done = self.exec_cycle(fall) + 8
         symbol = self.model.symbol
         if lane_from is None:
-            lane_from = symbol + 1 if self.running else symbol
+            running = self.running
+            if address == CTRL and not value & ENABLE:
+                running = False
+            lane_from = symbol + 1 if running else symbol
+        if not effect:
+            if advance:
+                self.cycle = max(self.cycle, done)
+            return fall
         if slicer_from is None:
             slicer_from = symbol
         if address >= 0x10:
@@ -180,7 +190,8 @@ class Run:
         if check:
             self.ring[-1][4] = (CHECK_MASKED << 8) | ANSWERED
             self.ring[-1][5] = stamp(lane_from, slicer_from)
-        self.cycle = max(self.cycle, done)
+        if advance:
+            self.cycle = max(self.cycle, done)
         return fall
 
     def settle(self):
@@ -215,6 +226,9 @@ class Run:
             self.tap_trace.append((len(self.decisions), self.model.taps_in_use()))
         lane, slicer = self._settings(symbol)
         result, snapshot = self.model.step(sample_h, sample_v, lane, slicer)
+        for kind, count in self.model.saturated.items():
+            self.saturated[kind] += count
+            self.model.saturated[kind] = 0
         self.results.append(result)
         self.decisions.append(decision_words(result))
         if snapshot is not None:

@@ -3,32 +3,46 @@
 
 import argparse
 import os
+import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from cases import (ANSWERED, BANKS, CHECK_TAPS, COPOLAR, CTRL, ENABLE, EXPORT,
-                   FB_FREEZE, FFE_FREEZE, ID, ID_VALUE, INIT, PRECODE, STATUS,
-                   STEP, SYMBOLS, Run, ffe_address)
+from cases import (ANSWERED, BANKS, CHECK_EITHER, CHECK_ONE_OF, CHECK_TAPS, COPOLAR,
+                   CTRL, EARLY, ENABLE, EXPORT, FB_FREEZE, FFE_FREEZE, ID, ID_VALUE, INIT,
+                   PRECODE, REFUSED, S_SAMPLE, STATUS, STEP, SYMBOLS, Run, ffe_address)
 from stimulus import DELAY, MAIN_TAP_WORD, Transmitter
-from timeline import ring_edge
+from timeline import clk_edge, first_clk_after, first_ring_after, ring_edge
 
 ROOT = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 
 RUNNING = 0x200
+EARLY_FLAG, NOT_READY_FLAG, REFUSED_FLAG, SKIP_FLAG = 1, 2, 4, 8
 CYCLES_PER_SYMBOL = 1
+FIRST_FALL = 8
 
 
 def start(run):
     """Both resets from time zero, then the core's own initialization."""
     run.core_reset(0, 10)
     run.ring_reset(0, ring_edge(2) + 20)
-    run.next_fall = 5
+    run.next_fall = FIRST_FALL
 
 
 def preload(run):
     run.write(ffe_address("hh", 5), MAIN_TAP_WORD)
     run.write(ffe_address("vv", 5), MAIN_TAP_WORD)
+
+
+def setup(run, ctrl, step=0x0509, export=0, taps=True):
+    start(run)
+    if taps:
+        preload(run)
+    run.write(STEP, step)
+    if export:
+        run.write(EXPORT, export)
+    run.write(CTRL, ctrl)
+    run.settle()
 
 
 def check_converged(run, transmitter, first, last, allowed=0):
@@ -44,6 +58,49 @@ def check_converged(run, transmitter, first, last, allowed=0):
     if wrong > allowed:
         raise SystemExit("%s: %d wrong decisions from symbol %d to %d; the model or "
                          "the stimulus is broken" % (run.name, wrong, first, last))
+    return wrong
+
+
+def plan_changes(run, first_cycle, count, changes, gap=12):
+    """Place register writes so that each lands between the pass start and the sample.
+
+    A write placed before stream sample n is seen by the slicer from sample n
+    and by the lanes from pass n+1. Returns the stream index of each change.
+    """
+    base = run.model.symbol
+    placed = []
+    earliest = max(run.next_fall, run.last_fall + 50)
+    for near, address, value in sorted(changes, key=lambda change: change[0]):
+        n = max(near, 1)
+        while True:
+            assert n < count, "no aligned place for a change near %d" % near
+            fall = run.aligned_fall(first_cycle + gap * (n - 1), earliest)
+            if fall is not None:
+                break
+            n += 1
+        placed.append((n, fall, address, value))
+        earliest = fall + 50
+    for n, fall, address, value in placed:
+        run.write(address, value, fall=fall, advance=False, lane_from=base + n + 1,
+                  slicer_from=base + n)
+    return [item[0] for item in placed]
+
+
+def stream(run, transmitter, count, changes=(), precoding=True, record_taps=False, gap=12,
+           actions=None):
+    """Back-to-back samples with register changes placed against them."""
+    first_cycle = run.cycle + gap
+    switches = plan_changes(run, first_cycle, count, changes, gap)
+    if callable(precoding):
+        mode = precoding
+    else:
+        mode = lambda index: precoding
+    for index in range(count):
+        if actions and index in actions:
+            actions[index](run)
+        sample_h, sample_v = transmitter.symbol(mode(index))
+        run.sample(sample_h, sample_v, cycle=first_cycle + gap * index, record_taps=record_taps)
+    return switches
 
 
 def tap_reads(run, first_fall, reads):
@@ -61,7 +118,7 @@ def fill_tap_tables(run, planned):
     trace = dict(run.tap_trace)
     for number, (op, address, fall) in enumerate(planned):
         executed = run.exec_cycle(fall)
-        following = planned[number + 1][2] if number + 1 < len(planned) else run.ring[op + 1][1]
+        following = run.ring[op + 1][1]
         answer_by = run.exec_cycle(following - 41)
         low = sum(1 for c in run.accepted_cycles if c is not None and c < executed) - 4
         high = sum(1 for c in run.accepted_cycles if c is not None and c < answer_by) + 4
@@ -74,14 +131,23 @@ def fill_tap_tables(run, planned):
         run.ring[op][5] = offset
 
 
+def window_after(run, fall, early, late, before=4, following=None):
+    """Samples in every cycle around a write that starts the equalizer.
+
+    The first sample is taken between early and late cycles after the
+    write's execute edge (a range under 12 cycles), so the number accepted
+    is fixed whatever the exact cycle.
+    """
+    executed = run.exec_cycle(fall)
+    assert late - early < 12
+    last = executed + late + 24
+    return executed - before, last - (executed - before) + 1, 3
+
+
 def workload():
     run = Run("workload")
     run.flags |= CYCLES_PER_SYMBOL
-    start(run)
-    preload(run)
-    run.write(STEP, 0x050A)
-    run.write(EXPORT, 64)
-    run.write(CTRL, ENABLE | PRECODE)
+    setup(run, ENABLE | PRECODE, export=64)
     run.read(STATUS, expect=RUNNING)
     run.settle()
 
@@ -89,25 +155,478 @@ def workload():
     run.stream_offset = len(run.decisions)
     total = 1820
     first_read = 400
-    planned = None
-    for index in range(total):
-        sample_h, sample_v = transmitter.symbol(precoding=True)
-        run.sample(sample_h, sample_v, gap=12, record_taps=True)
-        if index == first_read:
-            reads = [0x10 + k for k in range(48)]
-            planned = tap_reads(run, run.frame_after_cycle(run.cycle), reads)
+    state = {}
+
+    def start_reads(run):
+        reads = [0x10 + k for k in range(48)]
+        state["planned"] = tap_reads(run, run.frame_after_cycle(run.cycle), reads)
+
+    stream(run, transmitter, total, record_taps=True, actions={first_read: start_reads})
     assert run.next_fall < run.fall_at_or_after_cycle(run.cycle), "stream ends before the reads"
     check_converged(run, transmitter, 400, total)
     run.drain()
     run.read(SYMBOLS, expect=total)
     run.read(STATUS, expect=RUNNING)
     run.finish()
-    fill_tap_tables(run, planned)
+    fill_tap_tables(run, state["planned"])
     return run
+
+
+def idle():
+    run = Run("idle")
+    setup(run, ENABLE | PRECODE)
+    transmitter = Transmitter(21)
+    run.stream_offset = len(run.decisions)
+    stream(run, transmitter, 400)
+    run.drain()
+    run.mark(1)
+    run.quiet(4000)
+    run.mark(2)
+    stream(run, transmitter, 100)
+    check_converged(run, transmitter, 400, 500)
+    run.drain()
+    run.read(SYMBOLS, expect=500)
+    run.read(STATUS, expect=RUNNING)
+    run.finish()
+    return run
+
+
+def copolar():
+    run = Run("copolar")
+    setup(run, ENABLE | PRECODE | COPOLAR, export=32)
+    transmitter = Transmitter(31)
+    run.stream_offset = len(run.decisions)
+    stream(run, transmitter, 700)
+    run.drain()
+    run.read(SYMBOLS, expect=700)
+    run.read(STATUS, expect=RUNNING)
+    run.read(BANKS, expect=0, mask=0x6)
+    run.finish()
+    return run
+
+
+def training():
+    run = Run("training")
+    setup(run, ENABLE, step=0x0809)
+    transmitter = Transmitter(41)
+    run.stream_offset = len(run.decisions)
+    total = 1700
+    first_cycle = run.cycle + 12
+    switches = plan_changes(run, first_cycle, total,
+                            [(900, CTRL, ENABLE | PRECODE), (1350, CTRL, ENABLE)])
+    to_precoding, to_training = switches
+
+    def precoding(index):
+        return to_precoding - DELAY <= index < to_training - DELAY
+
+    for index in range(total):
+        sample_h, sample_v = transmitter.symbol(precoding(index))
+        run.sample(sample_h, sample_v, cycle=first_cycle + 12 * index)
+    check_converged(run, transmitter, 700, to_precoding)
+    check_converged(run, transmitter, to_precoding + 250, to_training, allowed=40)
+    check_converged(run, transmitter, to_training + 300, total, allowed=40)
+    run.drain()
+    run.read(SYMBOLS, expect=total)
+    run.read(CTRL, expect=ENABLE)
+    run.finish()
+    return run
+
+
+def settings():
+    run = Run("settings")
+    setup(run, ENABLE | PRECODE, export=16)
+    transmitter = Transmitter(51)
+    base = ENABLE | PRECODE
+    changes = [
+        (100, CTRL, base | FFE_FREEZE),
+        (140, CTRL, base),
+        (180, CTRL, base | FB_FREEZE),
+        (220, CTRL, base),
+        (260, STEP, 0x040C),
+        (300, STEP, 0x0F04),
+        (340, STEP, 0x050A),
+        (380, CTRL, base | COPOLAR),
+        (420, CTRL, base),
+        (460, CTRL, base | COPOLAR | FFE_FREEZE | FB_FREEZE),
+        (500, STEP, 0x0606),
+        (540, CTRL, base),
+        (580, CTRL, ENABLE),
+        (620, CTRL, ENABLE | COPOLAR),
+        (660, CTRL, ENABLE | FFE_FREEZE),
+        (700, CTRL, base | COPOLAR),
+        (740, CTRL, base),
+        (780, STEP, 0x050A),
+    ]
+    stream(run, transmitter, 840, changes=changes)
+    run.drain()
+    run.read(CTRL, expect=base)
+    run.read(STEP, expect=0x050A)
+    run.read(STATUS, expect=RUNNING)
+    run.finish()
+    return run
+
+
+def enable():
+    run = Run("enable")
+    setup(run, PRECODE)
+    transmitter = Transmitter(61)
+    sample = transmitter.symbol(True)
+
+    # first cycle after enable
+    fall = run.write(CTRL, ENABLE | PRECODE, advance=False)
+    first, length, count = window_after(run, fall, 10, 20)
+    run.window(*sample, first, length, count)
+    stream(run, transmitter, 40)
+    run.drain()
+    run.read(STATUS, expect=RUNNING | EARLY_FLAG | NOT_READY_FLAG)
+    run.write(STATUS, 0xF)
+    run.read(STATUS, expect=RUNNING)
+
+    # disable and mode change while idle, samples while disabled
+    run.write(CTRL, PRECODE)
+    for _ in range(3):
+        run.sample(*transmitter.symbol(True), gap=12, accepted=False)
+    run.write(CTRL, 0)
+    run.read(STATUS, expect=0)
+    run.read(SYMBOLS, expect=count + 40)
+
+    fall = run.write(CTRL, ENABLE, advance=False)
+    first, length, count = window_after(run, fall, 10, 20)
+    run.window(*transmitter.symbol(False), first, length, count)
+    stream(run, transmitter, 40, precoding=False)
+    run.drain()
+    run.read(STATUS, expect=RUNNING | EARLY_FLAG | NOT_READY_FLAG)
+    run.write(STATUS, 0xF)
+
+    # mode and freeze written while the equalizer idles between symbols
+    run.write(CTRL, ENABLE | PRECODE | FFE_FREEZE)
+    stream(run, transmitter, 30)
+    run.drain()
+    run.write(CTRL, ENABLE | PRECODE)
+    stream(run, transmitter, 30)
+
+    # early samples: 1, 6 and 11 cycles after an accepted one
+    for _ in range(4):
+        run.sample(*transmitter.symbol(True), gap=12)
+        accepted = run.cycle
+        for offset in (1, 6, 11):
+            run.sample(*transmitter.symbol(True), cycle=accepted + offset, accepted=False)
+        run.cycle = accepted
+    stream(run, transmitter, 20)
+    run.drain()
+    run.read(STATUS, expect=RUNNING | EARLY_FLAG)
+    run.write(STATUS, 0xF)
+
+    # first cycle after an initialization with the equalizer left enabled
+    fall = run.write(CTRL, INIT | ENABLE | PRECODE, advance=False)
+    executed = run.exec_cycle(fall)
+    first = executed + 200
+    last = executed + 273 + 24
+    run.window(*transmitter.symbol(True), first, last - first + 1, 3)
+    stream(run, transmitter, 30)
+    run.drain()
+    run.read(SYMBOLS, expect=33)
+    run.read(STATUS, expect=RUNNING | EARLY_FLAG | NOT_READY_FLAG)
+    run.finish()
+    return run
+
+
+def resets():
+    run = Run("resets")
+    setup(run, ENABLE | PRECODE, export=8)
+    transmitter = Transmitter(71)
+    stream(run, transmitter, 100)
+
+    def core_reset_in_traffic(access, value):
+        last = run.cycle
+        fall_time = clk_edge(last + 20) + 7
+        rise_cycle = last + 60
+        rise_time = clk_edge(rise_cycle) + 7
+        edge = first_ring_after(rise_time)
+        run.frame(access, value, check=CHECK_EITHER, status=ANSWERED | REFUSED,
+                  status_mask=0xF0, data_mask=0, fall=edge - 40)
+        # samples go on through the reset and the initialization, and are dropped
+        for index in range(1, 22):
+            sample_cycle = last + 12 * (index + 1)
+            run.stim.append([S_SAMPLE, sample_cycle, 0x12345, 0x54321, 0])
+        run.core_reset(fall_time, rise_cycle)
+        run.cycle = last + 12 * 22
+        run.settle()
+        run.read(ffe_address("hh", 5), expect=0x40000000)
+        run.write(STEP, 0x050A)
+        run.write(EXPORT, 8)
+        run.write(CTRL, ENABLE | PRECODE)
+        run.settle()
+
+    core_reset_in_traffic(0x80 | ffe_address("hh", 5), 0x12345678)
+    stream(run, transmitter, 60)
+    core_reset_in_traffic(ffe_address("hh", 5), 0)
+    stream(run, transmitter, 60)
+    run.drain()
+    run.read(STATUS, expect=RUNNING, mask=~REFUSED_FLAG & 0xFFFFFFFF)
+
+    # core reset inside the handshake of a read, early and late
+    for delay in (2, 6):
+        fall = run.frame(ID, check=CHECK_EITHER, status=ANSWERED, expect=ID_VALUE)
+        executed_time = ring_edge(fall + 40)
+        reset_cycle = first_clk_after(executed_time) + delay
+        run.core_reset(clk_edge(reset_cycle) - 5, reset_cycle + 30)
+        run.cycle = reset_cycle + 30
+        run.settle()
+        run.read(ID, expect=ID_VALUE)
+        run.read(STATUS, expect=0)
+    run.write(STEP, 0x050A)
+    run.write(CTRL, ENABLE | PRECODE)
+    run.settle()
+
+    # ring reset alone in traffic, then an access in its first cycle
+    state = {}
+
+    def ring_reset_alone(run):
+        edge = max(first_ring_after(clk_edge(run.cycle)) + 2, run.next_fall)
+        run.ring_reset(ring_edge(edge) + 20, ring_edge(edge + 3) + 20)
+        run.read(ID, expect=ID_VALUE, fall=edge + 6)
+        run.read(ID, expect=ID_VALUE)
+
+    def ring_reset_in_read(run):
+        for late in (10, 60):
+            fall = run.frame(SYMBOLS)
+            executed_time = ring_edge(fall + 40)
+            run.ring_reset(executed_time + late, executed_time + late + 2 * 200)
+            run.read(ID, expect=ID_VALUE, fall=fall + 40 + 6, gap=6)
+
+    stream(run, transmitter, 300, actions={20: ring_reset_alone, 100: ring_reset_in_read})
+    run.drain()
+
+    # ring reset inside the handshake of a write, with the equalizer stopped
+    run.write(CTRL, PRECODE)
+    for late in (10, 60):
+        fall = run.write(EXPORT, 0xA5, effect=False, check=False)
+        executed_time = ring_edge(fall + 40)
+        run.ring_reset(executed_time + late, executed_time + late + 2 * 200)
+        run.frame(EXPORT, fall=fall + 40 + 6, gap=6, check=CHECK_ONE_OF, status=ANSWERED,
+                  expect=8, data_mask=0xA5)
+        run.write(EXPORT, 8)
+    run.read(EXPORT, expect=8)
+    run.write(CTRL, ENABLE | PRECODE)
+    run.settle()
+    stream(run, transmitter, 50)
+    run.drain()
+    run.finish()
+    return run
+
+
+def ring():
+    run = Run("ring")
+    start(run)
+    fall = run.next_fall
+
+    def at_min_gap():
+        return run.next_fall
+
+    # defaults
+    for address, value in ((ID, ID_VALUE), (CTRL, 0), (STEP, 0x0A0A), (EXPORT, 0), (STATUS, 0),
+                           (SYMBOLS, 0), (BANKS, 0), (0x06, 0), (0x0A, 0), (0x0E, 0),
+                           (ffe_address("hh", 5), 0x40000000), (ffe_address("vv", 5), 0x40000000),
+                           (ffe_address("hv", 5), 0), (0x10, 0), (0x45, 0x40000000),
+                           (0x69, 0x40000000), (0x4B, 0), (0x70, 0), (0x7F, 0)):
+        run.read(address, expect=value, fall=at_min_gap())
+
+    # register writes, stored values and reserved bits
+    for address, value, stored in ((CTRL, 0xFFFFFEFE, 0x1E), (CTRL, 0, 0),
+                                   (STEP, 0xFFFFFFFF, 0x0F0F), (STEP, 0x0302, 0x0404),
+                                   (STEP, 0x0B07, 0x0B07), (STEP, 0x050A, 0x050A),
+                                   (EXPORT, 0xFFFFFFFF, 0xFFFF), (EXPORT, 0, 0),
+                                   (STATUS, 0xFFFFFFFF, 0), (SYMBOLS, 0x1234, 0),
+                                   (BANKS, 0xF, 0), (ID, 0, ID_VALUE), (0x07, 0xFFFFFFFF, 0),
+                                   (0x0D, 0xFFFFFFFF, 0)):
+        run.write(address, value, fall=at_min_gap(), advance=False)
+        run.read(address, expect=stored, fall=at_min_gap())
+
+    # tap writes and reads while disabled: FFE in use, shadow and feedback
+    words = {
+        ffe_address("hh", 5): MAIN_TAP_WORD,
+        ffe_address("vv", 5): MAIN_TAP_WORD,
+        ffe_address("hh", 0): 0x00100FF0,
+        ffe_address("hv", 11): 0xFFE00020,
+        ffe_address("vh", 3): 0x0030FFD0,
+        ffe_address("vv", 7): 0xFFF0FFF0,
+        0x40: 0x7FFF8000,
+        0x6F: 0x12345678,
+        0x70: 0x01000080,
+        0x77: 0xFF00FF80,
+        0x7F: 0x00400040,
+    }
+    for address, value in words.items():
+        run.write(address, value, fall=at_min_gap(), advance=False)
+        run.read(address, expect=value, fall=at_min_gap())
+
+    # back-to-back frames: the second is early, not executed, and flagged
+    lost = dict(check=1, status=0, status_mask=ANSWERED, data_mask=0)
+    flagged = dict(check=1, status=REFUSED | EARLY, status_mask=REFUSED | EARLY, data_mask=0)
+    run.frame(0x80 | EXPORT, 0x10, fall=at_min_gap(), **lost)
+    run.frame(0x80 | EXPORT, 0x77, fall=run.last_fall + 41, gap=1, **flagged)
+    run.read(EXPORT, expect=0x10, fall=at_min_gap())
+    run.frame(ID, fall=at_min_gap(), **lost)
+    run.frame(ID, fall=run.last_fall + 41, gap=1, **flagged)
+    run.regs[EXPORT] = 0x10
+    run.write(EXPORT, 16, fall=at_min_gap())
+    run.read(EXPORT, expect=16)
+
+    # traffic: tap writes and shadow reads are refused, taps in use are readable
+    run.write(CTRL, ENABLE | PRECODE)
+    run.settle()
+    transmitter = Transmitter(81)
+    state = {}
+
+    def accesses(run):
+        run.frame(0x80 | ffe_address("hh", 2), 0x11111111, check=1, status=ANSWERED | REFUSED,
+                  data_mask=0)
+        run.frame(0x80 | 0x72, 0x22222222, check=1, status=ANSWERED | REFUSED, data_mask=0)
+        run.frame(0x45, check=1, status=ANSWERED | REFUSED, data_mask=0)
+        run.read(STATUS, expect=RUNNING | REFUSED_FLAG)
+        run.write(STATUS, REFUSED_FLAG, advance=False, check=False)
+        state["planned"] = tap_reads(run, run.next_fall, [ffe_address("hh", 5),
+                                                          ffe_address("vh", 3)])
+        run.frame(0x73, check=1, status=ANSWERED, data_mask=0)
+        run.read(STATUS, expect=RUNNING)
+
+    stream(run, transmitter, 400, record_taps=True, actions={60: accesses})
+    run.drain()
+    run.write(CTRL, PRECODE)
+    for address in (ffe_address("hh", 5), ffe_address("hh", 2), ffe_address("vh", 3)):
+        run.read(address, expect=run.model.read_tap(address))
+    run.read(SYMBOLS, expect=400)
+    run.finish()
+    fill_tap_tables(run, state["planned"])
+    return run
+
+
+def export():
+    run = Run("export")
+    setup(run, ENABLE | PRECODE, export=4)
+    run.ready(1)
+    transmitter = Transmitter(91)
+    first_cycle = run.cycle + 12
+    low_from, low_to = 500, 600
+
+    def random_ready(run):
+        run.ready(2, seed=0x5EED)
+
+    def low_ready(run):
+        run.ready(0)
+
+    def high_ready(run):
+        run.ready(1)
+
+    stream(run, transmitter, 800, changes=[(200, EXPORT, 16), (640, EXPORT, 2), (700, EXPORT, 5)],
+           actions={220: random_ready, 400: high_ready, low_from: low_ready, low_to: high_ready})
+    for entry in run.frames:
+        if low_from - 20 <= entry[1] <= low_to + 4:
+            entry[0] |= 1
+    run.drain()
+    run.read(STATUS, expect=RUNNING | SKIP_FLAG)
+    run.finish()
+    return run
+
+
+def extremes():
+    run = Run("extremes")
+    start(run)
+    rng = random.Random(101)
+    full = (-512, -511, 511, 510, -256, 255)
+
+    def full_scale():
+        return tuple(rng.choice(full) for _ in range(2)), tuple(rng.choice(full) for _ in range(2))
+
+    def load(words):
+        for address, value in words.items():
+            run.write(address, value)
+
+    # large taps everywhere, precoding, slowest steps: modulo counts saturate
+    big = {}
+    for name in ("hh", "hv", "vh", "vv"):
+        for k in range(12):
+            big[ffe_address(name, k)] = rng.choice((0x7FFF, 0x8000, 0x7FF8, 0x8008)) << 16 | \
+                rng.choice((0x7FFF, 0x8000, 0x7FF7))
+    load(big)
+    run.write(STEP, 0x0F0F)
+    run.write(CTRL, ENABLE | PRECODE)
+    run.settle()
+    for _ in range(120):
+        run.sample(*full_scale(), gap=12)
+    run.drain()
+
+    # exact slicer edges with frozen unit taps
+    run.write(CTRL, PRECODE)
+    unit = {ffe_address(name, k): 0 for name in ("hh", "hv", "vh", "vv") for k in range(12)}
+    unit[ffe_address("hh", 5)] = 0x40000000
+    unit[ffe_address("vv", 5)] = 0x40000000
+    unit[ffe_address("hv", 5)] = 0x00400040
+    unit[ffe_address("vh", 5)] = 0x00400040
+    load(unit)
+    run.write(CTRL, ENABLE | PRECODE | FFE_FREEZE | FB_FREEZE)
+    run.settle()
+    edges = [(511, 224), (-512, 0), (511, 256), (511, 255), (-512, -1), (-512, -256), (0, 0),
+             (-1, 0), (1, -1), (63, 32), (64, -32), (-64, 31), (255, 0), (256, 0), (-256, 0),
+             (-257, 1), (383, 100), (384, -100), (447, 20), (448, -20)]
+    for h_i, v_i in edges:
+        for h_q, v_q in edges[:6]:
+            run.sample((h_i, h_q), (v_i, v_q), gap=12)
+    for _ in range(5):
+        run.sample((0, 0), (0, 0), gap=12)
+    run.drain()
+
+    # training from large taps with the fastest steps: errors, taps and feedback saturate
+    run.write(CTRL, 0)
+    load(big)
+    load({0x70 + j: rng.choice((0x7F007F00, 0x80FF80FF, 0x7FF08010)) for j in range(16)})
+    run.write(STEP, 0x0404)
+    run.write(CTRL, ENABLE)
+    run.settle()
+    for _ in range(200):
+        run.sample(*full_scale(), gap=12)
+    run.drain()
+    run.read(STEP, expect=0x0404)
+    run.finish()
+    check_extremes(run)
+    return run
+
+
+def check_extremes(run):
+    """The extremes run must reach every saturation and modulo edge."""
+    seen = set()
+    for result in run.results:
+        for p in ("h", "v"):
+            for c in range(2):
+                soft, error, count, r = (result.soft[p][c], result.error[p][c],
+                                         result.count[p][c], result.r[p][c])
+                seen.add(("soft", soft)) if soft in (2047, -2048) else None
+                seen.add(("error", error)) if error in (31, -32) else None
+                seen.add(("count", count)) if count in (3, -4) else None
+                seen.add(("r", r)) if r in (-(1 << 19), (1 << 19) - 1) else None
+    wanted = {("soft", 2047), ("soft", -2048), ("error", 31), ("error", -32), ("count", 3),
+              ("count", -4), ("r", -(1 << 19)), ("r", (1 << 19) - 1)}
+    for kind in ("ffe", "feedback", "filter"):
+        if not run.saturated[kind]:
+            seen.discard(None)
+            wanted.add(("saturated", kind))
+    missing = wanted - seen
+    if missing:
+        raise SystemExit("extremes run misses %s" % sorted(missing))
 
 
 RUNS = {
     "workload": workload,
+    "idle": idle,
+    "copolar": copolar,
+    "training": training,
+    "settings": settings,
+    "enable": enable,
+    "resets": resets,
+    "ring": ring,
+    "export": export,
+    "extremes": extremes,
 }
 
 

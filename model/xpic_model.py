@@ -30,6 +30,10 @@ def filter_tap(w):
     return (sat(rnd(w[0], 4), 12), sat(rnd(w[1], 4), 12))
 
 
+def saturates(values, bits):
+    return any(sat(value, bits) != value for value in values)
+
+
 def cmul(a, b):
     return (a[0] * b[0] - a[1] * b[1], a[0] * b[1] + a[1] * b[0])
 
@@ -98,7 +102,7 @@ class XpicModel:
         self.x_at_error = {"h": [[(0, 0)] * TAPS] * 2, "v": [[(0, 0)] * TAPS] * 2}
         # feedback updates not yet applied: (symbol, errors, extended decisions, settings)
         self.pending = []
-        self.frames = 0
+        self.saturated = {"ffe": 0, "feedback": 0, "filter": 0}
 
     # tap access while the equalizer is disabled
     def write_tap(self, address, word):
@@ -147,6 +151,8 @@ class XpicModel:
             for j in range(FEEDBACK_TAPS):
                 product = cmul_conj(errors[p], extended[q][j])
                 old = taps[name][j]
+                if saturates([old[c] + rnd(product[c], settings.mu) for c in range(2)], 16):
+                    self.saturated["feedback"] += 1
                 new.append((sat(old[0] + rnd(product[0], settings.mu), 16),
                             sat(old[1] + rnd(product[1], settings.mu), 16)))
             updated[name] = new
@@ -175,6 +181,8 @@ class XpicModel:
                 continue
             acc_i = acc_q = 0
             for k in range(TAPS):
+                if saturates([rnd(part, 4) for part in self.w[name][k]], 12):
+                    self.saturated["filter"] += 1
                 product = cmul(filter_tap(self.w[name][k]), self.x[q][k])
                 acc_i += product[0]
                 acc_q += product[1]
@@ -243,6 +251,8 @@ class XpicModel:
             new = []
             for k in range(TAPS):
                 product = cmul_conj(error, history[k])
+                if saturates([old[k][c] + rnd(product[c], lane.mu) for c in range(2)], 16):
+                    self.saturated["ffe"] += 1
                 new.append((sat(old[k][0] + rnd(product[0], lane.mu), 16),
                             sat(old[k][1] + rnd(product[1], lane.mu), 16)))
             self.shadow[name] = old
