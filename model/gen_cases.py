@@ -266,8 +266,8 @@ def settings():
     return run
 
 
-def enable():
-    run = Run("enable")
+def startup():
+    run = Run("startup")
     setup(run, PRECODE)
     transmitter = Transmitter(61)
     sample = transmitter.symbol(True)
@@ -385,7 +385,7 @@ def resets():
     def ring_reset_alone(run):
         edge = max(first_ring_after(clk_edge(run.cycle)) + 2, run.next_fall)
         run.ring_reset(ring_edge(edge) + 20, ring_edge(edge + 3) + 20)
-        run.read(ID, expect=ID_VALUE, fall=edge + 6)
+        run.read(ID, expect=ID_VALUE, fall=edge + 7)
         run.read(ID, expect=ID_VALUE)
 
     def ring_reset_in_read(run):
@@ -463,13 +463,19 @@ def ring():
 
     # back-to-back frames: the second is early, not executed, and flagged
     lost = dict(check=1, status=0, status_mask=ANSWERED, data_mask=0)
-    flagged = dict(check=1, status=REFUSED | EARLY, status_mask=REFUSED | EARLY, data_mask=0)
+    flagged = dict(check=1, status=ANSWERED | REFUSED | EARLY, expect=0)
     run.frame(0x80 | EXPORT, 0x10, fall=at_min_gap(), **lost)
     run.frame(0x80 | EXPORT, 0x77, fall=run.last_fall + 41, gap=1, **flagged)
     run.read(EXPORT, expect=0x10, fall=at_min_gap())
     run.frame(ID, fall=at_min_gap(), **lost)
     run.frame(ID, fall=run.last_fall + 41, gap=1, **flagged)
     run.regs[EXPORT] = 0x10
+
+    # a register answer is back in time for a frame 4 edges after execution, not 3
+    run.read(ID, expect=ID_VALUE, fall=at_min_gap())
+    run.read(STEP, expect=0x050A, fall=run.last_fall + 44, gap=4)
+    run.frame(ID, fall=at_min_gap(), **lost)
+    run.frame(ID, fall=run.last_fall + 43, gap=3, **flagged)
     run.write(EXPORT, 16, fall=at_min_gap())
     run.read(EXPORT, expect=16)
 
@@ -622,7 +628,7 @@ RUNS = {
     "copolar": copolar,
     "training": training,
     "settings": settings,
-    "enable": enable,
+    "startup": startup,
     "resets": resets,
     "ring": ring,
     "export": export,
