@@ -50,9 +50,11 @@ def decision_words(result):
 
 
 class Run:
-    def __init__(self, name, lanes=4):
+    default_lanes = 4
+
+    def __init__(self, name, lanes=None):
         self.name = name
-        self.lanes = lanes
+        self.lanes = lanes or Run.default_lanes
         self.stim = []
         self.ring = []
         self.decisions = []
@@ -79,7 +81,7 @@ class Run:
         self.init_end = None
 
         self.segment = 0
-        self.model = XpicModel(lanes)
+        self.model = XpicModel(self.lanes)
         self.tap_trace = []
         self.segment_first = 0
         self.snapshot_first = 0
@@ -190,6 +192,9 @@ class Run:
         if check:
             self.ring[-1][4] = (CHECK_MASKED << 8) | ANSWERED
             self.ring[-1][5] = stamp(lane_from, slicer_from)
+            if address == CTRL and value & INIT:
+                # the stamp of an initialization is not defined
+                self.ring[-1][6] = 0
         if advance:
             self.cycle = max(self.cycle, done)
         return fall

@@ -47,6 +47,9 @@ def setup(run, ctrl, step=0x0509, export=0, taps=True):
 
 def check_converged(run, transmitter, first, last, allowed=0):
     """The model's decisions must equal the symbols sent, once trained."""
+    if run.lanes == 2:
+        # every tap is updated every second symbol, so training takes longer
+        allowed += 400
     wrong = 0
     for index in range(first, last):
         result = run.results[index]
@@ -640,7 +643,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
     parser.add_argument("--out", default=ROOT)
+    parser.add_argument("--lanes", type=int, default=4, choices=(2, 4),
+                        help="LMS_LANES of the design")
     args = parser.parse_args()
+    Run.default_lanes = args.lanes
     for name in args.runs or RUNS:
         run = RUNS[name]()
         run.write_files(args.out)
