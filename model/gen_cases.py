@@ -386,6 +386,8 @@ def resets():
     state = {}
 
     def ring_reset_alone(run):
+        # this frame brings back the last answer before the reset clears the node
+        run.frame(ID)
         edge = max(first_ring_after(clk_edge(run.cycle)) + 2, run.next_fall)
         run.ring_reset(ring_edge(edge) + 20, ring_edge(edge + 3) + 20)
         run.read(ID, expect=ID_VALUE, fall=edge + 7)
@@ -404,11 +406,12 @@ def resets():
     # ring reset inside the handshake of a write, with the equalizer stopped
     run.write(CTRL, PRECODE)
     for late in (10, 60):
+        before = run.regs[EXPORT]
         fall = run.write(EXPORT, 0xA5, effect=False, check=False)
         executed_time = ring_edge(fall + 40)
         run.ring_reset(executed_time + late, executed_time + late + 2 * 200)
         run.frame(EXPORT, fall=fall + 40 + 6, gap=6, check=CHECK_ONE_OF, status=ANSWERED,
-                  expect=8, data_mask=0xA5)
+                  expect=before, data_mask=0xA5)
         run.write(EXPORT, 8)
     run.read(EXPORT, expect=8)
     run.write(CTRL, ENABLE | PRECODE)
