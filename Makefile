@@ -1,0 +1,80 @@
+# xpic: synthesis, floorplan and placement. Every stage is redone when the content of its inputs changes.
+
+NUM_CORES = 8
+LMS_LANES = 4
+FILE_LIST = rtl/files.f
+BUILD = build/xpic
+REAL_BUILD = $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)
+STAMPS = $(BUILD)/stamps
+export QT_QPA_PLATFORM = offscreen
+
+include tools/flow.mk
+
+RTL_FILES = $(shell sed -e 's|//.*||; s|#.*||' $(FILE_LIST))
+ORFS_RESULTS = $(REAL_BUILD)/orfs/results/ihp-sg13g2/xpic/base
+FLOW_COMMON = flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/checks.tcl constraints/xpic_func.sdc
+FLOORPLAN_SCRIPTS = flow/pins.tcl flow/floorplan.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl \
+    flow/floorplan_checks.tcl
+PLACE_SCRIPTS = flow/scan_chains.tcl flow/place_checks.tcl
+LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+.PHONY: all synth floorplan place eqcheck early check-floorplan test-check-floorplan picture ci clean FORCE
+all: place
+
+# stamps
+$(STAMPS)/synth: FORCE
+	@scripts/stamp.sh $@ $(FILE_LIST) $(RTL_FILES) tools/synth.tcl tools/flow.mk constraints/xpic_func.sdc \
+	    =LMS_LANES=$(LMS_LANES)
+$(STAMPS)/floorplan: $(STAMPS)/synth FORCE
+	@scripts/stamp.sh $@ $(STAMPS)/synth scripts/outline.py $(FLOW_COMMON) $(FLOORPLAN_SCRIPTS)
+$(STAMPS)/place: $(STAMPS)/floorplan FORCE
+	@scripts/stamp.sh $@ $(STAMPS)/floorplan $(PLACE_SCRIPTS)
+
+# synthesis
+synth: $(BUILD)/synth/xpic.v
+$(BUILD)/synth/xpic.v: $(STAMPS)/synth
+	$(SYNTHESIZE)
+	scripts/outline.py $@ $(LEFS) > $(BUILD)/synth/outline.env
+	cat $(BUILD)/synth/outline.env
+
+eqcheck: $(BUILD)/eqcheck/passed
+$(BUILD)/eqcheck/passed: $(BUILD)/synth/xpic.v
+	$(EQUIVALENCE)
+	touch $@
+
+# floorplan: outline, pins, notch, scan flops, SRAMs, ties, power grid
+floorplan: $(BUILD)/floorplan/xpic.odb
+$(BUILD)/floorplan/xpic.odb: $(STAMPS)/floorplan $(BUILD)/synth/xpic.v
+	mkdir -p $(ORFS_RESULTS) $(BUILD)/floorplan
+	rm -f $(ORFS_RESULTS)/[1-9]_*
+	cp $(BUILD)/synth/xpic.v $(ORFS_RESULTS)/1_2_yosys.v
+	cp constraints/xpic_func.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+	set -a && . $(BUILD)/synth/outline.env && set +a && $(ORFS) do-1_synth do-floorplan
+	cp $(ORFS_RESULTS)/2_floorplan.odb $@
+
+# placement: scan chains, global and detailed placement, the placed DEF
+place: $(BUILD)/place/xpic.def
+$(BUILD)/place/xpic.def: $(STAMPS)/place $(BUILD)/floorplan/xpic.odb
+	mkdir -p $(BUILD)/place
+	rm -f $(ORFS_RESULTS)/3_*
+	set -a && . $(BUILD)/synth/outline.env && set +a && $(ORFS) do-place
+	cp $(ORFS_RESULTS)/3_place.odb $(BUILD)/place/xpic.odb
+
+early: $(BUILD)/place/xpic.def
+	signoff run signoff/xpic.toml --early $<
+
+check-floorplan: $(BUILD)/place/xpic.def
+	python3 scripts/check_floorplan.py $< $(BUILD)/synth/outline.env
+
+test-check-floorplan:
+	sh tests/check_floorplan.sh
+
+picture: $(BUILD)/place/xpic.png
+$(BUILD)/place/xpic.png: $(BUILD)/place/xpic.def scripts/picture.tcl
+	XPIC_DEF=$< XPIC_PNG=$@ openroad -exit scripts/picture.tcl > $(BUILD)/place/picture.log 2>&1
+
+ci: eqcheck place check-floorplan test-check-floorplan early
+
+clean:
+	rm -rf $(BUILD)

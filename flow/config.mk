@@ -1,0 +1,59 @@
+# OpenROAD-flow-scripts settings for xpic; the Makefile passes XPIC_ROOT, XPIC_NETLIST and the outline.
+
+export DESIGN_NAME = xpic
+export DESIGN_NICKNAME = xpic
+export PLATFORM = ihp-sg13g2
+
+export XPIC_FLOW = $(XPIC_ROOT)/flow
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# synthesis
+export SYNTH_NETLIST_FILES = $(XPIC_NETLIST)
+export SDC_FILE = $(XPIC_ROOT)/constraints/xpic_func.sdc
+export XPIC_SDC = $(SDC_FILE)
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+
+# corners, SRAM views included
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Scan flops replace the plain ones after the floorplan, and the clock gates are instantiated, so the
+# platform's bar on sg13g2_slgcp_1 and the scan cells would only stop resizing them.
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp
+
+# floorplan
+export LOAD_ADDITIONAL_FILES = 0
+export XPIC_HALO = 20
+export MAKE_TRACKS = $(XPIC_FLOW)/tracks.tcl
+export FOOTPRINT_TCL = $(XPIC_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(XPIC_FLOW)/floorplan.tcl
+export SKIP_REPAIR_TIE_FANOUT = 1
+export REMOVE_ABC_BUFFERS = 1
+export MACRO_PLACEMENT_TCL = $(XPIC_FLOW)/macros.tcl
+export MACRO_PLACE_HALO = $(XPIC_HALO) $(XPIC_HALO)
+export TAPCELL_TCL = $(XPIC_FLOW)/rows.tcl
+export PDN_TCL = $(XPIC_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(XPIC_FLOW)/floorplan_checks.tcl
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(XPIC_FLOW)/scan_chains.tcl
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(XPIC_FLOW)/place_checks.tcl
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(XPIC_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL = $(XPIC_FLOW)/fastroute.tcl

@@ -1,0 +1,70 @@
+# L-shaped floorplan: the notch, then scan flops in place of the plain ones
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+lassign $::env(XPIC_NOTCH) notch_x notch_y
+set notch_x [expr {round($notch_x * $dbu)}]
+set notch_y [expr {round($notch_y * $dbu)}]
+set core [$block getCoreArea]
+set margin_x [$core xMin]
+set margin_y [$core yMin]
+
+# no rows in the notch or its margin
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $notch_y + $margin_y} continue
+    set site [$row getSite]
+    set width [$site getWidth]
+    set start [expr {$notch_x + $margin_x}]
+    set sites [expr {([$box xMax] - $start) / $width}]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set origin_y [lindex [$row getOrigin] 1]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site $start $origin_y $orient HORIZONTAL $sites $width
+}
+
+# hard placement blockage and routing obstructions on every layer of ours
+set blockage [odb::dbBlockage_create $block 0 0 $notch_x $notch_y]
+$blockage setSoft 0
+foreach name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+    odb::dbObstruction_create $block [$tech findLayer $name] 0 0 $notch_x $notch_y
+}
+
+# Scan flops. Each plain flop becomes its scan twin under the same name, with SCE on scan_en and SCD
+# left open until the chains are stitched after global placement. This must come before the power
+# grid, because the swap fails once the grid is built.
+set db [ord::get_db]
+set twins {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_enable [[$block findBTerm scan_en] getNet]
+set swapped 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $twins $master]} continue
+    set twin [$db findMaster [dict get $twins $master]]
+    set name [$inst getName]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+            dict set nets [[$iterm getMTerm] getName] $net
+        }
+    }
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block $twin $name]
+    dict for {pin net} $nets {
+        [$inst findITerm $pin] connect $net
+    }
+    [$inst findITerm SCE] connect $scan_enable
+    incr swapped
+}
+puts "floorplan.tcl: swapped $swapped flops for scan flops"
+if {!$swapped} {
+    error "floorplan.tcl: no flop to swap"
+}
