@@ -7,7 +7,8 @@ from xpic_model import (LaneSettings, SlicerSettings, XpicModel, tap_word,
                         SUBFILTERS, TAPS)
 
 # sample schedule operations
-S_END, S_SAMPLE, S_WINDOW, S_RESET, S_RING_RESET, S_READY, S_MARK, S_DRAIN, S_QUIET = range(9)
+(S_END, S_SAMPLE, S_WINDOW, S_RESET, S_RING_RESET, S_READY, S_MARK, S_DRAIN, S_QUIET,
+ S_TEST_MODE) = range(10)
 
 # ring schedule operations
 R_END, R_FRAME = range(2)
@@ -264,6 +265,9 @@ class Run:
 
     def ready(self, mode, seed=1, cycle=None):
         self.stim.append([S_READY, self.cycle if cycle is None else cycle, mode, seed])
+
+    def test_mode(self, value, cycle=None):
+        self.stim.append([S_TEST_MODE, self.cycle if cycle is None else cycle, value])
 
     def mark(self, which, cycle=None):
         self.stim.append([S_MARK, self.cycle if cycle is None else cycle, which])

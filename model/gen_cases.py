@@ -418,6 +418,27 @@ def resets():
     run.settle()
     stream(run, transmitter, 50)
     run.drain()
+
+    # test mode: both resets straight from the pins
+    run.cycle += 20
+    run.test_mode(1)
+    run.cycle += 10
+    first = run.frame(ID, check=CHECK_EITHER, status=ANSWERED, expect=ID_VALUE)
+    executed = run.exec_cycle(first)
+    run.core_reset(clk_edge(executed - 30) + 7, executed + 40)
+    second = run.frame(ID, fall=first + 50)
+    run.ring_reset(ring_edge(second + 40) + 20, ring_edge(second + 42) + 20)
+    run.read(ID, expect=ID_VALUE, fall=second + 44, gap=4)
+    run.cycle = max(run.cycle, run.exec_cycle(second + 44) + 5)
+    run.test_mode(0)
+    run.settle()
+    run.read(CTRL, expect=0)
+    run.write(STEP, 0x0509)
+    run.write(CTRL, ENABLE | PRECODE)
+    run.settle()
+    stream(run, transmitter, 40)
+    run.drain()
+    run.read(SYMBOLS, expect=40)
     run.finish()
     return run
 

@@ -172,7 +172,8 @@ module xpic_tb;
 
   always @(posedge clk) begin
     logic [31:0] seen_h, seen_v;
-    if (dec_valid === 1'b1) begin
+    // nothing is judged before the first edges have applied the reset
+    if (dec_valid === 1'b1 && cycle >= 2) begin
       seen_h = {dec_h_soft_i, dec_h_soft_q, dec_h_hard_i, dec_h_hard_q};
       seen_v = {dec_v_soft_i, dec_v_soft_q, dec_v_hard_i, dec_v_hard_q};
       if (cycle < quiet_until)
@@ -248,7 +249,7 @@ module xpic_tb;
   endtask
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || cycle < 2) begin
       frame_word = 0;
       stalled = 1'b0;
     end else begin
@@ -414,6 +415,11 @@ module xpic_tb;
           end_sample();
           at_negedge(w[1]);
           quiet_until = w[2];
+        end
+        9: begin
+          end_sample();
+          at_negedge(w[1]);
+          test_mode = w[2][0];
         end
         0: begin
           end_sample();
