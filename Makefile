@@ -67,8 +67,8 @@ early: $(BUILD)/place/xpic.def
 check-floorplan: $(BUILD)/place/xpic.def
 	python3 scripts/check_floorplan.py $< $(BUILD)/synth/outline.env
 
-test-check-floorplan:
-	sh tests/check_floorplan.sh
+test-check-floorplan: $(BUILD)/place/xpic.def
+	scripts/test_check_floorplan.sh $(BUILD)/place/xpic.def $(BUILD)/synth/outline.env
 
 picture: $(BUILD)/place/xpic.png
 $(BUILD)/place/xpic.png: $(BUILD)/place/xpic.def scripts/picture.tcl

@@ -26,8 +26,7 @@ foreach row [$block getRows] {
 }
 
 # hard placement blockage and routing obstructions on every layer of ours
-set blockage [odb::dbBlockage_create $block 0 0 $notch_x $notch_y]
-$blockage setSoft 0
+odb::dbBlockage_create $block 0 0 $notch_x $notch_y
 foreach name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
     odb::dbObstruction_create $block [$tech findLayer $name] 0 0 $notch_x $notch_y
 }
