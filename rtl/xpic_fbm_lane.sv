@@ -1,0 +1,464 @@
+// Feedback lane of one output: its eight feedback taps in use, the same taps
+// three symbols ahead for the export snapshot, and the feedback term. Each
+// sweep visits the eight taps in a fixed order, j = 4 first and j = 1 last.
+// A sweep at a sample applies the error of two symbols back to the taps in
+// use and sums the feedback term of the next symbol from the new taps, and a
+// sweep at a decision applies its error to the taps ahead. At a run-up the
+// taps in use are left alone, the feedback term is summed from them and the
+// taps ahead are rebuilt from them.
+
+module xpic_fbm_lane #(
+  parameter bit OUTPUT_V = 1'b0
+) (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          scan_en,
+  input  logic          clear,
+
+  input  logic          use_start,
+  input  logic          runup_start,
+  input  logic          ahead_start,
+  input  logic          resync_start,
+
+  // error of the last decision and the one before, with their settings
+  input  logic [11:0]   error_now,
+  input  logic [5:0]    settings_now,
+  input  logic [11:0]   error_prev,
+  input  logic [5:0]    settings_prev,
+
+  // extended decisions, the last one first
+  input  logic [17:0]   history_h [6],
+  input  logic [17:0]   history_v [6],
+  input  logic [9:0]    live_h,
+  input  logic [9:0]    live_v,
+
+  input  logic          ring_write,
+  input  logic [2:0]    ring_word,
+  input  logic [31:0]   ring_wdata,
+
+  output logic [31:0]   taps_use [8],
+  output logic [31:0]   taps_ahead [8],
+  output logic          ahead_last,
+  output logic [24:0]   feedback_direct_i,
+  output logic [24:0]   feedback_direct_q,
+  output logic [24:0]   feedback_all_i,
+  output logic [24:0]   feedback_all_q
+);
+
+  // settings: [5] freeze, [4] co-polar-only, [3:0] step
+
+  // slot s visits q = s[0] and j = 4 - s[2:1], the word {q, j-1}
+  function automatic logic [2:0] word_of(input logic [2:0] slot);
+    word_of = {slot[0], ~slot[2:1]};
+  endfunction
+
+  function automatic logic [2:0] j_of(input logic [1:0] pair);
+    j_of = 3'd4 - {1'b0, pair};
+  endfunction
+
+  function automatic logic [17:0] pick(input logic [17:0] history [6], input logic [2:0] index);
+    pick = history[0];
+    for (int k = 1; k < 6; k++)
+      if (index == 3'(k))
+        pick = history[k];
+  endfunction
+
+  function automatic logic [9:0] pick_level(input logic [9:0] levels [6], input logic [2:0] index);
+    pick_level = levels[0];
+    for (int k = 1; k < 6; k++)
+      if (index == 3'(k))
+        pick_level = levels[k];
+  endfunction
+
+  function automatic logic update_on(input logic freeze, input logic copolar, input logic q);
+    update_on = ~freeze & ~(copolar & (q != OUTPUT_V));
+  endfunction
+
+  // error times conjugate extended decision
+  function automatic logic [35:0] correlate(input logic [11:0] error, input logic [17:0] extended);
+    logic signed [5:0]  error_i;
+    logic signed [5:0]  error_q;
+    logic signed [8:0]  extended_i;
+    logic signed [8:0]  extended_q;
+    logic signed [17:0] real_part;
+    logic signed [17:0] imag_part;
+    error_i    = error[11:6];
+    error_q    = error[5:0];
+    extended_i = extended[17:9];
+    extended_q = extended[8:0];
+    real_part  = 18'(error_i * extended_i) + 18'(error_q * extended_q);
+    imag_part  = 18'(error_q * extended_i) - 18'(error_i * extended_q);
+    correlate  = {real_part, imag_part};
+  endfunction
+
+  function automatic logic [15:0] step(
+    input logic signed [15:0] word,
+    input logic signed [17:0] product,
+    input logic [3:0]         shift
+  );
+    logic signed [18:0] rounded;
+    logic signed [18:0] total;
+    rounded = (19'(product) + (19'sd1 <<< (shift - 4'd1))) >>> shift;
+    total   = 19'(word) + rounded;
+    if (total > 19'sd32767)
+      step = 16'h7FFF;
+    else if (total < -19'sd32768)
+      step = 16'h8000;
+    else
+      step = total[15:0];
+  endfunction
+
+  function automatic logic [31:0] apply(input logic [31:0] word, input logic [35:0] product, input logic [3:0] shift);
+    apply = {step(word[31:16], product[35:18], shift), step(word[15:0], product[17:0], shift)};
+  endfunction
+
+  function automatic logic signed [11:0] round_tap(input logic signed [15:0] word);
+    logic signed [12:0] rounded;
+    rounded = 13'((17'(word) + 17'sd8) >>> 4);
+    if (rounded > 13'sd2047)
+      round_tap = 12'sd2047;
+    else
+      round_tap = rounded[11:0];
+  endfunction
+
+  // rounded tap times decision, the decision being the low five bits of the
+  // extended decision
+  function automatic logic [35:0] cancel(input logic [31:0] word, input logic [4:0] level_i, input logic [4:0] level_q);
+    logic signed [11:0] tap_i;
+    logic signed [11:0] tap_q;
+    logic signed [4:0]  decision_i;
+    logic signed [4:0]  decision_q;
+    logic signed [17:0] real_part;
+    logic signed [17:0] imag_part;
+    tap_i      = round_tap(word[31:16]);
+    tap_q      = round_tap(word[15:0]);
+    decision_i = level_i;
+    decision_q = level_q;
+    real_part  = 18'(tap_i * decision_i) - 18'(tap_q * decision_q);
+    imag_part  = 18'(tap_i * decision_q) + 18'(tap_q * decision_i);
+    cancel     = {real_part, imag_part};
+  endfunction
+
+  // Taps in use
+
+  logic        use_active_q;
+  logic [2:0]  use_slot_q;
+  logic        use_runup_q;
+  logic        use_go;
+  logic [2:0]  use_slot;
+  logic        use_runup;
+
+  assign use_go    = use_start | runup_start | use_active_q;
+  assign use_slot  = use_active_q ? use_slot_q : 3'd0;
+  assign use_runup = use_active_q ? use_runup_q : runup_start;
+
+  logic        e1_valid;
+  logic [2:0]  e1_slot;
+  logic        e1_runup;
+  logic [31:0] e1_word;
+  logic [35:0] e1_product;
+  logic        e2_valid;
+  logic [2:0]  e2_slot;
+  logic        e2_runup;
+  logic [31:0] e2_cancel_word;
+  logic [31:0] e2_updated;
+  logic        e3_valid;
+  logic [2:0]  e3_slot;
+  logic [35:0] e3_term;
+  logic        e4_last;
+  logic [31:0] use_updated;
+  logic [9:0]  cancel_level;
+  logic [9:0]  level_h [6];
+  logic [9:0]  level_v [6];
+
+  logic use_control_clk;
+
+  xpic_clock_gate u_gate_use_control (
+    .clk       (clk),
+    .enable    (use_go | e1_valid | e2_valid | e3_valid | e4_last),
+    .scan_en   (scan_en),
+    .gated_clk (use_control_clk)
+  );
+
+  always_ff @(posedge use_control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      use_active_q <= 1'b0;
+      use_slot_q   <= 3'd0;
+      use_runup_q  <= 1'b0;
+      e1_valid     <= 1'b0;
+      e1_slot      <= 3'd0;
+      e1_runup     <= 1'b0;
+      e2_valid     <= 1'b0;
+      e2_slot      <= 3'd0;
+      e2_runup     <= 1'b0;
+      e3_valid     <= 1'b0;
+      e3_slot      <= 3'd0;
+      e4_last      <= 1'b0;
+    end else begin
+      use_active_q <= use_go & (use_slot != 3'd7);
+      use_slot_q   <= use_slot + 3'd1;
+      use_runup_q  <= use_runup;
+      e1_valid     <= use_go;
+      e1_slot      <= use_slot;
+      e1_runup     <= use_runup;
+      e2_valid     <= e1_valid;
+      e2_slot      <= e1_slot;
+      e2_runup     <= e1_runup;
+      e3_valid     <= e2_valid;
+      e3_slot      <= e2_slot;
+      e4_last      <= e3_valid & (e3_slot == 3'd7);
+    end
+  end
+
+  // E1: read the tap and correlate the error of two symbols back
+  logic e1_clk;
+
+  xpic_clock_gate u_gate_e1 (
+    .clk       (clk),
+    .enable    (use_go),
+    .scan_en   (scan_en),
+    .gated_clk (e1_clk)
+  );
+
+  always_ff @(posedge e1_clk) begin
+    e1_word    <= taps_use[word_of(use_slot)];
+    e1_product <= correlate(error_prev, use_slot[0] ? pick(history_v, j_of(use_slot[2:1]) + 3'd1)
+                                                    : pick(history_h, j_of(use_slot[2:1]) + 3'd1));
+  end
+
+  // E2: update, written back except at a run-up
+  assign use_updated = update_on(settings_prev[5], settings_prev[4], e1_slot[0]) ? apply(e1_word, e1_product, settings_prev[3:0])
+                                                            : e1_word;
+
+  logic e2_clk;
+
+  xpic_clock_gate u_gate_e2 (
+    .clk       (clk),
+    .enable    (e1_valid),
+    .scan_en   (scan_en),
+    .gated_clk (e2_clk)
+  );
+
+  always_ff @(posedge e2_clk) begin
+    e2_cancel_word <= e1_runup ? e1_word : use_updated;
+    e2_updated     <= use_updated;
+  end
+
+  logic [7:0] use_write;
+  logic [7:0] use_clk;
+
+  always_comb begin
+    for (int w = 0; w < 8; w++)
+      use_write[w] = clear | (ring_write & (ring_word == 3'(w))) |
+                     (e1_valid & ~e1_runup & (word_of(e1_slot) == 3'(w)));
+  end
+
+  for (genvar w = 0; w < 8; w++) begin : g_use
+    logic [31:0] word_q;
+
+    xpic_clock_gate u_gate_word (
+      .clk       (clk),
+      .enable    (use_write[w]),
+      .scan_en   (scan_en),
+      .gated_clk (use_clk[w])
+    );
+
+    always_ff @(posedge use_clk[w]) begin
+      if (clear)
+        word_q <= 32'd0;
+      else if (ring_write)
+        word_q <= ring_wdata;
+      else
+        word_q <= use_updated;
+    end
+
+    assign taps_use[w] = word_q;
+  end
+
+  // E3: feedback term of one tap. Decision n-j for the run-up symbol n, and
+  // n+1-j for the next symbol at a sample sweep, where j = 1 is the decision
+  // just made.
+  always_comb begin
+    for (int k = 0; k < 6; k++) begin
+      level_h[k] = {history_h[k][13:9], history_h[k][4:0]};
+      level_v[k] = {history_v[k][13:9], history_v[k][4:0]};
+    end
+  end
+
+  always_comb begin
+    if (e2_runup)
+      cancel_level = e2_slot[0] ? pick_level(level_v, j_of(e2_slot[2:1]) - 3'd1)
+                                : pick_level(level_h, j_of(e2_slot[2:1]) - 3'd1);
+    else if (j_of(e2_slot[2:1]) == 3'd1)
+      cancel_level = e2_slot[0] ? live_v : live_h;
+    else
+      cancel_level = e2_slot[0] ? pick_level(level_v, j_of(e2_slot[2:1]) - 3'd2)
+                                : pick_level(level_h, j_of(e2_slot[2:1]) - 3'd2);
+  end
+
+  logic e3_clk;
+
+  xpic_clock_gate u_gate_e3 (
+    .clk       (clk),
+    .enable    (e2_valid),
+    .scan_en   (scan_en),
+    .gated_clk (e3_clk)
+  );
+
+  always_ff @(posedge e3_clk)
+    e3_term <= cancel(e2_cancel_word, cancel_level[9:5], cancel_level[4:0]);
+
+  // E4: sums over the direct and the cross taps
+  logic signed [19:0] sum_direct_i;
+  logic signed [19:0] sum_direct_q;
+  logic signed [19:0] sum_cross_i;
+  logic signed [19:0] sum_cross_q;
+  logic               direct;
+
+  assign direct = (e3_slot[0] == OUTPUT_V);
+
+  logic e4_clk;
+
+  xpic_clock_gate u_gate_e4 (
+    .clk       (clk),
+    .enable    (e3_valid),
+    .scan_en   (scan_en),
+    .gated_clk (e4_clk)
+  );
+
+  always_ff @(posedge e4_clk) begin
+    if (e3_slot == 3'd0) begin
+      sum_direct_i <= direct ? 20'(signed'(e3_term[35:18])) : 20'sd0;
+      sum_direct_q <= direct ? 20'(signed'(e3_term[17:0])) : 20'sd0;
+      sum_cross_i  <= direct ? 20'sd0 : 20'(signed'(e3_term[35:18]));
+      sum_cross_q  <= direct ? 20'sd0 : 20'(signed'(e3_term[17:0]));
+    end else if (direct) begin
+      sum_direct_i <= sum_direct_i + 20'(signed'(e3_term[35:18]));
+      sum_direct_q <= sum_direct_q + 20'(signed'(e3_term[17:0]));
+    end else begin
+      sum_cross_i <= sum_cross_i + 20'(signed'(e3_term[35:18]));
+      sum_cross_q <= sum_cross_q + 20'(signed'(e3_term[17:0]));
+    end
+  end
+
+  // feedback term, LSB 2^-19
+  logic feedback_clk;
+
+  xpic_clock_gate u_gate_feedback (
+    .clk       (clk),
+    .enable    (e4_last | clear),
+    .scan_en   (scan_en),
+    .gated_clk (feedback_clk)
+  );
+
+  always_ff @(posedge feedback_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      feedback_direct_i <= 25'd0;
+      feedback_direct_q <= 25'd0;
+      feedback_all_i    <= 25'd0;
+      feedback_all_q    <= 25'd0;
+    end else if (clear) begin
+      feedback_direct_i <= 25'd0;
+      feedback_direct_q <= 25'd0;
+      feedback_all_i    <= 25'd0;
+      feedback_all_q    <= 25'd0;
+    end else begin
+      feedback_direct_i <= {sum_direct_i, 5'd0};
+      feedback_direct_q <= {sum_direct_q, 5'd0};
+      feedback_all_i    <= {20'(sum_direct_i + sum_cross_i), 5'd0};
+      feedback_all_q    <= {20'(sum_direct_q + sum_cross_q), 5'd0};
+    end
+  end
+
+  // Taps ahead
+
+  logic        ahead_active_q;
+  logic [2:0]  ahead_slot_q;
+  logic        ahead_resync_q;
+  logic        ahead_go;
+  logic [2:0]  ahead_slot;
+  logic        ahead_resync;
+  logic        g1_valid;
+  logic [2:0]  g1_slot;
+  logic        g1_resync;
+  logic [31:0] g1_word;
+  logic [35:0] g1_product;
+  logic [31:0] ahead_updated;
+
+  assign ahead_go     = ahead_start | resync_start | ahead_active_q;
+  assign ahead_slot   = ahead_active_q ? ahead_slot_q : 3'd0;
+  assign ahead_resync = ahead_active_q ? ahead_resync_q : resync_start;
+
+  logic ahead_control_clk;
+
+  xpic_clock_gate u_gate_ahead_control (
+    .clk       (clk),
+    .enable    (ahead_go | g1_valid),
+    .scan_en   (scan_en),
+    .gated_clk (ahead_control_clk)
+  );
+
+  always_ff @(posedge ahead_control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ahead_active_q <= 1'b0;
+      ahead_slot_q   <= 3'd0;
+      ahead_resync_q <= 1'b0;
+      g1_valid       <= 1'b0;
+      g1_slot        <= 3'd0;
+      g1_resync      <= 1'b0;
+    end else begin
+      ahead_active_q <= ahead_go & (ahead_slot != 3'd7);
+      ahead_slot_q   <= ahead_slot + 3'd1;
+      ahead_resync_q <= ahead_resync;
+      g1_valid       <= ahead_go;
+      g1_slot        <= ahead_slot;
+      g1_resync      <= ahead_resync;
+    end
+  end
+
+  // G1: the tap ahead, or at a resync the tap in use after the error of two
+  // symbols back, and the correlation with the last error
+  logic g1_clk;
+
+  xpic_clock_gate u_gate_g1 (
+    .clk       (clk),
+    .enable    (ahead_go),
+    .scan_en   (scan_en),
+    .gated_clk (g1_clk)
+  );
+
+  always_ff @(posedge g1_clk) begin
+    g1_word    <= ahead_resync ? e2_updated : taps_ahead[word_of(ahead_slot)];
+    g1_product <= correlate(error_now, ahead_slot[0] ? pick(history_v, j_of(ahead_slot[2:1]))
+                                                     : pick(history_h, j_of(ahead_slot[2:1])));
+  end
+
+  // G2: write back
+  assign ahead_updated = update_on(settings_now[5], settings_now[4], g1_slot[0]) ? apply(g1_word, g1_product, settings_now[3:0])
+                                                             : g1_word;
+
+  logic [7:0] ahead_clk;
+
+  for (genvar w = 0; w < 8; w++) begin : g_ahead
+    xpic_clock_gate u_gate_word (
+      .clk       (clk),
+      .enable    (clear | (g1_valid & (word_of(g1_slot) == 3'(w)))),
+      .scan_en   (scan_en),
+      .gated_clk (ahead_clk[w])
+    );
+
+    logic [31:0] word_q;
+
+    always_ff @(posedge ahead_clk[w]) begin
+      if (clear)
+        word_q <= 32'd0;
+      else
+        word_q <= ahead_updated;
+    end
+
+    assign taps_ahead[w] = word_q;
+  end
+
+  assign ahead_last = g1_valid & ~g1_resync & (g1_slot == 3'd7);
+
+endmodule
