@@ -101,9 +101,7 @@ module xpic #(
   logic        accept;
   logic        drained;
   logic [31:0] symbols;
-  logic [7:0]  bank_active;
-  logic [7:0]  bank_next;
-  logic [7:0]  bank_shadow;
+  logic [3:0]  bank_active;
   logic        flag_early;
   logic        flag_not_ready;
   logic        snap_skip;
@@ -168,7 +166,7 @@ module xpic #(
   logic [3:0]  lane_read;
   logic        addr_load;
   logic [3:0]  addr_tap_next;
-  logic [7:0]  addr_bank_next;
+  logic [3:0]  addr_bank_next;
   logic [1:0]  hist_read;
   logic [3:0]  hist_addr_next;
   logic [3:0]  hist_write_addr;
@@ -217,8 +215,6 @@ module xpic #(
     .hist_addr_next   (hist_addr_next),
     .hist_write_addr  (hist_write_addr),
     .bank_active      (bank_active),
-    .bank_next        (bank_next),
-    .bank_shadow      (bank_shadow),
     .pass_update      (pass_update),
     .pass_mu          (pass_mu),
     .pass_runup       (pass_runup),
@@ -333,14 +329,13 @@ module xpic #(
     .read           (lane_read[HH]),
     .addr_load      (addr_load),
     .addr_tap_next  (addr_tap_next),
-    .addr_bank_next (addr_bank_next[2*HH +: 2]),
+    .addr_bank_next (addr_bank_next[HH]),
     .accept_q       (accept_q),
     .sample         (sample_h),
     .update_valid   (update_valid[HH]),
     .update_addr    (update_addr[HH]),
     .update_data    (update_data[HH]),
-    .bank_active    (bank_active[2*HH +: 2]),
-    .bank_shadow    (bank_shadow[2*HH +: 2]),
+    .bank_active    (bank_active[HH]),
     .ring_request   (lane_request[HH]),
     .ring_write     (lane_write),
     .ring_shadow    (lane_shadow),
@@ -364,14 +359,13 @@ module xpic #(
     .read           (lane_read[HV]),
     .addr_load      (addr_load),
     .addr_tap_next  (addr_tap_next),
-    .addr_bank_next (addr_bank_next[2*HV +: 2]),
+    .addr_bank_next (addr_bank_next[HV]),
     .accept_q       (accept_q),
     .sample         (sample_v),
     .update_valid   (update_valid[HV]),
     .update_addr    (update_addr[HV]),
     .update_data    (update_data[HV]),
-    .bank_active    (bank_active[2*HV +: 2]),
-    .bank_shadow    (bank_shadow[2*HV +: 2]),
+    .bank_active    (bank_active[HV]),
     .ring_request   (lane_request[HV]),
     .ring_write     (lane_write),
     .ring_shadow    (lane_shadow),
@@ -395,14 +389,13 @@ module xpic #(
     .read           (lane_read[VH]),
     .addr_load      (addr_load),
     .addr_tap_next  (addr_tap_next),
-    .addr_bank_next (addr_bank_next[2*VH +: 2]),
+    .addr_bank_next (addr_bank_next[VH]),
     .accept_q       (accept_q),
     .sample         (sample_h),
     .update_valid   (update_valid[VH]),
     .update_addr    (update_addr[VH]),
     .update_data    (update_data[VH]),
-    .bank_active    (bank_active[2*VH +: 2]),
-    .bank_shadow    (bank_shadow[2*VH +: 2]),
+    .bank_active    (bank_active[VH]),
     .ring_request   (lane_request[VH]),
     .ring_write     (lane_write),
     .ring_shadow    (lane_shadow),
@@ -426,14 +419,13 @@ module xpic #(
     .read           (lane_read[VV]),
     .addr_load      (addr_load),
     .addr_tap_next  (addr_tap_next),
-    .addr_bank_next (addr_bank_next[2*VV +: 2]),
+    .addr_bank_next (addr_bank_next[VV]),
     .accept_q       (accept_q),
     .sample         (sample_v),
     .update_valid   (update_valid[VV]),
     .update_addr    (update_addr[VV]),
     .update_data    (update_data[VV]),
-    .bank_active    (bank_active[2*VV +: 2]),
-    .bank_shadow    (bank_shadow[2*VV +: 2]),
+    .bank_active    (bank_active[VV]),
     .ring_request   (lane_request[VV]),
     .ring_write     (lane_write),
     .ring_shadow    (lane_shadow),
@@ -585,7 +577,7 @@ module xpic #(
       .update      ({pass_update[HV], pass_update[HH]}),
       .mu          (pass_mu),
       .runup       (pass_runup),
-      .bank        ({bank_next[2*HV +: 2], bank_next[2*HH +: 2]}),
+      .bank        ({~bank_active[HV], ~bank_active[HH]}),
       .tap         ({tap[HV], tap[HH]}),
       .sample      ({history_v, history_h}),
       .write       ({update_valid[HV], update_valid[HH]}),
@@ -607,7 +599,7 @@ module xpic #(
       .update      ({pass_update[VH], pass_update[VV]}),
       .mu          (pass_mu),
       .runup       (pass_runup),
-      .bank        ({bank_next[2*VH +: 2], bank_next[2*VV +: 2]}),
+      .bank        ({~bank_active[VH], ~bank_active[VV]}),
       .tap         ({tap[VH], tap[VV]}),
       .sample      ({history_h, history_v}),
       .write       ({update_valid[VH], update_valid[VV]}),
@@ -632,7 +624,7 @@ module xpic #(
       .update      (pass_update[HH]),
       .mu          (pass_mu),
       .runup       (pass_runup),
-      .bank        (bank_next[2*HH +: 2]),
+      .bank        (~bank_active[HH]),
       .tap         (tap[HH]),
       .sample      (history_h),
       .write       (update_valid[HH]),
@@ -652,7 +644,7 @@ module xpic #(
       .update      (pass_update[HV]),
       .mu          (pass_mu),
       .runup       (pass_runup),
-      .bank        (bank_next[2*HV +: 2]),
+      .bank        (~bank_active[HV]),
       .tap         (tap[HV]),
       .sample      (history_v),
       .write       (update_valid[HV]),
@@ -672,7 +664,7 @@ module xpic #(
       .update      (pass_update[VH]),
       .mu          (pass_mu),
       .runup       (pass_runup),
-      .bank        (bank_next[2*VH +: 2]),
+      .bank        (~bank_active[VH]),
       .tap         (tap[VH]),
       .sample      (history_h),
       .write       (update_valid[VH]),
@@ -692,7 +684,7 @@ module xpic #(
       .update      (pass_update[VV]),
       .mu          (pass_mu),
       .runup       (pass_runup),
-      .bank        (bank_next[2*VV +: 2]),
+      .bank        (~bank_active[VV]),
       .tap         (tap[VV]),
       .sample      (history_v),
       .write       (update_valid[VV]),

@@ -44,7 +44,8 @@ module xpic_fbm (
   output logic [31:0]  tap_rdata
 );
 
-  // histories
+  // Histories. Errors before the first symbol count as zero, and the step
+  // that goes with them must still be a valid one so that zero rounds to zero.
   logic [17:0] history_h [6];
   logic [17:0] history_v [6];
   logic [11:0] error_now_h;
@@ -73,8 +74,8 @@ module xpic_fbm (
       error_now_v   <= 12'd0;
       error_prev_h  <= 12'd0;
       error_prev_v  <= 12'd0;
-      settings_now  <= 6'd0;
-      settings_prev <= 6'd0;
+      settings_now  <= {2'b00, 4'd10};
+      settings_prev <= {2'b00, 4'd10};
     end else begin
       history_h[0] <= extended_h;
       history_v[0] <= extended_v;

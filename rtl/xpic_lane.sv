@@ -20,7 +20,7 @@ module xpic_lane #(
   input  logic        read,
   input  logic        addr_load,
   input  logic [3:0]  addr_tap_next,
-  input  logic [1:0]  addr_bank_next,
+  input  logic        addr_bank_next,
   input  logic        accept_q,
   input  logic [19:0] sample,
 
@@ -30,8 +30,7 @@ module xpic_lane #(
   input  logic [31:0] update_data,
 
   // register ring
-  input  logic [1:0]  bank_active,
-  input  logic [1:0]  bank_shadow,
+  input  logic        bank_active,
   input  logic        ring_request,
   input  logic        ring_write,
   input  logic        ring_shadow,
@@ -64,9 +63,9 @@ module xpic_lane #(
 
   always_ff @(posedge addr_clk or negedge rst_n) begin
     if (!rst_n)
-      a_addr_q <= 8'd11;
+      a_addr_q <= 8'd0;
     else
-      a_addr_q <= {2'b00, addr_bank_next, addr_tap_next};
+      a_addr_q <= {3'b000, addr_bank_next, addr_tap_next};
   end
 
   // Port B
@@ -306,7 +305,7 @@ module xpic_lane #(
 
   // Register ring
 
-  assign ring_addr = {2'b00, ring_shadow_q ? bank_shadow : bank_active, ring_tap_q};
+  assign ring_addr = {3'b000, bank_active ^ ring_shadow_q, ring_tap_q};
   assign a_hit     = pending_q & ~ring_write_q & read & (a_addr_q == ring_addr);
   assign ring_try  = pending_q & ~a_hit & ~b_issued_q & ~b_catch_q & ~init_q & ~update_valid;
 

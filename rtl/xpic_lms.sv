@@ -20,7 +20,7 @@ module xpic_lms #(
   input  logic [LANES-1:0]    update,
   input  logic [3:0]          mu,
   input  logic                runup,
-  input  logic [2*LANES-1:0]  bank,
+  input  logic [LANES-1:0]    bank,
 
   input  logic [32*LANES-1:0] tap,
   input  logic [20*LANES-1:0] sample,
@@ -90,11 +90,11 @@ module xpic_lms #(
   logic       sel3;
   logic       sel4;
   logic       sel5;
-  logic [1:0] bank1_q;
-  logic [1:0] bank2_q;
-  logic [1:0] bank3_q;
-  logic [1:0] bank4_q;
-  logic [1:0] bank5_q;
+  logic       bank1_q;
+  logic       bank2_q;
+  logic       bank3_q;
+  logic       bank4_q;
+  logic       bank5_q;
   logic       any_valid;
 
   assign any_valid = rd_en_q | valid1 | valid2 | valid3 | valid4 | valid5;
@@ -130,16 +130,16 @@ module xpic_lms #(
       sel3    <= 1'b0;
       sel4    <= 1'b0;
       sel5    <= 1'b0;
-      bank1_q <= 2'd0;
-      bank2_q <= 2'd0;
-      bank3_q <= 2'd0;
-      bank4_q <= 2'd0;
-      bank5_q <= 2'd0;
+      bank1_q <= 1'b0;
+      bank2_q <= 1'b0;
+      bank3_q <= 1'b0;
+      bank4_q <= 1'b0;
+      bank5_q <= 1'b0;
     end else begin
       valid1  <= rd_en_q & (|update);
       tap1_q  <= rd_tap_q;
       sel1    <= sel_next;
-      bank1_q <= sel_next ? bank[2*(LANES-1) +: 2] : bank[1:0];
+      bank1_q <= sel_next ? bank[LANES-1] : bank[0];
       valid2  <= valid1;
       tap2_q  <= tap1_q;
       sel2    <= sel1;
@@ -186,7 +186,7 @@ module xpic_lms #(
 
   always_ff @(posedge mu_pass_clk or negedge rst_n) begin
     if (!rst_n)
-      mu_pass <= 4'd10;
+      mu_pass <= 4'd0;
     else
       mu_pass <= mu;
   end
@@ -277,7 +277,7 @@ module xpic_lms #(
     assign write[1] = valid5 & sel5;
   end
 
-  assign write_addr = {2'b00, bank5_q, tap5_q};
+  assign write_addr = {3'b000, bank5_q, tap5_q};
   assign write_data = updated;
 
 endmodule

@@ -37,7 +37,7 @@ module xpic_regs (
   input  logic        accept,
   input  logic        drained,
   input  logic [31:0] symbols,
-  input  logic [7:0]  bank_active,
+  input  logic [3:0]  bank_active,
   input  logic        flag_early,
   input  logic        flag_not_ready,
   input  logic        flag_export_skip,
@@ -122,7 +122,7 @@ module xpic_regs (
   endfunction
 
   assign init_start      = write_ctrl & cmd_wdata[8];
-  assign enable_next     = write_ctrl ? (cmd_wdata[0] & ~cmd_wdata[8]) : enable_q;
+  assign enable_next     = write_ctrl ? cmd_wdata[0] : enable_q;
   assign copolar_next    = write_ctrl ? cmd_wdata[2] : copolar_q;
   assign ffe_freeze_next = write_ctrl ? cmd_wdata[3] : ffe_freeze_q;
   assign mu_next         = write_step ? at_least_4(cmd_wdata[3:0]) : mu_q;
@@ -131,7 +131,7 @@ module xpic_regs (
 
   xpic_clock_gate u_gate_settings (
     .clk       (clk),
-    .enable    (write_ctrl | write_step | write_export),
+    .enable    (write_ctrl | write_export),
     .scan_en   (scan_en),
     .gated_clk (settings_clk)
   );
@@ -143,8 +143,6 @@ module xpic_regs (
       copolar_q       <= 1'b0;
       ffe_freeze_q    <= 1'b0;
       fb_freeze_q     <= 1'b0;
-      mu_q            <= 4'd10;
-      mu_fb_q         <= 4'd10;
       export_interval <= 16'd0;
     end else begin
       if (write_ctrl) begin
@@ -154,12 +152,21 @@ module xpic_regs (
         ffe_freeze_q <= cmd_wdata[3];
         fb_freeze_q  <= cmd_wdata[4];
       end
-      if (write_step) begin
-        mu_q    <= mu_next;
-        mu_fb_q <= at_least_4(cmd_wdata[11:8]);
-      end
       if (write_export)
         export_interval <= cmd_wdata[15:0];
+    end
+  end
+
+  // The step sizes reset to a value other than zero, so they stay on the
+  // free-running clock: a reset held from power-up then sets them at the
+  // first edge even where no reset edge is seen.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mu_q    <= 4'd10;
+      mu_fb_q <= 4'd10;
+    end else if (write_step) begin
+      mu_q    <= mu_next;
+      mu_fb_q <= at_least_4(cmd_wdata[11:8]);
     end
   end
 
@@ -214,7 +221,7 @@ module xpic_regs (
       ADDR_EXPORT:  register_data = {16'd0, export_interval};
       ADDR_STATUS:  register_data = {22'd0, running_q, init_q, 4'd0, sticky_q};
       ADDR_SYMBOLS: register_data = symbols;
-      ADDR_BANKS:   register_data = {24'd0, bank_active};
+      ADDR_BANKS:   register_data = {28'd0, bank_active};
       ADDR_ID:      register_data = ID_VALUE;
       default:      register_data = 32'd0;
     endcase

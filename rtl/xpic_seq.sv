@@ -1,9 +1,9 @@
 // Sequencer. It runs one pass of 12 tap reads a symbol in every lane, taps 11
 // to 1 ahead of the sample and tap 0 last, and accepts a sample only while
-// every lane waits at tap 0. It keeps the three banks of each tap RAM (active,
-// next and shadow, rotated when a pass that wrote the next bank completes),
-// the symbol count, the settings that travel with each pass and symbol, and
-// the 256-cycle initialization of the six RAMs.
+// every lane waits at tap 0. It keeps the active bank of each tap RAM, swapped
+// when a pass that wrote the other bank completes, the symbol count, the
+// settings that travel with each pass and symbol, and the 256-cycle
+// initialization of the six RAMs.
 
 module xpic_seq #(
   parameter int LMS_LANES = 4
@@ -39,15 +39,13 @@ module xpic_seq #(
   output logic [3:0]  lane_read,
   output logic        addr_load,
   output logic [3:0]  addr_tap_next,
-  output logic [7:0]  addr_bank_next,
+  output logic [3:0]  addr_bank_next,
   output logic [1:0]  hist_read,
   output logic [3:0]  hist_addr_next,
   output logic [3:0]  hist_write_addr,
 
-  // banks, two bits a lane, HH in [1:0]
-  output logic [7:0]  bank_active,
-  output logic [7:0]  bank_next,
-  output logic [7:0]  bank_shadow,
+  // active bank of each lane, HH in [0]
+  output logic [3:0]  bank_active,
 
   // settings of the pass in progress
   output logic [3:0]  pass_update,
@@ -97,7 +95,7 @@ module xpic_seq #(
   logic [3:0]  lane_on_next;
   logic [3:0]  update_next;
   logic [1:0]  hist_need_q;
-  logic [1:0]  active_q [4];
+  logic [3:0]  active_q;
   logic [4:0]  drain_count;
 
   // sample valid next to the pin
@@ -219,9 +217,9 @@ module xpic_seq #(
 
   always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
-      lane_on_q   <= 4'b1111;
+      lane_on_q   <= 4'b0000;
       pass_update <= 4'b0000;
-      pass_mu     <= 4'd10;
+      pass_mu     <= 4'd0;
       pass_runup  <= 1'b0;
       hist_need_q <= 2'b00;
     end else begin
@@ -237,7 +235,7 @@ module xpic_seq #(
   assign lane_read = {4{rd_en_q}} & lane_on_q;
   assign hist_read = {2{rd_en_q}} & hist_need_q;
 
-  // banks: active r, next r+1, shadow r+2, modulo 3
+  // banks
   logic bank_clk;
 
   xpic_clock_gate u_gate_bank (
@@ -248,30 +246,15 @@ module xpic_seq #(
   );
 
   always_ff @(posedge bank_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int lane = 0; lane < 4; lane++)
-        active_q[lane] <= 2'd0;
-    end else begin
-      for (int lane = 0; lane < 4; lane++) begin
-        if (init_start)
-          active_q[lane] <= 2'd0;
-        else if (pass_update[lane])
-          active_q[lane] <= bump(active_q[lane]);
-      end
-    end
+    if (!rst_n)
+      active_q <= 4'b0000;
+    else if (init_start)
+      active_q <= 4'b0000;
+    else
+      active_q <= active_q ^ pass_update;
   end
 
-  function automatic logic [1:0] bump(input logic [1:0] bank);
-    bump = (bank == 2'd2) ? 2'd0 : bank + 2'd1;
-  endfunction
-
-  always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      bank_active[2*lane +: 2] = active_q[lane];
-      bank_next[2*lane +: 2]   = bump(active_q[lane]);
-      bank_shadow[2*lane +: 2] = bump(bump(active_q[lane]));
-    end
-  end
+  assign bank_active = active_q;
 
   // Port A addresses. The address registers at the RAM pins are loaded one
   // edge ahead of each read. After tap 0 they are preloaded with tap 11 of
@@ -282,17 +265,14 @@ module xpic_seq #(
 
   always_comb begin
     addr_tap_next  = 4'd11;
+    addr_bank_next = active_q;
     hist_addr_next = symbol_q[3:0] - 4'd13;
-    for (int lane = 0; lane < 4; lane++)
-      addr_bank_next[2*lane +: 2] = active_q[lane];
     if (rd_en_q && rd_tap_q != 4'd0) begin
       addr_tap_next  = rd_tap_q - 4'd1;
       hist_addr_next = symbol_q[3:0] - 4'd1 - rd_tap_q;
     end else if (rd_en_q) begin
+      addr_bank_next = active_q ^ pass_update;
       hist_addr_next = symbol_q[3:0] - 4'd12;
-      for (int lane = 0; lane < 4; lane++)
-        if (pass_update[lane])
-          addr_bank_next[2*lane +: 2] = bump(active_q[lane]);
     end
   end
 
@@ -313,7 +293,7 @@ module xpic_seq #(
       symbol_copolar   <= 1'b0;
       symbol_cross_on  <= 1'b0;
       symbol_fb_freeze <= 1'b0;
-      symbol_mu_fb     <= 4'd10;
+      symbol_mu_fb     <= 4'd0;
       symbol_export    <= 16'd0;
     end else begin
       symbol_index     <= symbol_q;

@@ -85,7 +85,7 @@ module xpic_smp (
   always_ff @(posedge select_clk or negedge rst_n) begin
     if (!rst_n) begin
       select_go  <= 1'b0;
-      select_tap <= 4'd1;
+      select_tap <= 4'd0;
     end else begin
       select_go  <= rd_en_q & (rd_tap_q != 4'd0);
       select_tap <= rd_tap_q;
