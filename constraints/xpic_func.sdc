@@ -22,11 +22,11 @@ set_clock_uncertainty -setup 0.225 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # test controls
-# The flow leaves test_mode and scan_en free, so that scan paths are timed and get their hold repair
-# together with the functional ones; sign-off holds them low in this mode.
+# test_mode is low in use; it only lets the tester hold the resets from the pins
+set_case_analysis 0 [port_list test_mode]
+# The flow leaves scan_en free, so that the shift paths are timed and get their hold repair together
+# with the functional ones. Sign-off holds it low in this mode.
 if {[info exists ::env(SIGNOFF_MODE)]} {
-    # test_mode is low in use
-    set_case_analysis 0 [port_list test_mode]
     # scan_en is low in use
     set_case_analysis 0 [port_list scan_en]
 }

@@ -1,4 +1,4 @@
-# SRAM placement from the data flow, by instance name
+# SRAM placement from the data flow, by instance name (tap_hh, or the RAM of u_lane_hh)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -18,7 +18,8 @@ set macros {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach role {tap_hh tap_hv tap_vh tap_vv hist_h hist_v} {
-        if {[string match "*${role}*" [$inst getName]]} {
+        set unit [string map {tap_ lane_} $role]
+        if {[string match "*${role}*" [$inst getName]] || [string match "*u_${unit}.*" [$inst getName]]} {
             if {[dict exists $macros $role]} {
                 error "macros.tcl: both [[dict get $macros $role] getName] and [$inst getName] match $role"
             }

@@ -206,7 +206,8 @@ class Checker:
     def macro_places(self):
         roles = {}
         for role in ("tap_hh", "tap_hv", "tap_vh", "tap_vv", "hist_h", "hist_v"):
-            found = [name for name in self.macros if role in name]
+            unit = "u_" + role.replace("tap_", "lane_") + "."
+            found = [name for name in self.macros if role in name or unit in name]
             self.expect(len(found) == 1, f"{len(found)} SRAMs named like {role}")
             if len(found) == 1:
                 roles[role] = found[0]
