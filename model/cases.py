@@ -63,6 +63,7 @@ class Run:
         self.taps = []
         self.flags = 0
         self.results = []
+        self.ready_changes = []
         self.saturated = {"ffe": 0, "feedback": 0, "filter": 0}
 
         # timeline
@@ -239,7 +240,7 @@ class Run:
         self.decisions.append(decision_words(result))
         if snapshot is not None:
             index, words = snapshot
-            self.frames.append([0, index, self.segment, words])
+            self.frames.append([0, index, self.segment, words, len(self.decisions) - 1])
         return result
 
     def sample(self, sample_h, sample_v, cycle=None, gap=12, accepted=True,
@@ -264,7 +265,36 @@ class Run:
             self._step(sample_h, sample_v, False)
 
     def ready(self, mode, seed=1, cycle=None):
-        self.stim.append([S_READY, self.cycle if cycle is None else cycle, mode, seed])
+        cycle = self.cycle if cycle is None else cycle
+        self.stim.append([S_READY, cycle, mode, seed])
+        self.ready_changes.append((cycle, mode))
+
+    def _ready_high(self, first, last):
+        mode = 0
+        for cycle, new in self.ready_changes:
+            if cycle <= first:
+                mode = new
+            elif cycle <= last:
+                return False
+        return mode == 1
+
+    def _mark_skips(self):
+        """Snapshots less than 19 cycles after the last one sent are skipped."""
+        last = None
+        segment = None
+        for entry in self.frames:
+            flags, index, frame_segment, words, absolute = entry
+            cycle = self.accepted_cycles[absolute]
+            if frame_segment != segment:
+                last = None
+                segment = frame_segment
+            if flags & 1 or cycle is None:
+                last = None
+                continue
+            if last is not None and self._ready_high(last, cycle) and cycle - last < 19:
+                entry[0] |= 2
+                continue
+            last = cycle
 
     def test_mode(self, value, cycle=None):
         self.stim.append([S_TEST_MODE, self.cycle if cycle is None else cycle, value])
@@ -302,6 +332,7 @@ class Run:
         self.frame(ID, fall=max(self.next_fall, self.fall_at_or_after_cycle(self.cycle)))
         self.cycle = max(self.cycle, self.exec_cycle(self.ring[-1][1])) + tail
         self._close_segment()
+        self._mark_skips()
         self.stim.append([S_END, self.cycle])
         self.ring.append([R_END])
 
@@ -313,7 +344,7 @@ class Run:
             if old.endswith(".hex"):
                 os.remove(os.path.join(folder, old))
         frames = []
-        for flags, index, segment, words in self.frames:
+        for flags, index, segment, words, _ in self.frames:
             frames.append([(flags << 24) | ((segment & 0xFF) << 16) | (index & 0xFFFF)] + words)
         stim = sorted(self.stim[:-1], key=self._op_time) + [self.stim[-1]]
         header = [len(stim), len(self.ring), len(self.decisions), len(frames),

@@ -26,6 +26,7 @@ def start(run):
     """Both resets from time zero, then the core's own initialization."""
     run.core_reset(0, 10)
     run.ring_reset(0, ring_edge(2) + 20)
+    run.ready(1, cycle=12)
     run.next_fall = FIRST_FALL
 
 
@@ -538,7 +539,6 @@ def ring():
 def export():
     run = Run("export")
     setup(run, ENABLE | PRECODE, export=4)
-    run.ready(1)
     transmitter = Transmitter(91)
     first_cycle = run.cycle + 12
     low_from, low_to = 500, 600
@@ -552,7 +552,8 @@ def export():
     def high_ready(run):
         run.ready(1)
 
-    stream(run, transmitter, 800, changes=[(200, EXPORT, 16), (640, EXPORT, 2), (700, EXPORT, 5)],
+    stream(run, transmitter, 860, changes=[(200, EXPORT, 16), (640, EXPORT, 2), (700, EXPORT, 5),
+                                           (760, EXPORT, 1), (800, EXPORT, 3)],
            actions={220: random_ready, 400: high_ready, low_from: low_ready, low_to: high_ready})
     for entry in run.frames:
         if low_from - 20 <= entry[1] <= low_to + 4:

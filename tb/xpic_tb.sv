@@ -90,6 +90,7 @@ module xpic_tb;
 
   // results
   int errors = 0;
+  logic verbose = $test$plusargs("verbose");
   int cycle = -1;
   int ring_rise = -1;
 
@@ -227,8 +228,10 @@ module xpic_tb;
     int index;
     int expected_number;
     index = frame_buffer[0][15:0];
-    while (frame_next < frame_count && frames[17 * frame_next][15:0] != index[15:0]
-           && frames[17 * frame_next][24])
+    if (verbose)
+      $display("frame %0d of symbol %0d at cycle %0d", frame_buffer[0][31:16], index, cycle);
+    while (frame_next < frame_count && (frames[17 * frame_next][25]
+           || (frames[17 * frame_next][15:0] != index[15:0] && frames[17 * frame_next][24])))
       frame_next++;
     if (frame_next >= frame_count || frames[17 * frame_next][15:0] != index[15:0]) begin
       fail($sformatf("frame with header %08h not expected", frame_buffer[0]));
@@ -538,7 +541,7 @@ module xpic_tb;
     if (stim_done) begin
       if (decisions != dec_count)
         fail($sformatf("%0d decisions, expected %0d", decisions, dec_count));
-      while (frame_next < frame_count && frames[17 * frame_next][24])
+      while (frame_next < frame_count && frames[17 * frame_next][25:24] != 2'b00)
         frame_next++;
       if (frame_next < frame_count)
         fail($sformatf("snapshot of symbol %0d never arrived (%0d frames seen)",
