@@ -301,6 +301,7 @@ module xpic_tb;
   end
 
   // sample schedule
+  logic ring_done = 1'b0;
   int here = -1;
   int stim_done = 0;
   real idle_start = -1.0;
@@ -437,7 +438,6 @@ module xpic_tb;
   end
 
   // ring schedule
-  logic ring_done = 1'b0;
   logic [39:0] received;
   int executed_count = 0;
   int previous = -1;
