@@ -9,13 +9,19 @@ if [ ${#runs[@]} -eq 0 ]; then
 fi
 
 command -v poppy >/dev/null || { echo "poppy not found"; exit 1; }
-sram="${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
-[ -f "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" ] || { echo "SRAM model not found in $sram"; exit 1; }
+kit="${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref"
+sram="$kit/sg13g2_sram/verilog"
+cells="$kit/sg13g2_stdcell/verilog"
+for model in "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$cells/sg13g2_stdcell.v"; do
+    [ -f "$model" ] || { echo "kit model not found: $model"; exit 1; }
+done
 
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 {
     echo "-DFUNCTIONAL"
+    echo "$cells/sg13g2_udp.v"
+    echo "$cells/sg13g2_stdcell.v"
     echo "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
     echo "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
     sed -e 's|//.*||; s|#.*||' rtl/files.f | grep -v '^[[:space:]]*$'
