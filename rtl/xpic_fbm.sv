@@ -94,17 +94,17 @@ module xpic_fbm (
 
   // sweep starts
   logic       ahead_start;
-  logic [1:0] runup_delay;
+  logic [2:0] runup_delay;
   logic [15:0] event_symbol;
   logic        event_parity;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ahead_start <= 1'b0;
-      runup_delay <= 2'b00;
+      runup_delay <= 3'b000;
     end else begin
       ahead_start <= error_valid;
-      runup_delay <= {runup_delay[0], runup_start_q};
+      runup_delay <= {runup_delay[1:0], runup_start_q};
     end
   end
 
@@ -145,7 +145,7 @@ module xpic_fbm (
     .use_start         (accept_q),
     .runup_start       (runup_start_q),
     .ahead_start       (ahead_start),
-    .resync_start      (runup_delay[1]),
+    .resync_start      (runup_delay[2]),
     .error_now         (error_now_h),
     .settings_now      (settings_now),
     .error_prev        (error_prev_h),
@@ -176,7 +176,7 @@ module xpic_fbm (
     .use_start         (accept_q),
     .runup_start       (runup_start_q),
     .ahead_start       (ahead_start),
-    .resync_start      (runup_delay[1]),
+    .resync_start      (runup_delay[2]),
     .error_now         (error_now_v),
     .settings_now      (settings_now),
     .error_prev        (error_prev_v),

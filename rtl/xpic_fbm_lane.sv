@@ -91,25 +91,25 @@ module xpic_fbm_lane #(
     correlate  = {real_part, imag_part};
   endfunction
 
-  function automatic logic [15:0] step(
-    input logic signed [15:0] word,
-    input logic signed [17:0] product,
-    input logic [3:0]         shift
-  );
-    logic signed [18:0] rounded;
-    logic signed [18:0] total;
-    rounded = (19'(product) + (19'sd1 <<< (shift - 4'd1))) >>> shift;
-    total   = 19'(word) + rounded;
-    if (total > 19'sd32767)
-      step = 16'h7FFF;
-    else if (total < -19'sd32768)
-      step = 16'h8000;
-    else
-      step = total[15:0];
+  // rounded step of a correlation, each half of the word
+  function automatic logic [31:0] round_step(input logic [35:0] product, input logic [3:0] shift);
+    round_step[31:16] = 16'((19'(signed'(product[35:18])) + (19'sd1 <<< (shift - 4'd1))) >>> shift);
+    round_step[15:0]  = 16'((19'(signed'(product[17:0])) + (19'sd1 <<< (shift - 4'd1))) >>> shift);
   endfunction
 
-  function automatic logic [31:0] apply(input logic [31:0] word, input logic [35:0] product, input logic [3:0] shift);
-    apply = {step(word[31:16], product[35:18], shift), step(word[15:0], product[17:0], shift)};
+  function automatic logic [15:0] add_saturate(input logic signed [15:0] word, input logic signed [15:0] delta);
+    logic signed [16:0] total;
+    total = 17'(word) + 17'(delta);
+    if (total > 17'sd32767)
+      add_saturate = 16'h7FFF;
+    else if (total < -17'sd32768)
+      add_saturate = 16'h8000;
+    else
+      add_saturate = total[15:0];
+  endfunction
+
+  function automatic logic [31:0] apply(input logic [31:0] word, input logic [31:0] delta);
+    apply = {add_saturate(word[31:16], delta[31:16]), add_saturate(word[15:0], delta[15:0])};
   endfunction
 
   function automatic logic signed [11:0] round_tap(input logic signed [15:0] word);
@@ -152,30 +152,25 @@ module xpic_fbm_lane #(
   assign use_slot  = use_active_q ? use_slot_q : 3'd0;
   assign use_runup = use_active_q ? use_runup_q : runup_start;
 
-  logic        e1_valid;
-  logic [2:0]  e1_slot;
-  logic        e1_runup;
-  logic [31:0] e1_word;
-  logic [35:0] e1_product;
-  logic        e2_valid;
-  logic [2:0]  e2_slot;
-  logic        e2_runup;
-  logic [31:0] e2_cancel_word;
-  logic [31:0] e2_updated;
-  logic        e3_valid;
-  logic [2:0]  e3_slot;
-  logic [35:0] e3_term;
-  logic        e4_last;
-  logic [31:0] use_updated;
-  logic [9:0]  cancel_level;
-  logic [9:0]  level_h [6];
-  logic [9:0]  level_v [6];
+  // stage controls: read, round, write, cancel, sum
+  logic        read_valid;
+  logic [2:0]  read_slot;
+  logic        read_runup;
+  logic        round_valid;
+  logic [2:0]  round_slot;
+  logic        round_runup;
+  logic        write_valid;
+  logic [2:0]  write_slot;
+  logic        write_runup;
+  logic        cancel_valid;
+  logic [2:0]  cancel_slot;
+  logic        sum_last;
 
   logic use_control_clk;
 
   xpic_clock_gate u_gate_use_control (
     .clk       (clk),
-    .enable    (use_go | e1_valid | e2_valid | e3_valid | e4_last),
+    .enable    (use_go | read_valid | round_valid | write_valid | cancel_valid | sum_last),
     .scan_en   (scan_en),
     .gated_clk (use_control_clk)
   );
@@ -185,63 +180,95 @@ module xpic_fbm_lane #(
       use_active_q <= 1'b0;
       use_slot_q   <= 3'd0;
       use_runup_q  <= 1'b0;
-      e1_valid     <= 1'b0;
-      e1_slot      <= 3'd0;
-      e1_runup     <= 1'b0;
-      e2_valid     <= 1'b0;
-      e2_slot      <= 3'd0;
-      e2_runup     <= 1'b0;
-      e3_valid     <= 1'b0;
-      e3_slot      <= 3'd0;
-      e4_last      <= 1'b0;
+      read_valid   <= 1'b0;
+      read_slot    <= 3'd0;
+      read_runup   <= 1'b0;
+      round_valid  <= 1'b0;
+      round_slot   <= 3'd0;
+      round_runup  <= 1'b0;
+      write_valid  <= 1'b0;
+      write_slot   <= 3'd0;
+      write_runup  <= 1'b0;
+      cancel_valid <= 1'b0;
+      cancel_slot  <= 3'd0;
+      sum_last     <= 1'b0;
     end else begin
       use_active_q <= use_go & (use_slot != 3'd7);
       use_slot_q   <= use_slot + 3'd1;
       use_runup_q  <= use_runup;
-      e1_valid     <= use_go;
-      e1_slot      <= use_slot;
-      e1_runup     <= use_runup;
-      e2_valid     <= e1_valid;
-      e2_slot      <= e1_slot;
-      e2_runup     <= e1_runup;
-      e3_valid     <= e2_valid;
-      e3_slot      <= e2_slot;
-      e4_last      <= e3_valid & (e3_slot == 3'd7);
+      read_valid   <= use_go;
+      read_slot    <= use_slot;
+      read_runup   <= use_runup;
+      round_valid  <= read_valid;
+      round_slot   <= read_slot;
+      round_runup  <= read_runup;
+      write_valid  <= round_valid;
+      write_slot   <= round_slot;
+      write_runup  <= round_runup;
+      cancel_valid <= write_valid;
+      cancel_slot  <= write_slot;
+      sum_last     <= cancel_valid & (cancel_slot == 3'd7);
     end
   end
 
-  // E1: read the tap and correlate the error of two symbols back
-  logic e1_clk;
+  // read the tap and correlate the error of two symbols back
+  logic [31:0] read_word;
+  logic [35:0] read_product;
 
-  xpic_clock_gate u_gate_e1 (
+  logic read_clk;
+
+  xpic_clock_gate u_gate_read (
     .clk       (clk),
     .enable    (use_go),
     .scan_en   (scan_en),
-    .gated_clk (e1_clk)
+    .gated_clk (read_clk)
   );
 
-  always_ff @(posedge e1_clk) begin
-    e1_word    <= taps_use[word_of(use_slot)];
-    e1_product <= correlate(error_prev, use_slot[0] ? pick(history_v, j_of(use_slot[2:1]) + 3'd1)
-                                                    : pick(history_h, j_of(use_slot[2:1]) + 3'd1));
+  always_ff @(posedge read_clk) begin
+    read_word    <= taps_use[word_of(use_slot)];
+    read_product <= correlate(error_prev, use_slot[0] ? pick(history_v, j_of(use_slot[2:1]) + 3'd1)
+                                                      : pick(history_h, j_of(use_slot[2:1]) + 3'd1));
   end
 
-  // E2: update, written back except at a run-up
-  assign use_updated = update_on(settings_prev[5], settings_prev[4], e1_slot[0]) ? apply(e1_word, e1_product, settings_prev[3:0])
-                                                            : e1_word;
+  // rounding shift
+  logic [31:0] round_word;
+  logic [31:0] round_delta;
+  logic        round_on;
 
-  logic e2_clk;
+  logic round_clk;
 
-  xpic_clock_gate u_gate_e2 (
+  xpic_clock_gate u_gate_round (
     .clk       (clk),
-    .enable    (e1_valid),
+    .enable    (read_valid),
     .scan_en   (scan_en),
-    .gated_clk (e2_clk)
+    .gated_clk (round_clk)
   );
 
-  always_ff @(posedge e2_clk) begin
-    e2_cancel_word <= e1_runup ? e1_word : use_updated;
-    e2_updated     <= use_updated;
+  always_ff @(posedge round_clk) begin
+    round_word  <= read_word;
+    round_delta <= round_step(read_product, settings_prev[3:0]);
+    round_on    <= update_on(settings_prev[5], settings_prev[4], read_slot[0]);
+  end
+
+  // saturating add, written back except at a run-up
+  logic [31:0] use_updated;
+  logic [31:0] write_cancel_word;
+  logic [31:0] write_updated;
+
+  assign use_updated = round_on ? apply(round_word, round_delta) : round_word;
+
+  logic write_clk;
+
+  xpic_clock_gate u_gate_write (
+    .clk       (clk),
+    .enable    (round_valid),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_cancel_word <= round_runup ? round_word : use_updated;
+    write_updated     <= use_updated;
   end
 
   logic [7:0] use_write;
@@ -250,7 +277,7 @@ module xpic_fbm_lane #(
   always_comb begin
     for (int w = 0; w < 8; w++)
       use_write[w] = clear | (ring_write & (ring_word == 3'(w))) |
-                     (e1_valid & ~e1_runup & (word_of(e1_slot) == 3'(w)));
+                     (round_valid & ~round_runup & (word_of(round_slot) == 3'(w)));
   end
 
   for (genvar w = 0; w < 8; w++) begin : g_use
@@ -275,9 +302,13 @@ module xpic_fbm_lane #(
     assign taps_use[w] = word_q;
   end
 
-  // E3: feedback term of one tap. Decision n-j for the run-up symbol n, and
-  // n+1-j for the next symbol at a sample sweep, where j = 1 is the decision
-  // just made.
+  // Feedback term of one tap: decision n-j for the run-up symbol n, and n+1-j
+  // for the next symbol at a sample sweep, where j = 1 is the decision just
+  // made and the others are still in the history.
+  logic [9:0]  cancel_level;
+  logic [9:0]  level_h [6];
+  logic [9:0]  level_v [6];
+
   always_comb begin
     for (int k = 0; k < 6; k++) begin
       level_h[k] = {history_h[k][13:9], history_h[k][4:0]};
@@ -286,58 +317,64 @@ module xpic_fbm_lane #(
   end
 
   always_comb begin
-    if (e2_runup)
-      cancel_level = e2_slot[0] ? pick_level(level_v, j_of(e2_slot[2:1]) - 3'd1)
-                                : pick_level(level_h, j_of(e2_slot[2:1]) - 3'd1);
-    else if (j_of(e2_slot[2:1]) == 3'd1)
-      cancel_level = e2_slot[0] ? live_v : live_h;
+    if (write_runup)
+      cancel_level = write_slot[0] ? pick_level(level_v, j_of(write_slot[2:1]) - 3'd1)
+                                   : pick_level(level_h, j_of(write_slot[2:1]) - 3'd1);
+    else if (j_of(write_slot[2:1]) == 3'd1)
+      cancel_level = write_slot[0] ? live_v : live_h;
     else
-      cancel_level = e2_slot[0] ? pick_level(level_v, j_of(e2_slot[2:1]) - 3'd2)
-                                : pick_level(level_h, j_of(e2_slot[2:1]) - 3'd2);
+      cancel_level = write_slot[0] ? pick_level(level_v, j_of(write_slot[2:1]) - 3'd2)
+                                   : pick_level(level_h, j_of(write_slot[2:1]) - 3'd2);
   end
 
-  logic e3_clk;
+  logic [35:0] cancel_term;
 
-  xpic_clock_gate u_gate_e3 (
+  logic cancel_clk;
+
+  xpic_clock_gate u_gate_cancel (
     .clk       (clk),
-    .enable    (e2_valid),
+    .enable    (write_valid),
     .scan_en   (scan_en),
-    .gated_clk (e3_clk)
+    .gated_clk (cancel_clk)
   );
 
-  always_ff @(posedge e3_clk)
-    e3_term <= cancel(e2_cancel_word, cancel_level[9:5], cancel_level[4:0]);
+  always_ff @(posedge cancel_clk)
+    cancel_term <= cancel(write_cancel_word, cancel_level[9:5], cancel_level[4:0]);
 
-  // E4: sums over the direct and the cross taps
+  // sums over the direct and the cross taps
   logic signed [19:0] sum_direct_i;
   logic signed [19:0] sum_direct_q;
   logic signed [19:0] sum_cross_i;
   logic signed [19:0] sum_cross_q;
+  logic signed [19:0] term_i;
+  logic signed [19:0] term_q;
   logic               direct;
 
-  assign direct = (e3_slot[0] == OUTPUT_V);
+  assign direct = (cancel_slot[0] == OUTPUT_V);
+  assign term_i = 20'(signed'(cancel_term[35:18]));
+  assign term_q = 20'(signed'(cancel_term[17:0]));
 
-  logic e4_clk;
+  logic sum_clk;
 
-  xpic_clock_gate u_gate_e4 (
+  xpic_clock_gate u_gate_sum (
     .clk       (clk),
-    .enable    (e3_valid),
+    .enable    (cancel_valid),
     .scan_en   (scan_en),
-    .gated_clk (e4_clk)
+    .gated_clk (sum_clk)
   );
 
-  always_ff @(posedge e4_clk) begin
-    if (e3_slot == 3'd0) begin
-      sum_direct_i <= direct ? 20'(signed'(e3_term[35:18])) : 20'sd0;
-      sum_direct_q <= direct ? 20'(signed'(e3_term[17:0])) : 20'sd0;
-      sum_cross_i  <= direct ? 20'sd0 : 20'(signed'(e3_term[35:18]));
-      sum_cross_q  <= direct ? 20'sd0 : 20'(signed'(e3_term[17:0]));
+  always_ff @(posedge sum_clk) begin
+    if (cancel_slot == 3'd0) begin
+      sum_direct_i <= direct ? term_i : 20'sd0;
+      sum_direct_q <= direct ? term_q : 20'sd0;
+      sum_cross_i  <= direct ? 20'sd0 : term_i;
+      sum_cross_q  <= direct ? 20'sd0 : term_q;
     end else if (direct) begin
-      sum_direct_i <= sum_direct_i + 20'(signed'(e3_term[35:18]));
-      sum_direct_q <= sum_direct_q + 20'(signed'(e3_term[17:0]));
+      sum_direct_i <= sum_direct_i + term_i;
+      sum_direct_q <= sum_direct_q + term_q;
     end else begin
-      sum_cross_i <= sum_cross_i + 20'(signed'(e3_term[35:18]));
-      sum_cross_q <= sum_cross_q + 20'(signed'(e3_term[17:0]));
+      sum_cross_i <= sum_cross_i + term_i;
+      sum_cross_q <= sum_cross_q + term_q;
     end
   end
 
@@ -346,7 +383,7 @@ module xpic_fbm_lane #(
 
   xpic_clock_gate u_gate_feedback (
     .clk       (clk),
-    .enable    (e4_last | clear),
+    .enable    (sum_last | clear),
     .scan_en   (scan_en),
     .gated_clk (feedback_clk)
   );
@@ -378,22 +415,23 @@ module xpic_fbm_lane #(
   logic        ahead_go;
   logic [2:0]  ahead_slot;
   logic        ahead_resync;
-  logic        g1_valid;
-  logic [2:0]  g1_slot;
-  logic        g1_resync;
-  logic [31:0] g1_word;
-  logic [35:0] g1_product;
-  logic [31:0] ahead_updated;
 
   assign ahead_go     = ahead_start | resync_start | ahead_active_q;
   assign ahead_slot   = ahead_active_q ? ahead_slot_q : 3'd0;
   assign ahead_resync = ahead_active_q ? ahead_resync_q : resync_start;
 
+  logic        fetch_valid;
+  logic [2:0]  fetch_slot;
+  logic        fetch_resync;
+  logic        step_valid;
+  logic [2:0]  step_slot;
+  logic        step_resync;
+
   logic ahead_control_clk;
 
   xpic_clock_gate u_gate_ahead_control (
     .clk       (clk),
-    .enable    (ahead_go | g1_valid),
+    .enable    (ahead_go | fetch_valid | step_valid),
     .scan_en   (scan_en),
     .gated_clk (ahead_control_clk)
   );
@@ -403,51 +441,80 @@ module xpic_fbm_lane #(
       ahead_active_q <= 1'b0;
       ahead_slot_q   <= 3'd0;
       ahead_resync_q <= 1'b0;
-      g1_valid       <= 1'b0;
-      g1_slot        <= 3'd0;
-      g1_resync      <= 1'b0;
+      fetch_valid    <= 1'b0;
+      fetch_slot     <= 3'd0;
+      fetch_resync   <= 1'b0;
+      step_valid     <= 1'b0;
+      step_slot      <= 3'd0;
+      step_resync    <= 1'b0;
     end else begin
       ahead_active_q <= ahead_go & (ahead_slot != 3'd7);
       ahead_slot_q   <= ahead_slot + 3'd1;
       ahead_resync_q <= ahead_resync;
-      g1_valid       <= ahead_go;
-      g1_slot        <= ahead_slot;
-      g1_resync      <= ahead_resync;
+      fetch_valid    <= ahead_go;
+      fetch_slot     <= ahead_slot;
+      fetch_resync   <= ahead_resync;
+      step_valid     <= fetch_valid;
+      step_slot      <= fetch_slot;
+      step_resync    <= fetch_resync;
     end
   end
 
-  // G1: the tap ahead, or at a resync the tap in use after the error of two
+  // The tap ahead, or at a resync the tap in use after the error of two
   // symbols back, and the correlation with the last error
-  logic g1_clk;
+  logic [31:0] fetch_word;
+  logic [35:0] fetch_product;
 
-  xpic_clock_gate u_gate_g1 (
+  logic fetch_clk;
+
+  xpic_clock_gate u_gate_fetch (
     .clk       (clk),
     .enable    (ahead_go),
     .scan_en   (scan_en),
-    .gated_clk (g1_clk)
+    .gated_clk (fetch_clk)
   );
 
-  always_ff @(posedge g1_clk) begin
-    g1_word    <= ahead_resync ? e2_updated : taps_ahead[word_of(ahead_slot)];
-    g1_product <= correlate(error_now, ahead_slot[0] ? pick(history_v, j_of(ahead_slot[2:1]))
-                                                     : pick(history_h, j_of(ahead_slot[2:1])));
+  always_ff @(posedge fetch_clk) begin
+    fetch_word    <= ahead_resync ? write_updated : taps_ahead[word_of(ahead_slot)];
+    fetch_product <= correlate(error_now, ahead_slot[0] ? pick(history_v, j_of(ahead_slot[2:1]))
+                                                        : pick(history_h, j_of(ahead_slot[2:1])));
   end
 
-  // G2: write back
-  assign ahead_updated = update_on(settings_now[5], settings_now[4], g1_slot[0]) ? apply(g1_word, g1_product, settings_now[3:0])
-                                                             : g1_word;
+  // rounding shift
+  logic [31:0] step_word;
+  logic [31:0] step_delta;
+  logic        step_on;
 
-  logic [7:0] ahead_clk;
+  logic step_clk;
+
+  xpic_clock_gate u_gate_step (
+    .clk       (clk),
+    .enable    (fetch_valid),
+    .scan_en   (scan_en),
+    .gated_clk (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
+    step_word  <= fetch_word;
+    step_delta <= round_step(fetch_product, settings_now[3:0]);
+    step_on    <= update_on(settings_now[5], settings_now[4], fetch_slot[0]);
+  end
+
+  // saturating add and write back
+  logic [31:0] ahead_updated;
+  logic [7:0]  ahead_clk;
+
+  assign ahead_updated = step_on ? apply(step_word, step_delta) : step_word;
 
   for (genvar w = 0; w < 8; w++) begin : g_ahead
+    logic [31:0] word_q;
+
     xpic_clock_gate u_gate_word (
       .clk       (clk),
-      .enable    (clear | (g1_valid & (word_of(g1_slot) == 3'(w)))),
+      .enable    (clear | (step_valid & (word_of(step_slot) == 3'(w)))),
       .scan_en   (scan_en),
       .gated_clk (ahead_clk[w])
     );
-
-    logic [31:0] word_q;
 
     always_ff @(posedge ahead_clk[w]) begin
       if (clear)
@@ -459,6 +526,6 @@ module xpic_fbm_lane #(
     assign taps_ahead[w] = word_q;
   end
 
-  assign ahead_last = g1_valid & ~g1_resync & (g1_slot == 3'd7);
+  assign ahead_last = step_valid & ~step_resync & (step_slot == 3'd7);
 
 endmodule
