@@ -341,14 +341,16 @@ def resets():
     transmitter = Transmitter(71)
     stream(run, transmitter, 100)
 
-    def core_reset_in_traffic(access, value):
+    def core_reset_in_traffic(access, value, later=0, **check):
         last = run.cycle
         fall_time = clk_edge(last + 20) + 7
         rise_cycle = last + 60
         rise_time = clk_edge(rise_cycle) + 7
-        edge = first_ring_after(rise_time)
-        run.frame(access, value, check=CHECK_EITHER, status=ANSWERED | REFUSED,
-                  status_mask=0xF0, data_mask=0, fall=edge - 40)
+        edge = first_ring_after(rise_time) + later
+        if not check:
+            check = dict(check=CHECK_EITHER, status=ANSWERED | REFUSED, status_mask=0xF0,
+                         data_mask=0)
+        run.frame(access, value, fall=edge - 40, **check)
         # samples go on through the reset and the initialization, and are dropped
         for index in range(1, 22):
             sample_cycle = last + 12 * (index + 1)
@@ -366,6 +368,13 @@ def resets():
     stream(run, transmitter, 60)
     core_reset_in_traffic(ffe_address("hh", 5), 0)
     stream(run, transmitter, 60)
+    # from the fourth edge after the release the core answers, here during its initialization
+    core_reset_in_traffic(STATUS, 0, later=4, check=1, status=ANSWERED, expect=0x100)
+    stream(run, transmitter, 30)
+    core_reset_in_traffic(0x80 | ffe_address("vv", 5), 0x1234, later=5, check=1,
+                          status=ANSWERED | REFUSED, data_mask=0)
+    run.read(STATUS, expect=REFUSED_FLAG, mask=REFUSED_FLAG)
+    stream(run, transmitter, 30)
     run.drain()
     run.read(STATUS, expect=RUNNING, mask=~REFUSED_FLAG & 0xFFFFFFFF)
 

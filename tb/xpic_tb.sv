@@ -212,6 +212,11 @@ module xpic_tb;
       fail("outputs not idle in reset");
   end
 
+  // ring_out held low in a ring reset
+  always @(negedge ring_clk)
+    if (ring_rst_n === 1'b0 && ring_out !== 1'b0)
+      fail("ring_out not low in a ring reset");
+
   // coefficient frames
   int frame_word = 0;
   int frame_next = 0;
