@@ -156,7 +156,8 @@ Decisions
 
 ``dec_valid`` is high for one cycle for each accepted sample, in order, with
 the soft and hard outputs of both polarizations. It comes at most 19 cycles
-after the sample's ``smp_valid``.
+after the sample's ``smp_valid``. The block gives it 9 cycles after: a sample
+seen at edge 0 has its decision on the pins from edge 9 on.
 
 Coefficient stream
 ------------------
@@ -181,7 +182,8 @@ its word has moved, and ``cfx_last`` marks the last word.
 
 A snapshot is taken after the feedback update with the error of symbol ``n``
 whenever the export interval ``N`` of that symbol is not zero and ``n + 1`` is
-a multiple of ``N``. It holds the taps that symbol ``n + 3`` will use. If the
+a multiple of ``N``. It holds the taps that symbol ``n + 3`` will use, and it
+is taken at the edge 21 cycles after sample ``n`` was seen at the pins. If the
 previous frame has not moved completely by then, the snapshot is skipped and
 ``STATUS.export_skip`` is set; the frame number counts only frames sent.
 
@@ -266,9 +268,10 @@ the edge after it.
      - 1 (the error value)
    * - answered by the core within 2 cycles of ``clk``, such as a register
      - 4
-   * - answered within 12 cycles, such as a tap read during one pass
+   * - answered within 12 cycles, such as a tap read while the equalizer
+       idles or is disabled
      - 6
-   * - answered within 20 cycles
+   * - answered within 20 cycles, such as a tap read in back-to-back traffic
      - 7
 
 A frame is early when ``ring_frame`` is high at an edge while the node still
@@ -311,7 +314,8 @@ zero and ignore writes. Reserved bits read zero.
        [3] FFE freeze, [4] feedback freeze, [8] init (write 1 to start,
        reads 0)
      - 0
-     - a clear of enable abandons a waiting pass
+     - a clear of enable abandons a waiting pass, and a write of init also
+       stores bits 0 to 4
    * - 0x01
      - ``STEP``
      - [3:0] FFE step ``mu``, [11:8] feedback step ``mu_fb``
@@ -327,7 +331,8 @@ zero and ignore writes. Reserved bits read zero.
      - [0] early, [1] not_ready, [2] tap_refused, [3] export_skip,
        [8] initializing, [9] running
      - 0
-     - bits 0 to 3 are sticky and cleared by writing 1; bits 8 and 9 are live
+     - bits 0 to 3 are sticky and cleared by writing 1, and a flag raised in
+       the cycle of the clear stays set; bits 8 and 9 are live
    * - 0x04
      - ``SYMBOLS``
      - [31:0] symbols accepted since reset or initialization
@@ -358,10 +363,24 @@ zero and ignore writes. Reserved bits read zero.
      - feedback taps
      - tap ``j`` (1 to 4) of ``f_pq`` at ``0x70 + 4*s + j - 1``
      - 0
-     - flops in the estimator
+     - the taps in use, those of the next symbol
 
-The equalizer runs from the cycle in which ``CTRL.enable`` is written 1 after
-initialization has ended, until it is written 0.
+The equalizer runs while ``CTRL.enable`` is 1 and initialization has ended:
+from the edge at which a write of enable takes effect, or at which
+initialization ends with enable already set, until the edge at which a write
+of 0 takes effect. A register write takes effect at the edge after the one at
+which the core takes the command from the ring node, and its answer is handed
+back to the node at that same edge.
+
+The stamp of a write counts the symbols accepted since the last reset or
+initialization. Let ``N`` be the number of accepted samples that were seen at
+the pins before the edge at which the write takes effect. Then [15:0] is
+``N``. [31:16] is ``N + 1`` if the
+equalizer runs and the pass of symbol ``N`` has already started (it waits for
+its sample or runs ahead of it), and ``N`` otherwise, which covers a write
+while disabled, a write at the edge at which a sample's pass starts, and a
+write that clears enable, since it abandons that pass. Both halves of the
+stamp of a write of init are 0. A refused write answers 0.
 
 Where requests meet
 ===================
@@ -376,14 +395,18 @@ Where requests meet
        same tap in the other bank
    * - ring read of a tap in use while the equalizer runs
      - answered within one pass from the filter's own port A read of that tap,
-       or from port B in a cycle with no updater write; never delays or drops
-       an update. The value is that of a symbol between the execution of the
-       frame and its answer
+       or from port B in a cycle with no updater write, at most 16 cycles
+       after the core takes the command; never delays or drops an update. The
+       value is that of a symbol between the execution of the frame and its
+       answer
+   * - ring read of a feedback tap while the equalizer runs
+     - answered at once with the taps in use at that edge
    * - ring write of any tap, or read of a shadow tap, while the equalizer runs
      - refused, ``STATUS.tap_refused``
    * - ring read or write of a tap while disabled
-     - carried out on port B once the lane pipeline has drained, at most 20
-       cycles after the disable
+     - carried out once the pipeline has drained, 24 cycles after the edge at
+       which the disable takes effect, an FFE tap on port B and a feedback tap
+       in its flops; answered at most 5 cycles later
    * - any tap access during initialization
      - refused, ``STATUS.tap_refused``
    * - register access during initialization
@@ -402,5 +425,6 @@ Where requests meet
    * - sample during reset, initialization or run-up, or early
      - dropped, flagged as in the table of samples
    * - write of ``CTRL`` in the same cycle as a sample
-     - the sample sees the old value; the write's stamp says which symbols
-       see the new one
+     - a sample seen at the edge before the write takes effect sees the old
+       value, one seen at that edge the new one; the write's stamp says which
+       symbols see the new one

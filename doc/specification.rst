@@ -54,8 +54,9 @@ RAM.
        error, soft and hard outputs
    * - feedback-matrix estimator
      - ``u_fbm``
-     - 16 complex taps, decision history, two cancellation lanes, two update
-       lanes
+     - 16 complex taps in use and 16 ahead, decision and error histories, a
+       lane for each output with a cancellation and two update units, export
+       decision
    * - coefficient exporter
      - ``u_cfx``
      - snapshot of the feedback matrix, framing, valid/ready stream
@@ -164,41 +165,68 @@ Symbol schedule
 ===============
 
 Each lane runs one pass of 12 multiply-accumulates per symbol, taps 11 down to
-1 first and tap 0, the newest sample, last. The pass for symbol ``n`` starts in
-the cycle after the last product of symbol ``n-1``, so its first 11 products
-use samples that are already in the delay line, and only the last product
-waits for its sample. A sample that arrives exactly 12 cycles after the
-previous one finds every lane at tap 0 and goes straight into the last
-product. The block therefore takes one symbol every 12 cycles with a latency
-of a few cycles, not of a whole pass.
+1 first and tap 0, the newest sample, last. The pass for symbol ``n`` starts at
+the edge after sample ``n-1`` is seen at the pins, so its first 11 products use
+samples that are already in the delay line, and only the last product waits
+for its sample. A sample that arrives exactly 12 cycles after the previous one
+finds every lane at tap 0 and goes straight into the last product. The block
+therefore takes one symbol every 12 cycles with a latency of a few cycles, not
+of a whole pass.
 
-The first pass after initialization, and after the equalizer is enabled, runs
-taps 11 to 1 before any sample can be taken. A sample in those 11 cycles is
-dropped and flagged, like one that comes less than 12 cycles after the
-previous accepted sample.
+A pass that starts at edge ``P`` reads tap ``k`` on port A at edge
+``P + 12 - k``, tap 11 first and tap 0 at ``P + 12``. The word goes into the
+tap register at the RAM pins one edge later and its product into the first
+multiply stage one edge after that. The address registers next to the RAM pins
+are loaded an edge ahead of each read, and after tap 0 they already hold tap
+11 of the next pass in the bank that pass will read, so that the next pass can
+start on the registered acceptance alone. Tap 0 waits in the tap register until
+its sample comes. A sample seen at edge ``S`` is accepted if its pass has read
+tap 0 by edge ``S + 1``, that is, if ``S`` is at least ``P + 11``.
+
+The first pass after initialization, and after the equalizer is enabled,
+starts at the edge at which initialization ends or the write of
+``CTRL.enable`` takes effect. It runs taps 11 to 1 before any sample can be
+taken. A sample seen at that edge or in the next 10 cycles is dropped and
+flagged, like one that comes less than 12 cycles after the previous accepted
+sample, and the first sample that can be accepted is the one seen 11 cycles
+after the pass start. A sample seen before that edge finds the equalizer
+disabled and is dropped without a flag.
 
 The cycle table below is for back-to-back symbols. Cycle 0 is the clock edge at
-which ``smp_valid`` is seen high at the pin.
+which ``smp_valid`` is seen high at the pin. The pass of this symbol started at
+cycle -11, the edge after the previous sample.
 
 .. list-table::
    :header-rows: 1
 
    * - cycle
      - step
+   * - -11
+     - pass start, lane settings taken
+   * - -10 to 1
+     - taps 11 to 0 read on port A, tap ``k`` at cycle ``1 - k``
    * - 0
      - sample captured in the input register next to the pins
    * - 1
-     - sample moved to the lane band
-   * - 2 to 4
-     - tap-0 product (rounded tap and sample into the first multiply stage,
-       second multiply stage, accumulate)
-   * - 5 to 6
-     - lane sums moved to the slicer, sum of two lanes and feedback
-       subtraction
-   * - 7 to 8
-     - modulo or clamp, slice, soft rounding, output register
+     - sample moved to the lane band and accepted or dropped, slicer settings
+       taken, pass of the next symbol started
+   * - 2
+     - sample register of the lane band loaded with the new sample, delay
+       line shifted
+   * - 3 to 5
+     - tap-0 product: rounded tap and sample into the first multiply stage,
+       second multiply stage, accumulate
+   * - 6
+     - lane sums and feedback term moved to the slicer
+   * - 7
+     - sum of two lanes and feedback subtraction
+   * - 8
+     - modulo or clamp, decision, error difference
    * - 9
-     - ``dec_valid`` high at the pin
+     - soft and hard outputs in the output registers and ``dec_valid`` high at
+       the pin, error and extended decision ready
+   * - 11
+     - error at the four updaters, after two transport stages
 
 The sample-in to decision-out latency must stay within 19 cycles. The
 testbench measures it in every run (``FIGURE latency_cycles``), together with
@@ -207,17 +235,44 @@ the sustained interval of one symbol every 12 cycles
 
 Taps sit in two banks of each tap RAM. A pass reads the active bank on port A,
 and the value read is both the filter's tap and the updater's base. The updater
-writes ``w(n+1)`` into the other bank on port B a fixed number of cycles later,
-in the same tap order, so a tap is written before the next pass reads it, and a
-read and a write never meet on one address in one cycle. The banks of a lane
-swap only when its pass has completed with its sample and its update wrote all
-12 words. The error of symbol ``n-2`` must reach all four updaters before the
-first tap of pass ``n`` leaves the RAM, which leaves room for two transport
-stages each way between the slicers and the lanes.
+writes ``w(n+1)[k]`` into the other bank on port B six edges after the port A
+read of tap ``k``, in the same tap order, so a tap is written before the next
+pass reads it, and a read and a write never meet on one address in one cycle
+(the RTL asserts this at the pins of every macro). The banks of a lane swap only
+when its pass has completed with its sample and its update wrote all 12 words.
+A frozen or stopped lane writes nothing, so its banks do not swap. The error of
+symbol ``n-2`` must reach all four updaters before the first tap of pass ``n``
+leaves the RAM. It arrives at cycle -13 of symbol ``n`` with back-to-back
+symbols, three cycles before the read of tap 11, after two transport stages
+from the slicers.
 
 In training mode the slicer of symbol ``n`` subtracts the feedback taps times
-the decisions of ``n-1`` to ``n-4``. Decision ``n-1`` is ready about 10 cycles
-before symbol ``n`` is sliced, and the feedback term is computed in that time.
+the decisions of ``n-1`` to ``n-4``. Decision ``n-1`` is ready at cycle -3 of
+symbol ``n``, and the feedback term is ready at cycle 2, so it is waiting when
+the slicer takes it at cycle 6.
+
+Feedback taps
+=============
+
+The estimator keeps the 16 feedback taps twice, in flops. The taps in use are
+those of the next symbol: once sample ``n`` is accepted they are ``f(n+1)``.
+Each acceptance starts a sweep over the 16 taps, eight cycles long in each of
+two lanes (one for each output), that applies the update with the error of
+symbol ``n-2`` and sums the feedback term of symbol ``n+1`` from the new taps.
+Its last term takes decision ``n``, which comes out of the slicer during the
+sweep. These are the taps that the register ring reads and writes, so that a
+ring access between two symbols sees the taps the next symbol uses, and a
+write while the equalizer is disabled sets them for the first symbol after
+enable.
+
+The taps ahead are three symbols ahead of the symbol just decided: after the
+decision of symbol ``n`` they are ``f(n+3)``. Each decision starts a second
+sweep that applies its own error to them, and the export snapshot of symbol
+``n`` is taken from them when that sweep ends, at cycle 21 of symbol ``n``.
+Because the ring may change the taps in use while the equalizer is disabled,
+the run-up pass at every enable rebuilds the taps ahead from the taps in use
+and the two errors still to be applied, and sums the feedback term of the
+first symbol from the taps in use.
 
 Settings and mode changes
 =========================
@@ -230,15 +285,25 @@ accepted. The update of a pass writes all 12 words with that pass's settings,
 and the feedback update with the error of symbol ``n`` uses the slicer
 settings of symbol ``n``.
 
-As a result a lane setting written while the block idles between two symbols
-applies from the second symbol after the gap, because the pass of the first
-one has already started. A setting written while the equalizer is disabled
-applies from the first symbol after enable. Every register write over the ring
-answers with the indices of the first symbols that see it (see the interface
-specification), so a testbench can tell exactly where a change took effect.
+A register write takes effect at one clock edge, when the register changes. A
+sample seen at that edge or later sees the new value in its slicer, and a pass
+that starts at that edge or later sees it in its lanes. A sample seen at the
+edge before still sees the old value, and its own pass has started earlier
+still. As a result a lane setting written while the block idles between two
+symbols applies from the second symbol after the gap, because the pass of the
+first one has already started. A setting written while the equalizer is
+disabled applies from the first symbol after enable. Every register write over
+the ring answers with the indices of the first symbols that see it (see the
+interface specification), so a testbench can tell exactly where a change took
+effect.
 
 A disable, or a new initialization, abandons a waiting pass. Its shadow writes
-are then never swapped in, and the pass runs again after enable.
+are then never swapped in, and the pass runs again after enable with the
+settings in force then. A disable therefore reaches the lanes for the symbol
+whose pass it abandoned, and its own write stamp says so. Symbols accepted
+before a disable are completed and give their decisions and updates. Every
+tap access that waits for the disable starts 24 cycles after it, when nothing
+that the last sample started is still at work.
 
 In co-polar-only mode the HV and VH lanes stop together with their updaters
 and RAMs, their banks stop swapping, and their sums count as zero. The cross
@@ -252,13 +317,20 @@ count is zero, so the extended decision equals the decision.
 Initialization and resets
 =========================
 
-After the core reset, and after a write of the ``init`` bit, the sequencer
-writes every word of the four tap RAMs and the two history RAMs through port B
-in 256 cycles. The HH and VV main taps (index 5) are 1.0 (``0x4000`` in I) in
-both banks, every other word is zero, and the active bank is bank 0. The
-feedback taps, the delay lines, the decision and error histories and the
-symbol counter are cleared at the same time. No sample is taken until
-initialization ends, and tap accesses over the ring are refused until then.
+After the core reset, and from the edge at which a write of the ``init`` bit
+takes effect, the sequencer writes every word of the four tap RAMs and the two
+history RAMs through port B, one address an edge, while ``STATUS.initializing``
+reads 1 for 256 cycles. The HH and VV main taps (index 5) are 1.0
+(``0x4000`` in I) in every bank, every other word is zero, and the active bank
+is bank 0. The symbol counter is cleared at once, and the feedback taps, the
+delay lines and the decision and error histories in the last cycle of
+initialization. No sample is taken until initialization ends, and tap accesses
+over the ring are refused until then. Samples accepted before the write still
+give their decisions, but their updates are dropped.
+
+A write of ``init`` stores the other bits of ``CTRL`` as well. If it leaves
+``CTRL.enable`` at 1, the equalizer runs again when initialization ends, with
+the run-up of a first pass.
 
 The two clock domains have a reset each, asserted asynchronously and released
 through a synchronizer in their own domain. With ``test_mode`` high the

@@ -325,6 +325,7 @@ module xpic_seq #(
       drain_count <= drain_count + 5'd1;
   end
 
-  assign drained = (drain_count == 5'd31) & ~running_q & ~init_q;
+  // everything a sample starts is done 21 cycles after the sample
+  assign drained = (drain_count == 5'd23) & ~running_q & ~init_q;
 
 endmodule
