@@ -101,11 +101,21 @@ module xpic_smp (
     .gated_clk (sample_clk)
   );
 
+  // tap k takes x(n-k), which sits in line[k-1] until the sample comes
+  logic [19:0] older;
+
+  always_comb begin
+    older = line[0];
+    for (int k = 1; k < 11; k++)
+      if (select_tap == 4'(k + 1))
+        older = line[k];
+  end
+
   always_ff @(posedge sample_clk) begin
     if (accept_q)
       sample <= newest;
     else
-      sample <= line[select_tap - 4'd1];
+      sample <= older;
   end
 
 endmodule
