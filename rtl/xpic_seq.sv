@@ -311,7 +311,7 @@ module xpic_seq #(
 
   xpic_clock_gate u_gate_drain (
     .clk       (clk),
-    .enable    (running_q | init_q | ~drained),
+    .enable    ((running_q | init_q) ? (drain_count != 5'd0) : ~drained),
     .scan_en   (scan_en),
     .gated_clk (drain_clk)
   );
