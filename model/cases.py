@@ -26,6 +26,9 @@ CTRL, STEP, EXPORT, STATUS, SYMBOLS, BANKS, ID = 0x00, 0x01, 0x02, 0x03, 0x04, 0
 ENABLE, PRECODE, COPOLAR, FFE_FREEZE, FB_FREEZE, INIT = 1, 2, 4, 8, 16, 256
 ID_VALUE = 0x58504943
 
+# the exporter takes the snapshot of symbol n at this edge after sample n
+SNAPSHOT_DELAY = 21
+
 # the initialization and run-up the generator allows for after a release or a write
 INIT_CYCLES = 256
 SETTLE = 40
@@ -89,9 +92,6 @@ class Run:
         self.snapshot_first = 0
 
     # timeline helpers
-    def time_of_cycle(self, cycle):
-        return clk_edge(cycle)
-
     def exec_cycle(self, fall):
         """First clk edge after the execute edge of a frame raised at this fall."""
         return first_clk_after(ring_edge(fall + SHIFTS))
@@ -194,9 +194,6 @@ class Run:
         if check:
             self.ring[-1][4] = (CHECK_MASKED << 8) | ANSWERED
             self.ring[-1][5] = stamp(lane_from, slicer_from)
-            if address == CTRL and value & INIT:
-                # the stamp of an initialization is not defined
-                self.ring[-1][6] = 0
         if advance:
             self.cycle = max(self.cycle, done)
         return fall
@@ -267,34 +264,54 @@ class Run:
     def ready(self, mode, seed=1, cycle=None):
         cycle = self.cycle if cycle is None else cycle
         self.stim.append([S_READY, cycle, mode, seed])
-        self.ready_changes.append((cycle, mode))
+        self.ready_changes.append((cycle, mode, seed))
 
-    def _ready_high(self, first, last):
-        mode = 0
-        for cycle, new in self.ready_changes:
-            if cycle <= first:
-                mode = new
-            elif cycle <= last:
-                return False
-        return mode == 1
+    def _ready_levels(self, last):
+        """cfx_ready at each clk edge, as the testbench drives it."""
+        changes = {cycle: (mode, seed) for cycle, mode, seed in self.ready_changes}
+        levels = [0] * (last + 2)
+        mode, lfsr = 0, 1
+        for cycle in range(last + 1):
+            # the testbench applies a change at the falling edge after this cycle's edge
+            if cycle in changes:
+                mode, seed = changes[cycle]
+                lfsr = seed | 1
+            if mode == 2:
+                bit = ((lfsr >> 31) ^ (lfsr >> 21) ^ (lfsr >> 1) ^ lfsr) & 1
+                lfsr = ((lfsr << 1) | bit) & 0xFFFFFFFF
+                levels[cycle + 1] = lfsr & 1
+            else:
+                levels[cycle + 1] = mode
+        return levels
 
     def _mark_skips(self):
-        """Snapshots less than 19 cycles after the last one sent are skipped."""
-        last = None
+        """Apply the exporter's skip rule with the snapshot 21 cycles after its sample.
+
+        A snapshot is skipped when the last word of the frame sent before it
+        has not moved at an edge before the one that takes it. Snapshots that
+        may never be taken are left out of the rule.
+        """
+        levels = self._ready_levels(self.cycle + 400)
+        last_move = None
         segment = None
         for entry in self.frames:
             flags, index, frame_segment, words, absolute = entry
             cycle = self.accepted_cycles[absolute]
             if frame_segment != segment:
-                last = None
+                last_move = None
                 segment = frame_segment
             if flags & 1 or cycle is None:
-                last = None
                 continue
-            if last is not None and self._ready_high(last, cycle) and cycle - last < 19:
+            taken = cycle + SNAPSHOT_DELAY
+            if last_move is not None and last_move >= taken:
                 entry[0] |= 2
                 continue
-            last = cycle
+            edge = taken + 2
+            for _ in range(17):
+                while edge < len(levels) - 1 and not levels[edge]:
+                    edge += 1
+                last_move = edge
+                edge += 1
 
     def test_mode(self, value, cycle=None):
         self.stim.append([S_TEST_MODE, self.cycle if cycle is None else cycle, value])
@@ -322,10 +339,6 @@ class Run:
         if earliest is not None and fall < earliest:
             return None
         return fall
-
-    def taps_table(self, first, last):
-        """Offset of a table of taps in use for symbols first to last (decision indices)."""
-        return len(self.taps)
 
     def finish(self, tail=60):
         # trailing frame to bring back the last answer

@@ -130,8 +130,9 @@ def fill_tap_tables(run, planned):
         offset = len(run.taps)
         run.taps.append(len(symbols))
         run.taps.append(symbols[0])
+        slot = address - 0x10 if address < 0x70 else 48 + address - 0x70
         for m in symbols:
-            run.taps.append(trace[m][address - 0x10])
+            run.taps.append(trace[m][slot])
         run.ring[op][5] = offset
 
 
@@ -204,7 +205,8 @@ def copolar():
     run.drain()
     run.read(SYMBOLS, expect=700)
     run.read(STATUS, expect=RUNNING)
-    run.read(BANKS, expect=0, mask=0x6)
+    run.write(CTRL, PRECODE | COPOLAR)
+    run.read(BANKS, expect=run.model.bank_word())
     run.finish()
     return run
 
@@ -266,6 +268,8 @@ def settings():
     run.read(CTRL, expect=base)
     run.read(STEP, expect=0x050A)
     run.read(STATUS, expect=RUNNING)
+    run.write(CTRL, PRECODE)
+    run.read(BANKS, expect=run.model.bank_word())
     run.finish()
     return run
 
@@ -372,7 +376,7 @@ def resets():
     core_reset_in_traffic(STATUS, 0, later=4, check=1, status=ANSWERED, expect=0x100)
     stream(run, transmitter, 30)
     core_reset_in_traffic(0x80 | ffe_address("vv", 5), 0x1234, later=5, check=1,
-                          status=ANSWERED | REFUSED, data_mask=0)
+                          status=ANSWERED | REFUSED)
     run.read(STATUS, expect=REFUSED_FLAG, mask=REFUSED_FLAG)
     stream(run, transmitter, 30)
     run.drain()
@@ -523,22 +527,22 @@ def ring():
     state = {}
 
     def accesses(run):
-        run.frame(0x80 | ffe_address("hh", 2), 0x11111111, check=1, status=ANSWERED | REFUSED,
-                  data_mask=0)
-        run.frame(0x80 | 0x72, 0x22222222, check=1, status=ANSWERED | REFUSED, data_mask=0)
+        run.frame(0x80 | ffe_address("hh", 2), 0x11111111, check=1, status=ANSWERED | REFUSED)
+        run.frame(0x80 | 0x72, 0x22222222, check=1, status=ANSWERED | REFUSED)
         run.frame(0x45, check=1, status=ANSWERED | REFUSED, data_mask=0)
         run.read(STATUS, expect=RUNNING | REFUSED_FLAG)
         run.write(STATUS, REFUSED_FLAG, advance=False, check=False)
         state["planned"] = tap_reads(run, run.next_fall, [ffe_address("hh", 5),
-                                                          ffe_address("vh", 3)])
-        run.frame(0x73, check=1, status=ANSWERED, data_mask=0)
+                                                          ffe_address("vh", 3), 0x70, 0x77,
+                                                          0x7B])
         run.read(STATUS, expect=RUNNING)
 
     stream(run, transmitter, 400, record_taps=True, actions={60: accesses})
     run.drain()
     run.write(CTRL, PRECODE)
-    for address in (ffe_address("hh", 5), ffe_address("hh", 2), ffe_address("vh", 3)):
+    for address in (ffe_address("hh", 5), ffe_address("hh", 2), ffe_address("vh", 3), 0x70, 0x7F):
         run.read(address, expect=run.model.read_tap(address))
+    run.read(BANKS, expect=run.model.bank_word())
     run.read(SYMBOLS, expect=400)
     run.finish()
     fill_tap_tables(run, state["planned"])
@@ -564,9 +568,6 @@ def export():
     stream(run, transmitter, 860, changes=[(200, EXPORT, 16), (640, EXPORT, 2), (700, EXPORT, 5),
                                            (760, EXPORT, 1), (800, EXPORT, 3)],
            actions={220: random_ready, 400: high_ready, low_from: low_ready, low_to: high_ready})
-    for entry in run.frames:
-        if low_from - 20 <= entry[1] <= low_to + 4:
-            entry[0] |= 1
     run.drain()
     run.read(STATUS, expect=RUNNING | SKIP_FLAG)
     run.finish()
@@ -602,6 +603,7 @@ def extremes():
 
     # exact slicer edges with frozen unit taps
     run.write(CTRL, PRECODE)
+    run.read(BANKS, expect=run.model.bank_word())
     unit = {ffe_address(name, k): 0 for name in ("hh", "hv", "vh", "vv") for k in range(12)}
     unit[ffe_address("hh", 5)] = 0x40000000
     unit[ffe_address("vv", 5)] = 0x40000000
@@ -622,6 +624,7 @@ def extremes():
 
     # training from large taps with the fastest steps: errors, taps and feedback saturate
     run.write(CTRL, 0)
+    run.read(BANKS, expect=run.model.bank_word())
     load(big)
     load({0x70 + j: rng.choice((0x7F007F00, 0x80FF80FF, 0x7FF08010)) for j in range(16)})
     run.write(STEP, 0x0404)
@@ -631,6 +634,10 @@ def extremes():
         run.sample(*full_scale(), gap=12)
     run.drain()
     run.read(STEP, expect=0x0404)
+    run.write(CTRL, 0)
+    run.read(BANKS, expect=run.model.bank_word())
+    for address in (0x70, 0x75, 0x7A, 0x7F, ffe_address("hv", 0), ffe_address("vv", 11)):
+        run.read(address, expect=run.model.read_tap(address))
     run.finish()
     check_extremes(run)
     return run

@@ -94,6 +94,7 @@ class XpicModel:
                 taps[MAIN_TAP] = (0x4000, 0)
             self.w[name] = taps
         self.shadow = {name: list(self.w[name]) for name in SUBFILTERS}
+        self.banks = {name: 0 for name in SUBFILTERS}
         self.f = {name: [(0, 0)] * FEEDBACK_TAPS for name in SUBFILTERS}
         self.x = {"h": [(0, 0)] * TAPS, "v": [(0, 0)] * TAPS}
         self.d = {"h": [(0, 0)] * FEEDBACK_TAPS, "v": [(0, 0)] * FEEDBACK_TAPS}
@@ -134,7 +135,12 @@ class XpicModel:
         raise ValueError("not a tap address: 0x%02x" % address)
 
     def taps_in_use(self):
-        return [tap_word(self.w[name][k]) for name in SUBFILTERS for k in range(TAPS)]
+        """FFE taps (0x10 to 0x3F), then feedback taps (0x70 to 0x7F), of the next symbol."""
+        return ([tap_word(self.w[name][k]) for name in SUBFILTERS for k in range(TAPS)]
+                + [tap_word(self.f[name][j]) for name in SUBFILTERS for j in range(FEEDBACK_TAPS)])
+
+    def bank_word(self):
+        return sum(self.banks[name] << bit for bit, name in enumerate(SUBFILTERS))
 
     # feedback update with the error of one symbol
     def _feedback_update(self, taps, entry):
@@ -257,6 +263,7 @@ class XpicModel:
                             sat(old[k][1] + rnd(product[1], lane.mu), 16)))
             self.shadow[name] = old
             self.w[name] = new
+            self.banks[name] ^= 1
 
         # feedback update with the error of symbol n-2, then queue symbol n
         if self.pending and self.pending[0][0] == n - 2:

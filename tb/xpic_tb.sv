@@ -296,11 +296,19 @@ module xpic_tb;
     end
   end
 
-  // cfx_ready
+  // cfx_ready, changed at the falling edge after the cycle its operation names
   int ready_mode = 0;
+  int ready_op = 0;
   logic [31:0] ready_lfsr = 32'h1;
 
   always @(negedge clk) begin
+    while (ready_op < stim_count && (stim[8 * ready_op] != 5 || int'(stim[8 * ready_op + 1]) < cycle))
+      ready_op++;
+    while (ready_op < stim_count && stim[8 * ready_op] == 5 && int'(stim[8 * ready_op + 1]) == cycle) begin
+      ready_mode = stim[8 * ready_op + 2];
+      ready_lfsr = stim[8 * ready_op + 3] | 32'h1;
+      ready_op++;
+    end
     case (ready_mode)
       0: cfx_ready <= 1'b0;
       1: cfx_ready <= 1'b1;
@@ -403,13 +411,7 @@ module xpic_tb;
           at_negedge(w[1] + w[4] - 1);
           smp_valid = 1'b0;
         end
-        3, 4: ;
-        5: begin
-          end_sample();
-          at_negedge(w[1]);
-          ready_lfsr = w[3] | 32'h1;
-          ready_mode = w[2];
-        end
+        3, 4, 5: ;
         6: begin
           end_sample();
           at_negedge(w[1]);
