@@ -240,7 +240,8 @@ read of tap ``k``, in the same tap order, so a tap is written before the next
 pass reads it, and a read and a write never meet on one address in one cycle
 (the RTL asserts this at the pins of every macro). The banks of a lane swap only
 when its pass has completed with its sample and its update wrote all 12 words.
-A frozen or stopped lane writes nothing, so its banks do not swap. The error of
+A lane that is frozen, stopped, or not updated in that pass with ``LMS_LANES``
+= 2 writes nothing, so its banks do not swap. The error of
 symbol ``n-2`` must reach all four updaters before the first tap of pass ``n``
 leaves the RAM. It arrives at cycle -13 of symbol ``n`` with back-to-back
 symbols, three cycles before the read of tap 11, after two transport stages

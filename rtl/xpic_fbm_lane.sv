@@ -1,11 +1,9 @@
-// Feedback lane of one output: its eight feedback taps in use, the same taps
-// three symbols ahead for the export snapshot, and the feedback term. Each
-// sweep visits the eight taps in a fixed order, j = 4 first and j = 1 last.
-// A sweep at a sample applies the error of two symbols back to the taps in
-// use and sums the feedback term of the next symbol from the new taps, and a
-// sweep at a decision applies its error to the taps ahead. At a run-up the
-// taps in use are left alone, the feedback term is summed from them and the
-// taps ahead are rebuilt from them.
+// Feedback lane of one output, holding its eight taps in use and the same taps
+// three symbols ahead for the export snapshot. A sweep at each sample visits
+// the taps in use, j = 4 first, applies the error of two symbols back and sums
+// the feedback term of the next symbol from the new taps. A sweep at each
+// decision applies its error to the taps ahead, and a run-up sums the term
+// from the taps in use as they stand and rebuilds the taps ahead from them.
 
 module xpic_fbm_lane #(
   parameter bit OUTPUT_V = 1'b0
@@ -460,8 +458,7 @@ module xpic_fbm_lane #(
     end
   end
 
-  // The tap ahead, or at a resync the tap in use after the error of two
-  // symbols back, and the correlation with the last error
+  // tap ahead, or the updated tap in use at a run-up, and its correlation
   logic [31:0] fetch_word;
   logic [35:0] fetch_product;
 
