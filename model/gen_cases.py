@@ -8,7 +8,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from cases import (ANSWERED, BANKS, CHECK_EITHER, CHECK_ONE_OF, CHECK_TAPS, COPOLAR,
+from cases import (SNAPSHOT_DELAY, ANSWERED, BANKS, CHECK_EITHER, CHECK_ONE_OF, CHECK_TAPS, COPOLAR,
                    CTRL, EARLY, ENABLE, EXPORT, FB_FREEZE, FFE_FREEZE, ID, ID_VALUE, INIT,
                    PRECODE, REFUSED, S_SAMPLE, STATUS, STEP, SYMBOLS, Run, ffe_address)
 from stimulus import DELAY, MAIN_TAP_WORD, Transmitter
@@ -565,9 +565,16 @@ def export():
     def high_ready(run):
         run.ready(1)
 
-    stream(run, transmitter, 860, changes=[(200, EXPORT, 16), (640, EXPORT, 2), (700, EXPORT, 5),
+    stream(run, transmitter, 900, changes=[(200, EXPORT, 16), (640, EXPORT, 2), (700, EXPORT, 5),
                                            (760, EXPORT, 1), (800, EXPORT, 3)],
            actions={220: random_ready, 400: high_ready, low_from: low_ready, low_to: high_ready})
+
+    # hold the last word of one frame, and then its header, until the next snapshot
+    snapshots = [entry for entry in run.frames if entry[1] >= 850]
+    for entry, held_word in zip((snapshots[0], snapshots[3]), (16, 0)):
+        taken = run.accepted_cycles[entry[4]] + SNAPSHOT_DELAY
+        run.ready(0, cycle=taken + 1 + held_word)
+        run.ready(1, cycle=taken + 40)
     run.drain()
     run.read(STATUS, expect=RUNNING | SKIP_FLAG)
     run.finish()
