@@ -503,22 +503,20 @@ module xpic_fbm_lane #(
 
   assign ahead_updated = step_on ? apply(step_word, step_delta) : step_word;
 
+  // No clear here: every run starts with a run-up, which rebuilds these
+  // words before a decision can use them.
   for (genvar w = 0; w < 8; w++) begin : g_ahead
     logic [31:0] word_q;
 
     xpic_clock_gate u_gate_word (
       .clk       (clk),
-      .enable    (clear | (step_valid & (word_of(step_slot) == 3'(w)))),
+      .enable    (step_valid & (word_of(step_slot) == 3'(w))),
       .scan_en   (scan_en),
       .gated_clk (ahead_clk[w])
     );
 
-    always_ff @(posedge ahead_clk[w]) begin
-      if (clear)
-        word_q <= 32'd0;
-      else
-        word_q <= ahead_updated;
-    end
+    always_ff @(posedge ahead_clk[w])
+      word_q <= ahead_updated;
 
     assign taps_ahead[w] = word_q;
   end
