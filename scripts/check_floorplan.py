@@ -11,6 +11,7 @@ import sys
 
 UTILIZATION_TOLERANCE = 0.01
 HALO = 20.0
+BAND_FILL = 0.60
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 NOTCH_LAYERS = SIGNAL_LAYERS + ["TopMetal1"]
 VERTICAL_PIN_LAYERS = {"Metal3"}
@@ -179,6 +180,19 @@ class Checker:
                      for part in self.layout.components.values() if part["master"] in self.sizes)
         print(f"L-shaped core {l_core:.0f} um2: {measured:.1%} at synthesis, {placed / l_core:.1%} placed")
 
+    def fill(self, region):
+        """Cell area over row area in a region, cells counted by their centres."""
+        rows = sum(max(0.0, min(row[2], region[2]) - max(row[0], region[0])) * 3.78
+                   for row in self.layout.rows if region[1] <= row[1] < region[3])
+        cells = 0.0
+        for name, part in self.layout.components.items():
+            if part["master"] == SRAM or part["master"] not in self.sizes:
+                continue
+            x1, y1, x2, y2 = self.box(name)
+            if region[0] <= (x1 + x2) / 2 < region[2] and region[1] <= (y1 + y2) / 2 < region[3]:
+                cells += (x2 - x1) * (y2 - y1)
+        return cells / rows if rows else 1.0
+
     def notch(self):
         notch = [0.0, 0.0, self.notch_x, self.notch_y]
         keep_out = [0.0, 0.0, self.notch_x + self.core[0] - 0.001, self.notch_y + self.core[1] - 0.001]
@@ -236,9 +250,16 @@ class Checker:
         band_h = box["tap_hh"][1] - box["tap_vh"][3]
         band_v = box["tap_hv"][1] - box["tap_vv"][3]
         self.expect(abs(band_h - band_v) <= step, f"lane bands of {band_h:.1f} and {band_v:.1f} um differ")
+        bands = {
+            "H": [box["tap_hh"][0], box["tap_vh"][3], box["tap_hh"][2], box["tap_hh"][1]],
+            "V": [box["tap_vv"][0], box["tap_vv"][3], box["tap_vv"][2], box["tap_hv"][1]],
+        }
+        for name, band in bands.items():
+            fill = self.fill(band)
+            self.expect(fill <= BAND_FILL, f"the {name} lane band is {fill:.0%} full, over {BAND_FILL:.0%}")
+            print(f"{name} lane band {band[3] - band[1]:.1f} um high, {fill:.0%} full")
         self.expect(box["tap_hv"][3] <= self.notch_y + core_y1, f"{roles['tap_hv']} leaves the leg")
         self.expect(box["hist_v"][1] >= box["tap_hv"][3] + 2 * HALO - step, f"{roles['hist_v']} is not above the leg")
-        print(f"lane bands {band_h:.1f} um (H) and {band_v:.1f} um (V)")
 
     def pin_edges(self):
         groups = [
