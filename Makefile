@@ -19,7 +19,7 @@ PLACE_SCRIPTS = flow/scan_chains.tcl flow/place_checks.tcl
 LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
-.PHONY: all synth floorplan place eqcheck early check-floorplan test-check-floorplan picture ci clean FORCE
+.PHONY: all synth floorplan place cts eqcheck early check-floorplan test-check-floorplan picture ci clean FORCE
 all: place
 
 # stamps
@@ -30,6 +30,8 @@ $(STAMPS)/floorplan: $(STAMPS)/synth FORCE
 	@scripts/stamp.sh $@ $(STAMPS)/synth scripts/outline.py $(FLOW_COMMON) $(FLOORPLAN_SCRIPTS)
 $(STAMPS)/place: $(STAMPS)/floorplan FORCE
 	@scripts/stamp.sh $@ $(STAMPS)/floorplan $(PLACE_SCRIPTS)
+$(STAMPS)/cts: $(STAMPS)/place FORCE
+	@scripts/stamp.sh $@ $(STAMPS)/place flow/post_cts.tcl constraints/xpic_func.sdc
 
 # synthesis
 synth: $(BUILD)/synth/xpic.v
@@ -60,6 +62,15 @@ $(BUILD)/place/xpic.def: $(STAMPS)/place $(BUILD)/floorplan/xpic.odb
 	rm -f $(ORFS_RESULTS)/3_*
 	set -a && . $(BUILD)/synth/outline.env && set +a && $(ORFS) do-place
 	cp $(ORFS_RESULTS)/3_place.odb $(BUILD)/place/xpic.odb
+
+# clock tree, constraints read again against it, repair
+cts: $(BUILD)/cts/xpic.def
+$(BUILD)/cts/xpic.def: $(STAMPS)/cts $(BUILD)/place/xpic.def
+	mkdir -p $(BUILD)/cts
+	rm -f $(ORFS_RESULTS)/4_*
+	set -a && . $(BUILD)/synth/outline.env && set +a && $(ORFS) do-cts
+	cp $(ORFS_RESULTS)/4_cts.odb $(BUILD)/cts/xpic.odb
+	$(call WRITE_DEF,$(REAL_BUILD)/cts/xpic.odb,$(REAL_BUILD)/cts/xpic.def)
 
 early: $(BUILD)/place/xpic.def
 	signoff run signoff/xpic.toml --early $<
