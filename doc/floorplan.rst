@@ -1,0 +1,180 @@
+==============
+XPIC floorplan
+==============
+
+The block is laid out flat on an L-shaped outline: a die rectangle of 3:2 whose south-west quarter
+is notched out. The upper arm holds the H column in its west half and the hub in its east half, and
+the right leg holds the V column. The six SRAMs stand in pairs at the edges, with their pins facing
+the lane band between them, so that the per-cycle sample traffic of each polarization stays inside
+its own column and only per-symbol sums and errors cross the L.
+
+The flow recomputes the outline from each synthesis until the RTL is frozen, so the figures below
+are those of run 4 in ``runs/`` (LMS_LANES = 4) and move a little with the RTL.
+
+Outline
+=======
+
+The outline is sized for 53% utilization of the L-shaped core, counting the synthesized cell area
+and the macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area
+   * - standard cells at synthesis
+     - 709,135 um2
+   * - six SRAMs of 702.83 by 136.97 um
+     - 577,600 um2
+   * - L-shaped core at 53%
+     - 2,433,883 um2
+
+With a die of width W = 1.5 H, a notch of W/2 by H/2 and core margins mx and my, the core has the
+area (W - 2 mx)(H - 2 my) - W H / 4. The margins are 10.08 um across (21 sites) and 11.34 um up
+(three rows), and the notch corner is put on the site and row grid, so that the rows of the upper
+arm start exactly at the notch's north edge plus the margin. Solving for H and rounding to the grid
+gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - x (um)
+     - y (um)
+   * - die
+     - 0 to 2239.68
+     - 0 to 1496.88
+   * - notch (no rows, no cells, no wires of ours)
+     - 0 to 1119.84
+     - 0 to 748.44
+   * - core rectangle
+     - 10.08 to 2229.60
+     - 11.34 to 1485.54
+
+The die stays rectangular. In the notch the rows are removed, a hard placement blockage covers it,
+and routing obstructions lie on Metal1 to Metal5 and TopMetal1. The check of the placed DEF
+(``make check-floorplan``) accepts the utilization within one point of 53%.
+
+Regions and macros
+==================
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - SRAMs
+     - logic
+   * - upper arm, west half (H column)
+     - ``tap_hh`` flush north-west, pins down; ``tap_vh`` mirrored on the notch's north edge, pins up
+     - lanes HH and VH, their updaters and the H sample line in the band between them; H input
+       registers in the strip east of the SRAMs
+   * - right leg (V column)
+     - ``tap_vv`` flush south-east, pins up; ``tap_hv`` above it, pins down
+     - lanes VV and HV, their updaters and the V sample line in the band between them; V input
+       registers in the strip west of the SRAMs
+   * - upper arm, east half (hub)
+     - ``hist_h`` on the north edge at the hub's west end, pins down; ``hist_v`` flush east just
+       above the leg, pins up
+     - slicers, estimator, exporter and registers; decision registers on the east edge, coefficient
+       registers on the north edge
+   * - notch corner and leg's south edge
+     -
+     - sequencer near ``clk`` and ``rst_n``; ring node and scan ports west of ``tap_vv``
+
+Pins down means orientation R0 (the macro's pins are all on its lower edge), pins up means MX. Each
+SRAM has a halo of 20 um with no rows, and its constant pins (BIST inputs, the unused port A data
+and mask, ``A_DLY`` and ``B_DLY``) share tie cells in the first row beyond the halo, eight pins to a
+cell. That takes about 200 tie cells in place of the 1,550 that one cell per pin would need.
+
+Both lane bands have the same height. The arm's core is 725.76 um high, and two SRAMs take
+273.94 um, which leaves a band of 451.8 um, or 411.8 um of rows inside the halos. At
+placement the H band is 45% full and the V band 52%, against a limit of 60%.
+
+Pins
+====
+
+Every port has a pin on the edge of its interface, on Metal3 where the edge is vertical and on
+Metal4 where it is horizontal. Pins stand 2.52 um apart, centred on their registers' region.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layer
+   * - notch, east edge
+     - ``clk``, ``rst_n`` at the inner corner; ``smp_valid``, ``smp_v_i``, ``smp_v_q`` level with
+       the V lane band
+     - 23
+     - Metal3
+   * - notch, north edge
+     - ``smp_h_i``, ``smp_h_q`` below the strip east of the H SRAMs
+     - 20
+     - Metal4
+   * - east
+     - ``dec_*`` above ``hist_v``
+     - 65
+     - Metal3
+   * - north
+     - ``cfx_*`` east of ``hist_h``
+     - 35
+     - Metal4
+   * - south, leg
+     - ``ring_*``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` west of ``tap_vv``
+     - 23
+     - Metal4
+
+Power grid
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shapes
+     - width, pitch (um)
+   * - Metal1
+     - rails on the rows
+     - 0.44
+   * - Metal5
+     - horizontal straps, VDD and VSS in turn
+     - 1.8, 75.6
+   * - Metal5 over each SRAM
+     - straps across its Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins
+     - 1.8, 15.12
+   * - TopMetal1
+     - vertical straps; their full lengths are the block's supply pins
+     - 2.2, 75.6
+
+The rails reach TopMetal1 through via stacks where the straps cross them. The core's Metal5 straps
+sit in the middle of a row, never over a rail, because a strap over a rail of the other net would
+cut that rail off from every stack. Nothing of ours is on TopMetal2, and signals use Metal1 to
+Metal5.
+
+Clocking and scan
+=================
+
+``clk`` enters at the notch's inner corner, the middle of the L, so that its tree reaches both
+columns and the hub over similar distances. ``ring_clk`` enters on the leg's south edge next to the
+ring node. Every register bank sits behind an instantiated clock gate, and the SRAM clocks are gated
+by their port enables.
+
+The flops are swapped for their scan twins after the floorplan and stitched by location after a
+first global placement: the flops of ``clk`` are ordered in a serpentine over bands of ten rows and
+cut into chains 0 to 6 of equal length, and the flops of ``ring_clk`` form chain 7. A synchronizer's
+first stage is put just ahead of its second stage, so that its output reaches nothing else and no
+chain ends on it. ``scan_en`` is buffered as a tree by the placement's repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+   * - 0 to 6
+     - ``clk``
+     - 1,018 or 1,019 each
+   * - 7
+     - ``ring_clk``
+     - 90

@@ -1,0 +1,6 @@
+run,id,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
+1,first-synthesis-l4,796be48,synth,-1.157,,,,,1283982,44816
+2,first-synthesis-l2,796be48,synth,-0.989,,,,,1229202,41160
+3,test-mode-free,b13ed83,place,-0.365,-11.794,-0.634,0.0997,,1438988,50019
+4,test-mode-held,07bbe46,place,0.381,0.000,-0.649,0.0990,,1436889,50028
+5,first-tree,f90ac28,cts,0.120,0.000,0.100,,,1467585,52734
