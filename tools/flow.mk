@@ -24,6 +24,15 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) XPIC_ROOT=$(CURDIR) \
     XPIC_NETLIST=$(REAL_BUILD)/synth/xpic.v XPIC_PLACE_DEF=$(REAL_BUILD)/place/xpic.def
 
+# the flow's own checks on spoiled copies of the placed design
+define TEST_FLOW_CHECKS
+	set -a && . $(BUILD)/synth/outline.env && set +a && XPIC_FLOW=$(CURDIR)/flow \
+	    XPIC_SDC=$(CURDIR)/constraints/xpic_func.sdc XPIC_PLACE_ODB=$(REAL_BUILD)/place/xpic.odb \
+	    $(LAYPNR) -exit flow/test_checks.tcl > $(BUILD)/place/test_checks.log 2>&1 || \
+	    (cat $(BUILD)/place/test_checks.log; exit 1)
+	grep -E 'stopped|NOT|flow checks' $(BUILD)/place/test_checks.log
+endef
+
 # A DEF of a saved step: laypnr's databases are read by laypnr alone.
 define WRITE_DEF
 	echo 'read_db $(1); write_def $(2)' > $(BUILD)/write_def.tcl
