@@ -19,7 +19,7 @@ PLACE_SCRIPTS = flow/scan_chains.tcl flow/place_checks.tcl
 LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
-.PHONY: all synth floorplan place cts eqcheck early check-floorplan test-check-floorplan picture ci clean FORCE
+.PHONY: all synth floorplan place cts eqcheck early check-floorplan test-check-floorplan test-flow-checks picture ci clean FORCE
 all: place
 
 # stamps
@@ -81,11 +81,14 @@ check-floorplan: $(BUILD)/place/xpic.def
 test-check-floorplan: $(BUILD)/place/xpic.def
 	scripts/test_check_floorplan.sh $(BUILD)/place/xpic.def $(BUILD)/synth/outline.env
 
+test-flow-checks: $(BUILD)/place/xpic.def
+	$(TEST_FLOW_CHECKS)
+
 picture: $(BUILD)/place/xpic.png
 $(BUILD)/place/xpic.png: $(BUILD)/place/xpic.def scripts/picture.tcl
 	XPIC_DEF=$< XPIC_PNG=$@ openroad -exit scripts/picture.tcl > $(BUILD)/place/picture.log 2>&1
 
-ci: eqcheck place check-floorplan test-check-floorplan early
+ci: eqcheck place check-floorplan test-check-floorplan test-flow-checks early
 
 clean:
 	rm -rf $(BUILD)
