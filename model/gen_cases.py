@@ -234,6 +234,27 @@ def training():
     run.drain()
     run.read(SYMBOLS, expect=total)
     run.read(CTRL, expect=ENABLE)
+    run.settle()
+
+    # training with uneven gaps, and a disable in the middle: the feedback
+    # term and the taps must wait unchanged for a late sample
+    rng = random.Random(43)
+    gaps = (12, 12, 13, 14, 17, 23, 36, 61)
+    for index in range(300):
+        if index == 150:
+            # the channel leaves taps 3 and 4 of the feedback near zero, so set them
+            run.drain()
+            run.write(CTRL, 0)
+            for name in range(4):
+                for j in (3, 4):
+                    run.write(0x70 + 4 * name + j - 1, rng.choice((0x00C0FF40, 0xFF2000E0,
+                                                                   0x01000100)))
+            run.write(CTRL, ENABLE)
+            run.settle()
+        run.sample(*transmitter.symbol(False), gap=rng.choice(gaps))
+    check_converged(run, transmitter, total + 20, total + 300, allowed=40)
+    run.drain()
+    run.read(SYMBOLS, expect=total + 300)
     run.finish()
     return run
 
@@ -544,6 +565,19 @@ def ring():
         run.read(address, expect=run.model.read_tap(address))
     run.read(BANKS, expect=run.model.bank_word())
     run.read(SYMBOLS, expect=400)
+
+    # every feedback tap written and read back after traffic, then traffic again
+    rng = random.Random(83)
+    for address in range(0x70, 0x80):
+        run.write(address, rng.choice((0x00400040, 0xFFC00040, 0x0100FF00, 0xFF80FF80)) ^
+                  (address << 20))
+    for address in range(0x70, 0x80):
+        run.read(address, expect=run.model.read_tap(address))
+    run.write(CTRL, ENABLE | PRECODE)
+    run.settle()
+    stream(run, transmitter, 100)
+    run.drain()
+    run.read(SYMBOLS, expect=500)
     run.finish()
     fill_tap_tables(run, state["planned"])
     return run
@@ -590,6 +624,10 @@ def extremes():
     def full_scale():
         return tuple(rng.choice(full) for _ in range(2)), tuple(rng.choice(full) for _ in range(2))
 
+    def any_level():
+        return (tuple(rng.randrange(-512, 512) for _ in range(2)),
+                tuple(rng.randrange(-512, 512) for _ in range(2)))
+
     def load(words):
         for address, value in words.items():
             run.write(address, value)
@@ -601,11 +639,12 @@ def extremes():
             big[ffe_address(name, k)] = rng.choice((0x7FFF, 0x8000, 0x7FF8, 0x8008)) << 16 | \
                 rng.choice((0x7FFF, 0x8000, 0x7FF7))
     load(big)
-    run.write(STEP, 0x0F0F)
+    run.write(STEP, 0x040F)
+    run.write(EXPORT, 4)
     run.write(CTRL, ENABLE | PRECODE)
     run.settle()
-    for _ in range(120):
-        run.sample(*full_scale(), gap=12)
+    for index in range(160):
+        run.sample(*(full_scale() if index % 2 else any_level()), gap=12)
     run.drain()
 
     # exact slicer edges with frozen unit taps
@@ -660,10 +699,11 @@ def check_extremes(run):
                                          result.count[p][c], result.r[p][c])
                 seen.add(("soft", soft)) if soft in (2047, -2048) else None
                 seen.add(("error", error)) if error in (31, -32) else None
-                seen.add(("count", count)) if count in (3, -4) else None
+                seen.add(("count", count))
                 seen.add(("r", r)) if r in (-(1 << 19), (1 << 19) - 1) else None
-    wanted = {("soft", 2047), ("soft", -2048), ("error", 31), ("error", -32), ("count", 3),
-              ("count", -4), ("r", -(1 << 19)), ("r", (1 << 19) - 1)}
+    wanted = {("soft", 2047), ("soft", -2048), ("error", 31), ("error", -32),
+              ("r", -(1 << 19)), ("r", (1 << 19) - 1)}
+    wanted |= {("count", count) for count in range(-4, 4)}
     for kind in ("ffe", "feedback", "filter"):
         if not run.saturated[kind]:
             seen.discard(None)
