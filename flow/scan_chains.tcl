@@ -47,13 +47,14 @@ proc flop_driving {flops pin} {
     expr {[dict exists $flops $name] && [[$driver getMTerm] getName] eq "Q" ? $name : ""}
 }
 
-# A synchronizer's first stage is a flop whose D comes straight from a flop of the other clock. It goes
-# into the chain just ahead of its second stage, so that its Q reaches nothing else, and never last.
+# A synchronizer's first stage is a flop named stage1, or one whose D comes straight from a flop of the
+# other clock. It goes into the chain just ahead of its second stage, so that its Q reaches nothing
+# else, and never last.
 set first_stage {}
 set follower {}
 dict for {name inst} $flops {
     set source [flop_driving $flops [$inst findITerm D]]
-    if {$source ne "" && [dict get $domain $source] ne [dict get $domain $name]} {
+    if {[string match *stage1* $name] || ($source ne "" && [dict get $domain $source] ne [dict get $domain $name])} {
         dict set first_stage $name 1
     }
 }
@@ -63,6 +64,8 @@ dict for {name inst} $flops {
         dict lappend follower $source $name
     }
 }
+
+puts "scan_chains.tcl: [dict size $first_stage] synchronizer first stages, [dict size $follower] with one second stage each"
 
 # units in serpentine order over bands of ten rows
 set band [expr {round(37.8 * $dbu)}]
