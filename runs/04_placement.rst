@@ -42,6 +42,8 @@ Floorplan figures from ``make check-floorplan``:
      - 0.099
    * - chains
      - 0 to 6 of 1,018 or 1,019 flops on ``clk``, 7 of 90 on ``ring_clk``
+   * - ``scan_en``
+     - a tree of about 1,500 buffers in 15 levels, fan-out 8 at most, to 7,393 SCE pins
 
 Cell counts, synthesis and placement side by side
 =================================================
