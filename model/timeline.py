@@ -1,11 +1,7 @@
-"""Cycle timeline of the testbench, so that ring frames can be placed against samples.
+"""Clock edges of the testbench, so that ring frames can be placed against samples."""
 
-Times are in units of a quarter nanosecond. The clock periods are those of the
-signed-off configuration (clk 7.5 ns, ring_clk 50 ns), and both clocks start
-low at time zero.
-"""
-
-UNIT = 4
+# Times count quarter nanoseconds. Both clocks start low at time zero, at the
+# periods of the signed-off configuration (clk 7.5 ns, ring_clk 50 ns).
 CLK = 30
 RING = 200
 SHIFTS = 40

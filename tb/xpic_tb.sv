@@ -323,7 +323,6 @@ module xpic_tb;
   logic ring_done = 1'b0;
   int here = -1;
   int stim_done = 0;
-  real idle_start = -1.0;
 
   task automatic at_negedge(input int target);
     while (here < target) begin
@@ -416,7 +415,6 @@ module xpic_tb;
           end_sample();
           at_negedge(w[1]);
           if (w[2] == 1) begin
-            idle_start = $realtime;
             $display("FIGURE idle_start_ns %0.1f", $realtime);
           end else begin
             $display("FIGURE idle_end_ns %0.1f", $realtime);
@@ -457,16 +455,13 @@ module xpic_tb;
   int previous_executed = 0;
 
   function automatic logic tap_seen(input int offset, input logic [31:0] value,
-                                    input int low, input int high, output int found);
+                                    input int low, input int high);
     int count, first;
     count = taps[offset];
     first = taps[offset + 1];
-    found = -1;
     for (int i = 0; i < count; i++)
-      if (first + i >= low && first + i <= high && taps[offset + 2 + i] === value) begin
-        found = first + i;
+      if (first + i >= low && first + i <= high && taps[offset + 2 + i] === value)
         return 1'b1;
-      end
     return 1'b0;
   endfunction
 
@@ -476,7 +471,6 @@ module xpic_tb;
     logic [7:0] status;
     logic [31:0] data;
     logic masked_ok;
-    int found;
     rule = ring[8 * op + 4];
     expected = ring[8 * op + 5];
     data_mask = ring[8 * op + 6];
@@ -498,7 +492,7 @@ module xpic_tb;
         else if (high < taps[expected + 1] || low > taps[expected + 1] + taps[expected] - 1)
           fail($sformatf("tap read %0d: symbols %0d to %0d outside the model's table", op, low,
                          high));
-        else if (!tap_seen(expected, data, low, high, found))
+        else if (!tap_seen(expected, data, low, high))
           fail($sformatf("tap read %0d (%02h): %08h is no tap of symbols %0d to %0d", op,
                          ring[8 * op + 2][7:0], data, low, high));
       end
