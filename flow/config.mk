@@ -44,6 +44,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(XPIC_FLOW)/scan_chains.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(XPIC_FLOW)/pin_edge.tcl
 export POST_DETAIL_PLACE_TCL = $(XPIC_FLOW)/place_checks.tcl
 
 # clock tree
