@@ -4,3 +4,4 @@ run,id,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 3,test-mode-free,b13ed83,place,-0.365,-11.794,-0.634,0.0997,,1438988,50019
 4,test-mode-held,07bbe46,place,0.381,0.000,-0.649,0.0990,,1436889,50028
 5,first-tree,f90ac28,cts,0.120,0.000,0.100,,,1467585,52734
+6,pin-edge-registers,990f902,place,0.536,0.000,-0.643,0.0997,,1436673,49966
