@@ -9,7 +9,7 @@ the lane band between them, so that the per-cycle sample traffic of each polariz
 its own column and only per-symbol sums and errors cross the L.
 
 The flow recomputes the outline from each synthesis until the RTL is frozen, so the figures below
-are those of run 4 in ``runs/`` (LMS_LANES = 4) and move a little with the RTL.
+are those of run 6 in ``runs/`` (LMS_LANES = 4) and move a little with the RTL.
 
 Outline
 =======
@@ -86,9 +86,13 @@ SRAM has a halo of 20 um with no rows, and its constant pins (BIST inputs, the u
 and mask, ``A_DLY`` and ``B_DLY``) share tie cells in the first row beyond the halo, eight pins to a
 cell. That takes about 200 tie cells in place of the 1,550 that one cell per pin would need.
 
+An SRAM's read data arrive 5.6 ns after the clock at the slow corner, so each register that takes a
+DOUT pin is set in line with its pin in the first row beyond the halo once global placement is
+done. The wire to the register's loads then falls in the next cycle.
+
 Both lane bands have the same height. The arm's core is 725.76 um high, and two SRAMs take
 273.94 um, which leaves a band of 451.8 um, or 411.8 um of rows inside the halos. At
-placement the H band is 45% full and the V band 52%, against a limit of 60%.
+placement the H band is 50% full and the V band 45%, against a limit of 60%.
 
 Pins
 ====
