@@ -7,6 +7,8 @@ BUILD = build/xpic
 REAL_BUILD = $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)
 STAMPS = $(BUILD)/stamps
 export QT_QPA_PLATFORM = offscreen
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
 
 include tools/flow.mk
 
