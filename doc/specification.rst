@@ -156,7 +156,10 @@ Errors, decisions and samples of symbols before the first one after
 initialization count as zero. A frozen or stopped sub-filter keeps its taps
 (``w(n+1) = w(n)``).
 
-With ``LMS_LANES`` = 2 one updater serves both sub-filters of an output:
+The block is built with ``LMS_LANES`` = 2, chosen after the first synthesis
+(runs/): with four updaters it came to 42,585 logic cells and with two to
+39,290, against the plan's estimate of about 32,000. With two, one updater
+serves both sub-filters of an output:
 sub-filter ``pq`` is updated in pass ``n`` only if ``n`` is even for the
 direct sub-filters (HH, VV) and odd for the cross ones (HV, VH). In the other
 passes that sub-filter keeps its taps.

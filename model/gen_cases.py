@@ -4,6 +4,7 @@
 import argparse
 import os
 import random
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -727,14 +728,23 @@ RUNS = {
 }
 
 
+def rtl_lanes():
+    """LMS_LANES as the top level sets it, so that the vectors follow the RTL."""
+    top = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "xpic.sv")
+    match = re.search(r"parameter\s+int\s+LMS_LANES\s*=\s*(\d+)", open(top).read())
+    if not match:
+        raise SystemExit("LMS_LANES not found in " + top)
+    return int(match.group(1))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
     parser.add_argument("--out", default=ROOT)
-    parser.add_argument("--lanes", type=int, default=4, choices=(2, 4),
-                        help="LMS_LANES of the design")
+    parser.add_argument("--lanes", type=int, choices=(2, 4),
+                        help="LMS_LANES of the design (default: the RTL's)")
     args = parser.parse_args()
-    Run.default_lanes = args.lanes
+    Run.default_lanes = args.lanes or rtl_lanes()
     for name in args.runs or RUNS:
         run = RUNS[name]()
         run.write_files(args.out)

@@ -1,7 +1,7 @@
 // Dual-polarization cross-polar interference canceller
 
 module xpic #(
-  parameter int LMS_LANES = 4
+  parameter int LMS_LANES = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
