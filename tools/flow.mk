@@ -13,7 +13,7 @@ SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C
 define SYNTHESIZE
 	mkdir -p $(BUILD)/synth
 	rm -rf $(BUILD)/synth/stages
-	$(GATESYN) tools/synth.tcl $(FILE_LIST) $(BUILD)/synth/xpic.v $(BUILD)/synth/stages $(LMS_LANES) $(NUM_CORES) \
+	$(GATESYN) tools/synth.tcl $(FILE_LIST) $(BUILD)/synth/xpic.v $(BUILD)/synth/stages $(NUM_CORES) $(LMS_LANES) \
 	    > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; exit 1)
 	grep -E '^Note: \[FLOW-040\]|^wns|^tns' $(BUILD)/synth/synth.log
 endef
@@ -46,7 +46,7 @@ define EQUIVALENCE
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in
 	cp -r $(BUILD)/synth/xpic.v $(BUILD)/synth/stages $(EQCHECK_DIR)/in/
-	$(GATESYN) ref --top xpic -G LMS_LANES=$(LMS_LANES) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+	$(GATESYN) ref --top xpic $(if $(LMS_LANES),-G LMS_LANES=$(LMS_LANES)) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
 	    -o $(EQCHECK_DIR)/in/ref.v --findings $(EQCHECK_DIR)/in/findings.txt -f $(FILE_LIST) \
 	    > $(EQCHECK_DIR)/ref.log 2>&1 || (tail -20 $(EQCHECK_DIR)/ref.log; exit 1)
 	sed -e 's|@SLOW_LIBS@|$(foreach lib,$(SLOW_LIBS),'"'"'$(lib)'"'"',)|; s|,\]|]|' tools/xpic.eqcheck.yaml \

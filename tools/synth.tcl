@@ -1,5 +1,5 @@
-# gatesyn script for xpic: gatesyn tools/synth.tcl FILELIST NETLIST STAGES LMS_LANES THREADS
-lassign $argv file_list netlist stages lms_lanes threads
+# gatesyn script for xpic: gatesyn tools/synth.tcl FILELIST NETLIST STAGES THREADS [LMS_LANES]
+lassign $argv file_list netlist stages threads lms_lanes
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -32,7 +32,9 @@ foreach line [split [read $handle] \n] {
     lappend files $line
 }
 close $handle
-read_rtl -top xpic -parameter LMS_LANES=$lms_lanes {*}$files
+# the RTL's own LMS_LANES unless one is given
+set parameters [expr {$lms_lanes eq "" ? {} : [list -parameter LMS_LANES=$lms_lanes]}]
+read_rtl -top xpic {*}$parameters {*}$files
 link_design xpic
 read_sdc -read_dir /opt/signoff constraints/xpic_func.sdc
 
