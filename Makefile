@@ -1,7 +1,8 @@
 # xpic: synthesis, floorplan and placement. Every stage is redone when the content of its inputs changes.
 
 NUM_CORES = 8
-LMS_LANES = 4
+# empty builds the RTL's own LMS_LANES; 2 or 4 overrides it
+LMS_LANES =
 FILE_LIST = rtl/files.f
 BUILD = build/xpic
 REAL_BUILD = $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)
