@@ -29,6 +29,11 @@ set_case_analysis 0 [port_list test_mode]
 if {[info exists ::env(SIGNOFF_MODE)]} {
     # scan_en is low in use
     set_case_analysis 0 [port_list scan_en]
+} else {
+    # scan_en never changes in use and a shift runs at 40 ns, so its own paths get five core periods
+    set_multicycle_path -setup 5 -from [port_list scan_en]
+    # with their hold check left at the launch edge
+    set_multicycle_path -hold 4 -from [port_list scan_en]
 }
 
 # drivers and loads
