@@ -18,7 +18,7 @@ ORFS_RESULTS = $(REAL_BUILD)/orfs/results/ihp-sg13g2/xpic/base
 FLOW_COMMON = flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/checks.tcl constraints/xpic_func.sdc
 FLOORPLAN_SCRIPTS = flow/pins.tcl flow/floorplan.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl \
     flow/floorplan_checks.tcl
-PLACE_SCRIPTS = flow/scan_chains.tcl flow/pin_edge.tcl flow/place_checks.tcl
+PLACE_SCRIPTS = flow/scan_chains.tcl flow/pin_edge.tcl flow/place_finish.tcl
 LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 

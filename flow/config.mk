@@ -45,7 +45,7 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(XPIC_FLOW)/pin_edge.tcl
-export POST_DETAIL_PLACE_TCL = $(XPIC_FLOW)/place_checks.tcl
+export POST_DETAIL_PLACE_TCL = $(XPIC_FLOW)/place_finish.tcl
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8

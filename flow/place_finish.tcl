@@ -1,5 +1,14 @@
-# Placement checks, and the placed DEF
+# End of placement: setup repair on placement parasitics, checks, report and the placed DEF
 source $::env(XPIC_FLOW)/checks.tcl
+
+# Long wires of placement are repaired here; hold waits for the tree.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -verbose
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+
 check_macros
 check_supplies
 check_constrained
