@@ -9,7 +9,7 @@ the lane band between them, so that the per-cycle sample traffic of each polariz
 its own column and only per-symbol sums and errors cross the L.
 
 The flow recomputes the outline from each synthesis until the RTL is frozen, so the figures below
-are those of run 6 in ``runs/`` (LMS_LANES = 4) and move a little with the RTL.
+are those of run 9 in ``runs/`` (LMS_LANES = 2) and move a little with the RTL.
 
 Outline
 =======
@@ -23,11 +23,11 @@ and the macros:
    * - item
      - area
    * - standard cells at synthesis
-     - 709,135 um2
+     - 656,065 um2
    * - six SRAMs of 702.83 by 136.97 um
      - 577,600 um2
    * - L-shaped core at 53%
-     - 2,433,883 um2
+     - 2,321,770 um2
 
 With a die of width W = 1.5 H, a notch of W/2 by H/2 and core margins mx and my, the core has the
 area (W - 2 mx)(H - 2 my) - W H / 4. The margins are 10.08 um across (21 sites) and 11.34 um up
@@ -42,14 +42,14 @@ gives:
      - x (um)
      - y (um)
    * - die
-     - 0 to 2239.68
-     - 0 to 1496.88
+     - 0 to 2193.60
+     - 0 to 1459.08
    * - notch (no rows, no cells, no wires of ours)
-     - 0 to 1119.84
-     - 0 to 748.44
+     - 0 to 1096.80
+     - 0 to 729.54
    * - core rectangle
-     - 10.08 to 2229.60
-     - 11.34 to 1485.54
+     - 10.08 to 2183.52
+     - 11.34 to 1447.74
 
 The die stays rectangular. In the notch the rows are removed, a hard placement blockage covers it,
 and routing obstructions lie on Metal1 to Metal5 and TopMetal1. The check of the placed DEF
@@ -90,9 +90,9 @@ An SRAM's read data arrive 5.6 ns after the clock at the slow corner, so each re
 DOUT pin is set in line with its pin in the first row beyond the halo once global placement is
 done. The wire to the register's loads then falls in the next cycle.
 
-Both lane bands have the same height. The arm's core is 725.76 um high, and two SRAMs take
-273.94 um, which leaves a band of 451.8 um, or 411.8 um of rows inside the halos. At
-placement the H band is 50% full and the V band 45%, against a limit of 60%.
+Both lane bands have the same height. The arm's core is 706.86 um high, and two SRAMs take
+273.94 um, which leaves a band of 432.9 um, or 392.9 um of rows inside the halos. At
+placement the H band is 44% full and the V band 43%, against a limit of 60%.
 
 Pins
 ====
@@ -178,7 +178,7 @@ chain ends on it. ``scan_en`` is buffered as a tree by the placement's repair.
      - flops
    * - 0 to 6
      - ``clk``
-     - 1,018 or 1,019 each
+     - 950 or 951 each
    * - 7
      - ``ring_clk``
      - 90

@@ -5,3 +5,6 @@ run,id,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 4,test-mode-held,07bbe46,place,0.381,0.000,-0.649,0.0990,,1436889,50028
 5,first-tree,f90ac28,cts,0.120,0.000,0.100,,,1467585,52734
 6,pin-edge-registers,990f902,place,0.536,0.000,-0.643,0.0997,,1436673,49966
+7,two-updaters,046117e,place,0.101,0.000,-0.639,0.0987,,1376558,46453
+8,scan-en-multicycle,0283189,place,-0.441,-0.441,-0.638,0.0991,,1375473,46572
+9,placement-repair,4e5414c,place,0.804,0.000,-0.638,0.0991,,1376202,46610
