@@ -5,6 +5,9 @@ GATESYN = gatesyn
 LAYPNR = /usr/local/bin/laypnr
 EQCHECK = eqcheck
 
+# the testbench's runs in Poppy
+BENCH_SIM = tools/poppy_bench.sh
+
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
             $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
@@ -41,7 +44,7 @@ endef
 
 # Equivalence of the synthesized netlist and the RTL. eqcheck refuses links and inputs in its working
 # folder, so it runs in the build's real folder with the inputs one folder below.
-EQCHECK_DIR = $(REAL_BUILD)/eqcheck
+EQCHECK_DIR = $(REAL_BUILD)/equivalence
 define EQUIVALENCE
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in
