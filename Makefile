@@ -1,4 +1,4 @@
-# xpic: synthesis, floorplan and placement. Every stage is redone when the content of its inputs changes.
+# xpic: testbench, synthesis, floorplan and placement. Every stage is redone when the content of its inputs changes.
 
 NUM_CORES = 8
 # empty builds the RTL's own LMS_LANES; 2 or 4 overrides it
@@ -22,7 +22,7 @@ PLACE_SCRIPTS = flow/scan_chains.tcl flow/pin_edge.tcl flow/place_finish.tcl
 LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
-.PHONY: all synth floorplan place cts eqcheck early check-floorplan test-check-floorplan test-flow-checks picture ci clean FORCE
+.PHONY: all bench bench-sim synth floorplan place cts equivalence early check-floorplan test-check-floorplan test-flow-checks picture ci clean FORCE
 all: place
 
 # stamps
@@ -43,8 +43,8 @@ $(BUILD)/synth/xpic.v: $(STAMPS)/synth
 	scripts/outline.py $@ $(LEFS) > $(BUILD)/synth/outline.env
 	cat $(BUILD)/synth/outline.env
 
-eqcheck: $(BUILD)/eqcheck/passed
-$(BUILD)/eqcheck/passed: $(BUILD)/synth/xpic.v
+equivalence: $(BUILD)/equivalence/passed
+$(BUILD)/equivalence/passed: $(BUILD)/synth/xpic.v
 	$(EQUIVALENCE)
 	touch $@
 
@@ -91,7 +91,15 @@ picture: $(BUILD)/place/xpic.png
 $(BUILD)/place/xpic.png: $(BUILD)/place/xpic.def scripts/picture.tcl
 	XPIC_DEF=$< XPIC_PNG=$@ openroad -exit scripts/picture.tcl > $(BUILD)/place/picture.log 2>&1
 
-ci: eqcheck place check-floorplan test-check-floorplan test-flow-checks early
+# testbench: the sign-off command's lock, design, bench and mutant checks, then the runs in the simulator
+SIGNOFF_CORES = 8
+bench:
+	signoff run signoff/xpic.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bench
+
+bench-sim:
+	$(BENCH_SIM)
+
+ci: bench bench-sim equivalence place check-floorplan test-check-floorplan test-flow-checks early
 
 clean:
 	rm -rf $(BUILD)
