@@ -87,13 +87,13 @@ class XpicModel:
     # initialization
     def initialize(self):
         self.symbol = 0
-        self.w = {}
+        # two banks of each tap RAM, and the active one
+        self.ram = {}
         for name in SUBFILTERS:
             taps = [(0, 0)] * TAPS
             if name in ("hh", "vv"):
                 taps[MAIN_TAP] = (0x4000, 0)
-            self.w[name] = taps
-        self.shadow = {name: list(self.w[name]) for name in SUBFILTERS}
+            self.ram[name] = [list(taps), list(taps)]
         self.banks = {name: 0 for name in SUBFILTERS}
         self.f = {name: [(0, 0)] * FEEDBACK_TAPS for name in SUBFILTERS}
         self.x = {"h": [(0, 0)] * TAPS, "v": [(0, 0)] * TAPS}
@@ -105,15 +105,22 @@ class XpicModel:
         self.pending = []
         self.saturated = {"ffe": 0, "feedback": 0, "filter": 0}
 
+    # banks
+    def active(self, name):
+        return self.ram[name][self.banks[name]]
+
+    def shadow(self, name):
+        return self.ram[name][self.banks[name] ^ 1]
+
     # tap access while the equalizer is disabled
     def write_tap(self, address, word):
         value = word_tap(word)
         if 0x10 <= address < 0x40:
             name = SUBFILTERS[(address - 0x10) // TAPS]
-            self.w[name][(address - 0x10) % TAPS] = value
+            self.active(name)[(address - 0x10) % TAPS] = value
         elif 0x40 <= address < 0x70:
             name = SUBFILTERS[(address - 0x40) // TAPS]
-            self.shadow[name][(address - 0x40) % TAPS] = value
+            self.shadow(name)[(address - 0x40) % TAPS] = value
         elif 0x70 <= address < 0x80:
             name = SUBFILTERS[(address - 0x70) // FEEDBACK_TAPS]
             taps = list(self.f[name])
@@ -125,10 +132,10 @@ class XpicModel:
     def read_tap(self, address):
         if 0x10 <= address < 0x40:
             name = SUBFILTERS[(address - 0x10) // TAPS]
-            return tap_word(self.w[name][(address - 0x10) % TAPS])
+            return tap_word(self.active(name)[(address - 0x10) % TAPS])
         if 0x40 <= address < 0x70:
             name = SUBFILTERS[(address - 0x40) // TAPS]
-            return tap_word(self.shadow[name][(address - 0x40) % TAPS])
+            return tap_word(self.shadow(name)[(address - 0x40) % TAPS])
         if 0x70 <= address < 0x80:
             name = SUBFILTERS[(address - 0x70) // FEEDBACK_TAPS]
             return tap_word(self.f[name][(address - 0x70) % FEEDBACK_TAPS])
@@ -136,11 +143,43 @@ class XpicModel:
 
     def taps_in_use(self):
         """FFE taps (0x10 to 0x3F), then feedback taps (0x70 to 0x7F), of the next symbol."""
-        return ([tap_word(self.w[name][k]) for name in SUBFILTERS for k in range(TAPS)]
+        return ([tap_word(self.active(name)[k]) for name in SUBFILTERS for k in range(TAPS)]
                 + [tap_word(self.f[name][j]) for name in SUBFILTERS for j in range(FEEDBACK_TAPS)])
 
     def bank_word(self):
         return sum(self.banks[name] << bit for bit, name in enumerate(SUBFILTERS))
+
+    # FFE update of the pass of symbol n
+    def _updates(self, name, lane, n):
+        if lane.freeze or (lane.copolar and name in CROSS):
+            return False
+        return self.lms_lanes == 4 or (n % 2 == 0) == (name in ("hh", "vv"))
+
+    def _ffe_update(self, name, lane, count=True):
+        p, q = name[0], name[1]
+        error = self.errors[p][1]
+        history = self.x_at_error[q][1]
+        old = self.active(name)
+        new = []
+        for k in range(TAPS):
+            product = cmul_conj(error, history[k])
+            if count and saturates([old[k][c] + rnd(product[c], lane.mu) for c in range(2)], 16):
+                self.saturated["ffe"] += 1
+            new.append((sat(old[k][0] + rnd(product[0], lane.mu), 16),
+                        sat(old[k][1] + rnd(product[1], lane.mu), 16)))
+        return new
+
+    def abandon(self, lane, written=TAPS):
+        """Pass of the next symbol stopped by a disable after reading taps 11 down to 12 - written.
+
+        The update of every word read is still written to the other bank,
+        and the banks do not swap.
+        """
+        for name in SUBFILTERS:
+            if self._updates(name, lane, self.symbol):
+                new = self._ffe_update(name, lane, count=False)
+                for k in range(TAPS - written, TAPS):
+                    self.shadow(name)[k] = new[k]
 
     # feedback update with the error of one symbol
     def _feedback_update(self, taps, entry):
@@ -186,10 +225,11 @@ class XpicModel:
                 y[name] = (0, 0)
                 continue
             acc_i = acc_q = 0
+            taps = self.active(name)
             for k in range(TAPS):
-                if saturates([rnd(part, 4) for part in self.w[name][k]], 12):
+                if saturates([rnd(part, 4) for part in taps[k]], 12):
                     self.saturated["filter"] += 1
-                product = cmul(filter_tap(self.w[name][k]), self.x[q][k])
+                product = cmul(filter_tap(taps[k]), self.x[q][k])
                 acc_i += product[0]
                 acc_q += product[1]
             y[name] = (acc_i, acc_q)
@@ -244,26 +284,11 @@ class XpicModel:
             result.r[p] = tuple(reduced)
             result.count[p] = tuple(count)
 
-        # FFE update with the error of symbol n-2
+        # FFE update with the error of symbol n-2, written to the other bank
         for name in SUBFILTERS:
-            p, q = name[0], name[1]
-            if lane.freeze or (lane.copolar and name in CROSS):
-                continue
-            if self.lms_lanes == 2 and (n % 2 == 0) != (name in ("hh", "vv")):
-                continue
-            error = self.errors[p][1]
-            history = self.x_at_error[q][1]
-            old = self.w[name]
-            new = []
-            for k in range(TAPS):
-                product = cmul_conj(error, history[k])
-                if saturates([old[k][c] + rnd(product[c], lane.mu) for c in range(2)], 16):
-                    self.saturated["ffe"] += 1
-                new.append((sat(old[k][0] + rnd(product[0], lane.mu), 16),
-                            sat(old[k][1] + rnd(product[1], lane.mu), 16)))
-            self.shadow[name] = old
-            self.w[name] = new
-            self.banks[name] ^= 1
+            if self._updates(name, lane, n):
+                self.shadow(name)[:] = self._ffe_update(name, lane)
+                self.banks[name] ^= 1
 
         # feedback update with the error of symbol n-2, then queue symbol n
         if self.pending and self.pending[0][0] == n - 2:
