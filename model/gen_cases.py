@@ -191,6 +191,10 @@ def idle():
     stream(run, transmitter, 100)
     check_converged(run, transmitter, 400, 500)
     run.drain()
+
+    # every FFE tap in use, read on port B while each lane waits for its sample
+    for address in range(0x10, 0x40):
+        run.read(address, expect=run.model.read_tap(address))
     run.read(SYMBOLS, expect=500)
     run.read(STATUS, expect=RUNNING)
     run.finish()
@@ -199,11 +203,34 @@ def idle():
 
 def copolar():
     run = Run("copolar")
-    setup(run, ENABLE | PRECODE | COPOLAR, export=32)
+    start(run)
+    preload(run)
+
+    # nonzero cross taps for the stopped lanes to keep
+    rng = random.Random(33)
+    for name in ("hv", "vh"):
+        for k in range(12):
+            run.write(ffe_address(name, k), rng.randrange(1 << 32))
+    run.write(STEP, 0x0509)
+    run.write(EXPORT, 32)
+    run.write(CTRL, ENABLE | PRECODE | COPOLAR)
+    run.settle()
+
     transmitter = Transmitter(31)
     run.stream_offset = len(run.decisions)
-    stream(run, transmitter, 700)
+
+    def cross_reads(run):
+        for address in (ffe_address("hv", 0), ffe_address("hv", 11), ffe_address("vh", 0),
+                        ffe_address("vh", 6)):
+            run.read(address, expect=run.model.read_tap(address),
+                     fall=run.frame_after_cycle(run.cycle))
+
+    stream(run, transmitter, 700, actions={200: cross_reads})
     run.drain()
+
+    # every tap in use while enabled and idle: direct lanes waiting, cross lanes stopped
+    for address in range(0x10, 0x40):
+        run.read(address, expect=run.model.read_tap(address))
     run.read(SYMBOLS, expect=700)
     run.read(STATUS, expect=RUNNING)
     run.write(CTRL, PRECODE | COPOLAR)
