@@ -2,6 +2,7 @@
 """Write the testbench runs into tests/cases/, one folder each."""
 
 import argparse
+import copy
 import os
 import random
 import re
@@ -106,6 +107,48 @@ def stream(run, transmitter, count, changes=(), precoding=True, record_taps=Fals
         sample_h, sample_v = transmitter.symbol(mode(index))
         run.sample(sample_h, sample_v, cycle=first_cycle + gap * index, record_taps=record_taps)
     return switches
+
+
+def fall_for_effect(run, earliest, wanted, span=100):
+    """First fall from earliest whose write takes effect at an edge that wanted() accepts."""
+    for fall in range(earliest, earliest + span):
+        if wanted(run.effect_cycle(fall)):
+            return fall
+    return None
+
+
+def exact_write(run, near, address, value):
+    """A write that takes effect at the edge after a sample of the stream that follows.
+
+    Its pass and its slicer both start at the next symbol, which no other
+    edge gives, so the stamp confirms the edge at which writes take effect.
+    The stream is delayed by up to 11 cycles to find such a frame. Returns
+    the stream index of the first symbol that sees the write.
+    """
+    for delay in range(12):
+        first_cycle = run.cycle + delay + 12
+
+        def after_sample(effect):
+            offset = effect - 1 - first_cycle
+            return offset >= 12 * near and offset % 12 == 0
+
+        fall = fall_for_effect(run, run.next_fall, after_sample)
+        if fall is not None:
+            break
+    else:
+        raise SystemExit("%s: no frame takes effect after a sample" % run.name)
+    run.cycle += delay
+    index = (run.effect_cycle(fall) - 1 - first_cycle) // 12 + 1
+    symbol = run.model.symbol + index
+    run.write(address, value, fall=fall, advance=False, lane_from=symbol, slicer_from=symbol)
+    return index
+
+
+def read_either(run, address, expect, other):
+    if expect == other:
+        run.read(address, expect=expect)
+    else:
+        run.frame(address, check=CHECK_ONE_OF, status=ANSWERED, expect=expect, data_mask=other)
 
 
 def tap_reads(run, first_fall, reads):
@@ -594,6 +637,10 @@ def ring():
     run.read(BANKS, expect=run.model.bank_word())
     run.read(SYMBOLS, expect=400)
 
+    # shadow taps: the waiting pass had written its whole update before the disable
+    for address in range(0x40, 0x70):
+        run.read(address, expect=run.model.read_tap(address))
+
     # every feedback tap written and read back after traffic, then traffic again
     rng = random.Random(83)
     for address in range(0x70, 0x80):
@@ -603,9 +650,37 @@ def ring():
         run.read(address, expect=run.model.read_tap(address))
     run.write(CTRL, ENABLE | PRECODE)
     run.settle()
-    stream(run, transmitter, 100)
+
+    # a disable inside a pass: a step change pins the edge at which writes take
+    # effect, and the disable then lands 3 to 10 edges after the pass start
+    count = 100
+    exact_write(run, 20, STEP, 0x060A)
+    pass_start = run.cycle + 12 * count + 1
+    fall = fall_for_effect(run, run.next_fall, lambda effect: 3 <= effect - pass_start <= 10)
+    assert fall is not None
+    stream(run, transmitter, count)
+    taps_read = run.effect_cycle(fall) - pass_start
+    lane = run.lane_settings()
+    other = copy.deepcopy(run.model)
+    other.abandon(lane, taps_read)
+    run.write(CTRL, PRECODE, fall=fall, written=taps_read - 1)
+    run.settle()
+
+    # the tap read at the edge of the disable may or may not be written
+    for address in range(0x40, 0x70):
+        read_either(run, address, run.model.read_tap(address), other.read_tap(address))
+    run.read(BANKS, expect=run.model.bank_word())
+    run.read(SYMBOLS, expect=count + 400)
+
+    # a frozen run-up and frozen traffic leave the abandoned words alone
+    run.write(CTRL, ENABLE | PRECODE | FFE_FREEZE)
+    run.settle()
+    stream(run, transmitter, 20)
     run.drain()
-    run.read(SYMBOLS, expect=500)
+    run.write(CTRL, PRECODE)
+    for address in range(0x40, 0x70):
+        read_either(run, address, run.model.read_tap(address), other.read_tap(address))
+    run.read(BANKS, expect=run.model.bank_word())
     run.finish()
     fill_tap_tables(run, state["planned"])
     return run
