@@ -427,6 +427,37 @@ def startup():
     run.drain()
     run.read(SYMBOLS, expect=33)
     run.read(STATUS, expect=RUNNING | EARLY_FLAG | NOT_READY_FLAG)
+    run.settle()
+
+    # A flag raised at the edge at which a clear takes effect stays set, and one
+    # raised an edge earlier is cleared. The first clear lands at the edge after
+    # a sample, which its stamp confirms, and so pins the edge of the second.
+    count = 120
+    base = run.model.symbol
+    index = exact_write(run, 10, STATUS, 0xF)
+    first_cycle = run.cycle + 12
+    cleared = first_cycle + 12 * (index - 1) - 1
+    run.read(STATUS, expect=RUNNING, fall=run.next_fall)
+
+    def between_samples(effect):
+        offset = effect - 1 - first_cycle
+        return offset > 12 * (index + 1) and offset % 12 != 0
+
+    fall = fall_for_effect(run, run.next_fall, between_samples)
+    assert fall is not None
+    kept = run.effect_cycle(fall) - 1
+    before = (kept - first_cycle) // 12 + 1
+    assert before < count
+    run.write(STATUS, 0xF, fall=fall, advance=False, lane_from=base + before + 1,
+              slicer_from=base + before)
+
+    def early_at(cycle):
+        return lambda run: run.sample(*transmitter.symbol(True), cycle=cycle, accepted=False)
+
+    stream(run, transmitter, count, actions={index - 1: early_at(cleared), before: early_at(kept)})
+    run.drain()
+    run.read(STATUS, expect=RUNNING | EARLY_FLAG)
+    run.read(SYMBOLS, expect=33 + count)
     run.finish()
     return run
 
