@@ -12,7 +12,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from cases import (SNAPSHOT_DELAY, ANSWERED, BANKS, CHECK_EITHER, CHECK_ONE_OF, CHECK_TAPS, COPOLAR,
                    CTRL, EARLY, ENABLE, EXPORT, FB_FREEZE, FFE_FREEZE, ID, ID_VALUE, INIT,
-                   PRECODE, REFUSED, S_SAMPLE, STATUS, STEP, SYMBOLS, Run, ffe_address)
+                   INIT_CYCLES, PRECODE, REFUSED, S_SAMPLE, STATUS, STEP, SYMBOLS, Run,
+                   ffe_address)
 from stimulus import DELAY, MAIN_TAP_WORD, Transmitter
 from timeline import clk_edge, first_clk_after, first_ring_after, ring_edge
 
@@ -566,16 +567,29 @@ def resets():
     second = run.frame(ID, fall=first + 50)
     run.ring_reset(ring_edge(second + 40) + 20, ring_edge(second + 42) + 20)
     run.read(ID, expect=ID_VALUE, fall=second + 44, gap=4)
-    run.cycle = max(run.cycle, run.exec_cycle(second + 44) + 5)
+
+    # With the synchronizer bypassed the core leaves reset at the first edge
+    # after rst_n rises, and initialization is over 256 edges later. A status
+    # read taken one edge after that finds it over, which a synchronized
+    # release, two edges later, would not.
+    fall = run.next_fall + 12
+    effect = run.effect_cycle(fall)
+    release = effect - 1 - INIT_CYCLES
+    run.core_reset(clk_edge(release - 60) + 7, release - 1)
+    run.read(STATUS, expect=0, fall=fall)
+    run.cycle = max(run.cycle, effect + 5)
     run.test_mode(0)
     run.settle()
     run.read(CTRL, expect=0)
     run.write(STEP, 0x0509)
     run.write(CTRL, ENABLE | PRECODE)
     run.settle()
-    stream(run, transmitter, 40)
+
+    # the step change confirms the edge at which writes take effect
+    exact_write(run, 5, STEP, 0x050A)
+    stream(run, transmitter, 60)
     run.drain()
-    run.read(SYMBOLS, expect=40)
+    run.read(SYMBOLS, expect=60)
     run.finish()
     return run
 
