@@ -39,7 +39,8 @@ RAM.
      - input registers, 12-deep delay line, one sample a cycle in tap order
    * - FFE lane
      - ``u_lane_hh``, ``u_lane_hv``, ``u_lane_vh``, ``u_lane_vv``
-     - tap RAM, tap capture, rounding, two-stage complex multiply, accumulator
+     - tap RAM addresses and writes, tap capture, rounding, two-stage
+       complex multiply, accumulator
    * - LMS updater
      - ``u_lms_hh``, ``u_lms_hv``, ``u_lms_vh``, ``u_lms_vv``
        (``u_lms_h``, ``u_lms_v`` with ``LMS_LANES`` = 2)
@@ -47,7 +48,11 @@ RAM.
        shadow-bank write
    * - history
      - ``u_hist_h``, ``u_hist_v``
-     - history RAM, one write a symbol, one read a cycle for the updaters
+     - history RAM addresses, one write a symbol, one read a cycle for the
+       updaters, sample capture
+   * - memories
+     - ``tap_hh``, ``tap_hv``, ``tap_vh``, ``tap_vv``, ``hist_h``, ``hist_v``
+     - the six SRAMs (see Memories)
    * - slicer
      - ``u_slc_h``, ``u_slc_v``
      - sum of two lanes, feedback subtraction, modulo or clamp, decision,
@@ -406,9 +411,11 @@ Memories
 
 Every macro is an RM_IHPSG13_2P_256x32_c2_bm_bist behind the wrapper
 ``xpic_sram_2p``, which ties the BIST inputs low and ``A_DLY`` and ``B_DLY``
-high. Bank ``b`` of a tap RAM holds tap ``k`` at address ``16*b + k``. A
-history RAM holds the sample of symbol ``n`` at address ``n mod 16``, I in
-[25:16] and Q in [9:0].
+high. The six wrappers are instantiated in ``xpic`` itself, so the macros are
+``tap_hh.u_macro`` to ``hist_v.u_macro``, and the lanes and history units
+drive their ports. Bank ``b`` of a tap RAM holds tap ``k`` at address
+``16*b + k``. A history RAM holds the sample of symbol ``n`` at address
+``n mod 16``, I in [25:16] and Q in [9:0].
 
 The macro's clock-to-output is 5.3 ns at the slow corner, so its read data
 goes into a register at the pin edge with no logic in between. Tap rounding

@@ -244,6 +244,14 @@ module xpic #(
   logic [19:0] sample_v;
   logic [19:0] history_h;
   logic [19:0] history_v;
+  logic [1:0]  hist_a_enable;
+  logic [7:0]  hist_a_addr [2];
+  logic [31:0] hist_a_data [2];
+  logic [1:0]  hist_b_enable;
+  logic [1:0]  hist_b_write;
+  logic [7:0]  hist_b_addr [2];
+  logic [31:0] hist_b_wdata [2];
+  logic [31:0] hist_b_rdata [2];
 
   xpic_smp u_smp_h (
     .clk         (clk),
@@ -278,35 +286,51 @@ module xpic #(
   );
 
   xpic_hist u_hist_h (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .scan_en     (scan_en),
-    .init_q      (init_q),
-    .init_count  (init_count),
-    .read        (hist_read[0]),
-    .addr_load   (addr_load),
-    .addr_next   (hist_addr_next),
-    .sample      (history_h),
-    .smp_valid_q (smp_valid_q),
-    .accept_q    (accept_q),
-    .pin_sample  (pin_h),
-    .write_addr  (hist_write_addr)
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
+    .init_q       (init_q),
+    .init_count   (init_count),
+    .read         (hist_read[0]),
+    .addr_load    (addr_load),
+    .addr_next    (hist_addr_next),
+    .sample       (history_h),
+    .smp_valid_q  (smp_valid_q),
+    .accept_q     (accept_q),
+    .pin_sample   (pin_h),
+    .write_addr   (hist_write_addr),
+    .ram_a_enable (hist_a_enable[0]),
+    .ram_a_addr   (hist_a_addr[0]),
+    .ram_a_data   (hist_a_data[0]),
+    .ram_b_enable (hist_b_enable[0]),
+    .ram_b_write  (hist_b_write[0]),
+    .ram_b_addr   (hist_b_addr[0]),
+    .ram_b_wdata  (hist_b_wdata[0]),
+    .ram_b_rdata  (hist_b_rdata[0])
   );
 
   xpic_hist u_hist_v (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .scan_en     (scan_en),
-    .init_q      (init_q),
-    .init_count  (init_count),
-    .read        (hist_read[1]),
-    .addr_load   (addr_load),
-    .addr_next   (hist_addr_next),
-    .sample      (history_v),
-    .smp_valid_q (smp_valid_q),
-    .accept_q    (accept_q),
-    .pin_sample  (pin_v),
-    .write_addr  (hist_write_addr)
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
+    .init_q       (init_q),
+    .init_count   (init_count),
+    .read         (hist_read[1]),
+    .addr_load    (addr_load),
+    .addr_next    (hist_addr_next),
+    .sample       (history_v),
+    .smp_valid_q  (smp_valid_q),
+    .accept_q     (accept_q),
+    .pin_sample   (pin_v),
+    .write_addr   (hist_write_addr),
+    .ram_a_enable (hist_a_enable[1]),
+    .ram_a_addr   (hist_a_addr[1]),
+    .ram_a_data   (hist_a_data[1]),
+    .ram_b_enable (hist_b_enable[1]),
+    .ram_b_write  (hist_b_write[1]),
+    .ram_b_addr   (hist_b_addr[1]),
+    .ram_b_wdata  (hist_b_wdata[1]),
+    .ram_b_rdata  (hist_b_rdata[1])
   );
 
   // Lanes
@@ -317,6 +341,14 @@ module xpic #(
   logic [3:0]  update_valid;
   logic [7:0]  update_addr [4];
   logic [31:0] update_data [4];
+  logic [3:0]  tap_a_enable;
+  logic [7:0]  tap_a_addr [4];
+  logic [31:0] tap_a_data [4];
+  logic [3:0]  tap_b_enable;
+  logic [3:0]  tap_b_write;
+  logic [7:0]  tap_b_addr [4];
+  logic [31:0] tap_b_wdata [4];
+  logic [31:0] tap_b_rdata [4];
 
   xpic_lane #(
     .MAIN_TAP (1'b1)
@@ -343,6 +375,14 @@ module xpic #(
     .ring_wdata     (cmd_wdata),
     .ring_done      (lane_done[HH]),
     .ring_rdata     (lane_rdata[HH]),
+    .ram_a_enable   (tap_a_enable[HH]),
+    .ram_a_addr     (tap_a_addr[HH]),
+    .ram_a_data     (tap_a_data[HH]),
+    .ram_b_enable   (tap_b_enable[HH]),
+    .ram_b_write    (tap_b_write[HH]),
+    .ram_b_addr     (tap_b_addr[HH]),
+    .ram_b_wdata    (tap_b_wdata[HH]),
+    .ram_b_rdata    (tap_b_rdata[HH]),
     .tap            (tap[HH]),
     .sum_i          (sum_i[HH]),
     .sum_q          (sum_q[HH])
@@ -373,6 +413,14 @@ module xpic #(
     .ring_wdata     (cmd_wdata),
     .ring_done      (lane_done[HV]),
     .ring_rdata     (lane_rdata[HV]),
+    .ram_a_enable   (tap_a_enable[HV]),
+    .ram_a_addr     (tap_a_addr[HV]),
+    .ram_a_data     (tap_a_data[HV]),
+    .ram_b_enable   (tap_b_enable[HV]),
+    .ram_b_write    (tap_b_write[HV]),
+    .ram_b_addr     (tap_b_addr[HV]),
+    .ram_b_wdata    (tap_b_wdata[HV]),
+    .ram_b_rdata    (tap_b_rdata[HV]),
     .tap            (tap[HV]),
     .sum_i          (sum_i[HV]),
     .sum_q          (sum_q[HV])
@@ -403,6 +451,14 @@ module xpic #(
     .ring_wdata     (cmd_wdata),
     .ring_done      (lane_done[VH]),
     .ring_rdata     (lane_rdata[VH]),
+    .ram_a_enable   (tap_a_enable[VH]),
+    .ram_a_addr     (tap_a_addr[VH]),
+    .ram_a_data     (tap_a_data[VH]),
+    .ram_b_enable   (tap_b_enable[VH]),
+    .ram_b_write    (tap_b_write[VH]),
+    .ram_b_addr     (tap_b_addr[VH]),
+    .ram_b_wdata    (tap_b_wdata[VH]),
+    .ram_b_rdata    (tap_b_rdata[VH]),
     .tap            (tap[VH]),
     .sum_i          (sum_i[VH]),
     .sum_q          (sum_q[VH])
@@ -433,9 +489,97 @@ module xpic #(
     .ring_wdata     (cmd_wdata),
     .ring_done      (lane_done[VV]),
     .ring_rdata     (lane_rdata[VV]),
+    .ram_a_enable   (tap_a_enable[VV]),
+    .ram_a_addr     (tap_a_addr[VV]),
+    .ram_a_data     (tap_a_data[VV]),
+    .ram_b_enable   (tap_b_enable[VV]),
+    .ram_b_write    (tap_b_write[VV]),
+    .ram_b_addr     (tap_b_addr[VV]),
+    .ram_b_wdata    (tap_b_wdata[VV]),
+    .ram_b_rdata    (tap_b_rdata[VV]),
     .tap            (tap[VV]),
     .sum_i          (sum_i[VV]),
     .sum_q          (sum_q[VV])
+  );
+
+  // Memories
+
+  xpic_sram_2p tap_hh (
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .a_enable (tap_a_enable[HH]),
+    .a_addr   (tap_a_addr[HH]),
+    .a_data   (tap_a_data[HH]),
+    .b_enable (tap_b_enable[HH]),
+    .b_write  (tap_b_write[HH]),
+    .b_addr   (tap_b_addr[HH]),
+    .b_wdata  (tap_b_wdata[HH]),
+    .b_rdata  (tap_b_rdata[HH])
+  );
+
+  xpic_sram_2p tap_hv (
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .a_enable (tap_a_enable[HV]),
+    .a_addr   (tap_a_addr[HV]),
+    .a_data   (tap_a_data[HV]),
+    .b_enable (tap_b_enable[HV]),
+    .b_write  (tap_b_write[HV]),
+    .b_addr   (tap_b_addr[HV]),
+    .b_wdata  (tap_b_wdata[HV]),
+    .b_rdata  (tap_b_rdata[HV])
+  );
+
+  xpic_sram_2p tap_vh (
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .a_enable (tap_a_enable[VH]),
+    .a_addr   (tap_a_addr[VH]),
+    .a_data   (tap_a_data[VH]),
+    .b_enable (tap_b_enable[VH]),
+    .b_write  (tap_b_write[VH]),
+    .b_addr   (tap_b_addr[VH]),
+    .b_wdata  (tap_b_wdata[VH]),
+    .b_rdata  (tap_b_rdata[VH])
+  );
+
+  xpic_sram_2p tap_vv (
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .a_enable (tap_a_enable[VV]),
+    .a_addr   (tap_a_addr[VV]),
+    .a_data   (tap_a_data[VV]),
+    .b_enable (tap_b_enable[VV]),
+    .b_write  (tap_b_write[VV]),
+    .b_addr   (tap_b_addr[VV]),
+    .b_wdata  (tap_b_wdata[VV]),
+    .b_rdata  (tap_b_rdata[VV])
+  );
+
+  xpic_sram_2p hist_h (
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .a_enable (hist_a_enable[0]),
+    .a_addr   (hist_a_addr[0]),
+    .a_data   (hist_a_data[0]),
+    .b_enable (hist_b_enable[0]),
+    .b_write  (hist_b_write[0]),
+    .b_addr   (hist_b_addr[0]),
+    .b_wdata  (hist_b_wdata[0]),
+    .b_rdata  (hist_b_rdata[0])
+  );
+
+  xpic_sram_2p hist_v (
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .a_enable (hist_a_enable[1]),
+    .a_addr   (hist_a_addr[1]),
+    .a_data   (hist_a_data[1]),
+    .b_enable (hist_b_enable[1]),
+    .b_write  (hist_b_write[1]),
+    .b_addr   (hist_b_addr[1]),
+    .b_wdata  (hist_b_wdata[1]),
+    .b_rdata  (hist_b_rdata[1])
   );
 
   // Slicers and estimator

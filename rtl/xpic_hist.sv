@@ -17,12 +17,21 @@ module xpic_hist (
   input  logic        smp_valid_q,
   input  logic        accept_q,
   input  logic [19:0] pin_sample,
-  input  logic [3:0]  write_addr
+  input  logic [3:0]  write_addr,
+
+  // history RAM
+  output logic        ram_a_enable,
+  output logic [7:0]  ram_a_addr,
+  input  logic [31:0] ram_a_data,
+  output logic        ram_b_enable,
+  output logic        ram_b_write,
+  output logic [7:0]  ram_b_addr,
+  output logic [31:0] ram_b_wdata,
+  input  logic [31:0] ram_b_rdata
 );
 
   // port A
   logic [3:0]  a_addr_q;
-  logic [31:0] a_data;
   logic        read_q;
 
   logic addr_clk;
@@ -45,7 +54,6 @@ module xpic_hist (
   logic        b_init_q;
   logic [7:0]  b_addr_q;
   logic [31:0] b_wdata_q;
-  logic [31:0] b_data;
 
   logic b_clk;
 
@@ -72,18 +80,13 @@ module xpic_hist (
     end
   end
 
-  xpic_sram_2p u_hist (
-    .clk      (clk),
-    .scan_en  (scan_en),
-    .a_enable (read),
-    .a_addr   ({4'd0, a_addr_q}),
-    .a_data   (a_data),
-    .b_enable (b_init_q | accept_q),
-    .b_write  (1'b1),
-    .b_addr   (b_addr_q),
-    .b_wdata  (b_wdata_q),
-    .b_rdata  (b_data)
-  );
+  // RAM ports
+  assign ram_a_enable = read;
+  assign ram_a_addr   = {4'd0, a_addr_q};
+  assign ram_b_enable = b_init_q | accept_q;
+  assign ram_b_write  = 1'b1;
+  assign ram_b_addr   = b_addr_q;
+  assign ram_b_wdata  = b_wdata_q;
 
   // sample capture at the RAM pins
   always_ff @(posedge clk or negedge rst_n) begin
@@ -103,6 +106,6 @@ module xpic_hist (
   );
 
   always_ff @(posedge sample_clk)
-    sample <= {a_data[25:16], a_data[9:0]};
+    sample <= {ram_a_data[25:16], ram_a_data[9:0]};
 
 endmodule

@@ -39,6 +39,16 @@ module xpic_lane #(
   output logic        ring_done,
   output logic [31:0] ring_rdata,
 
+  // tap RAM
+  output logic        ram_a_enable,
+  output logic [7:0]  ram_a_addr,
+  input  logic [31:0] ram_a_data,
+  output logic        ram_b_enable,
+  output logic        ram_b_write,
+  output logic [7:0]  ram_b_addr,
+  output logic [31:0] ram_b_wdata,
+  input  logic [31:0] ram_b_rdata,
+
   output logic [31:0] tap,
   output logic [25:0] sum_i,
   output logic [25:0] sum_q
@@ -47,7 +57,6 @@ module xpic_lane #(
   // Port A
 
   logic [7:0]  a_addr_q;
-  logic [31:0] a_data;
   logic        read_q;
   logic [3:0]  read_tap_q;
   logic        tap_zero_q;
@@ -87,7 +96,6 @@ module xpic_lane #(
   logic        b_write_q;
   logic [7:0]  b_addr_q;
   logic [31:0] b_wdata_q;
-  logic [31:0] b_data;
   logic        b_conflict;
   logic        b_enable;
   logic        b_load;
@@ -134,18 +142,13 @@ module xpic_lane #(
     end
   end
 
-  xpic_sram_2p u_tap (
-    .clk      (clk),
-    .scan_en  (scan_en),
-    .a_enable (read),
-    .a_addr   (a_addr_q),
-    .a_data   (a_data),
-    .b_enable (b_enable),
-    .b_write  (b_write_q),
-    .b_addr   (b_addr_q),
-    .b_wdata  (b_wdata_q),
-    .b_rdata  (b_data)
-  );
+  // RAM ports
+  assign ram_a_enable = read;
+  assign ram_a_addr   = a_addr_q;
+  assign ram_b_enable = b_enable;
+  assign ram_b_write  = b_write_q;
+  assign ram_b_addr   = b_addr_q;
+  assign ram_b_wdata  = b_wdata_q;
 
   // tap capture at the RAM pins
   logic read_clk;
@@ -177,7 +180,7 @@ module xpic_lane #(
   );
 
   always_ff @(posedge tap_clk)
-    tap <= a_data;
+    tap <= ram_a_data;
 
   // Multiply and accumulate
 
@@ -347,7 +350,7 @@ module xpic_lane #(
   );
 
   always_ff @(posedge b_rdata_clk)
-    b_rdata_q <= b_data;
+    b_rdata_q <= ram_b_rdata;
 
   assign ring_done  = a_done_q | b_done_q;
   assign ring_rdata = a_done_q ? tap : b_rdata_q;
