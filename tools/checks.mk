@@ -1,0 +1,56 @@
+# Own checks of xpic beyond the sign-off command, and their runs on bad inputs. Included by the Makefile.
+# Scan shift and the X-state run use Poppy (tools/scan_shift.sh, tools/xstate.sh).
+
+CHECKS_DIR ?= /var/cache/xpic/checks
+export CHECKS_DIR
+CHECK_CORES = 4
+
+.PHONY: scan-shift xstate gated-flops power-ratios own-checks \
+    test-scan-shift test-xstate test-gated-flops test-power-ratios
+
+scan-shift:
+	tools/scan_shift.sh
+
+xstate:
+	tools/xstate.sh
+
+# the build's netlists as they stand: these targets start no synthesis or layout
+gated-flops:
+	python3 scripts/gated_flops.py $(BUILD)/synth/xpic.v
+
+power-ratios:
+	python3 scripts/power_ratios.py --cores $(CHECK_CORES)
+
+# Every case must make its check fail with the message in the case's .expect file.
+define EXPECT_FAILURES
+	@[ -n "$(strip $(1))" ] || { echo "no bad-input cases"; exit 1; }
+	@failed=0; for case in $(1); do \
+	    scripts/expect_failure.sh "$${case%.*}.expect" $(2) "$$case" || failed=$$((failed + 1)); \
+	done; [ $$failed -eq 0 ]
+endef
+
+test-scan-shift:
+	$(call EXPECT_FAILURES,tests/cases/scan_shift/*.sed,tools/scan_shift.sh --spoil)
+
+test-xstate:
+	$(call EXPECT_FAILURES,tests/cases/xstate/*.sed,tools/xstate.sh --spoil)
+
+test-gated-flops:
+	$(call EXPECT_FAILURES,tests/cases/gated_flops/*.v,python3 scripts/gated_flops.py)
+
+test-power-ratios:
+	$(call EXPECT_FAILURES,$(patsubst %/,%,$(wildcard tests/cases/power_ratios/*/)),python3 scripts/power_ratios.py --reports)
+
+# all of them, each run even when an earlier one fails
+OWN_CHECKS = scan-shift xstate gated-flops power-ratios check-floorplan \
+    test-scan-shift test-xstate test-gated-flops test-power-ratios test-check-floorplan
+
+own-checks:
+	@failed=""; for target in $(OWN_CHECKS); do \
+	    echo "== $$target"; \
+	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	count=$$(echo $$failed | wc -w); \
+	[ -z "$$failed" ] || echo "failed:$$failed"; \
+	echo "own checks: $$(( $(words $(OWN_CHECKS)) - count )) passed, $$count failed"; \
+	[ -z "$$failed" ]
