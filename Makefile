@@ -12,6 +12,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 
 include tools/flow.mk
+-include tools/checks.mk
 
 RTL_FILES = $(shell sed -e 's|//.*||; s|#.*||' $(FILE_LIST))
 ORFS_RESULTS = $(REAL_BUILD)/orfs/results/ihp-sg13g2/xpic/base
