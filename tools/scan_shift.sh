@@ -48,7 +48,12 @@ timeout 600 laypnr -exit "$work/netlist.tcl" > "$work/netlist.log" 2>&1 || {
     exit 1
 }
 if [ -n "$spoil" ]; then
+    cp "$work/xpic.v" "$work/unspoiled.v"
     sed -i -f "$spoil" "$work/xpic.v"
+    if cmp -s "$work/unspoiled.v" "$work/xpic.v"; then
+        echo "scan_shift: the case changed nothing in the netlist"
+        exit 1
+    fi
 fi
 
 # chains and their lengths from the netlist
