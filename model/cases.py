@@ -98,7 +98,7 @@ class Run:
         self.segment_first = 0
         self.snapshot_first = 0
 
-    # timeline helpers
+    # timeline
     def exec_cycle(self, fall):
         """First clk edge after the execute edge of a frame raised at this fall."""
         return first_clk_after(ring_edge(fall + SHIFTS))
