@@ -15,15 +15,16 @@ set sram_h 136.97
 
 # Ports in the order given, from start along the edge, one every pitch; layers and tracks:
 # Metal3 on vertical edges (y on 0.42 um), Metal4 on horizontal ones (x on 0.48 um).
+# Pins on the notch's edges stand 0.3 um clear of its obstructions, which a touching pin shorts.
 proc place_row {ports edge position start pitch} {
     foreach port $ports {
         if {$edge in {east notch_east}} {
             set y [expr {round($start / 0.42) * 0.42}]
-            set x [expr {$edge eq "east" ? $position - 0.5 : $position + 0.5}]
+            set x [expr {$edge eq "east" ? $position - 0.5 : $position + 0.8}]
             place_pin -pin_name [get_full_name $port] -layer Metal3 -location [list $x $y] -pin_size {1.0 0.2}
         } else {
             set x [expr {round($start / 0.48) * 0.48}]
-            set y [expr {$edge eq "north" ? $position - 0.5 : $position + 0.5}]
+            set y [expr {$edge eq "north" ? $position - 0.5 : $position + 0.8}]
             place_pin -pin_name [get_full_name $port] -layer Metal4 -location [list $x $y] -pin_size {0.2 1.0}
         }
         set start [expr {$start + $pitch}]
