@@ -23,7 +23,8 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Scan flops replace the plain ones after the floorplan, and the clock gates are instantiated, so the
 # platform's bar on sg13g2_slgcp_1 and the scan cells would only stop resizing them.
-export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* \
+    sg13g2_einvn* sg13g2_antennanp
 
 # floorplan
 export LOAD_ADDITIONAL_FILES = 0
@@ -48,8 +49,14 @@ export POST_GLOBAL_PLACE_TCL = $(XPIC_FLOW)/pin_edge.tcl
 export POST_DETAIL_PLACE_TCL = $(XPIC_FLOW)/place_finish.tcl
 
 # clock tree
+# CTS_ARGS replaces the flow's own options, so the cluster size for the fanout limit of 8 and the
+# buffer distance are given again here. Unbounded, the tree spent 0.84 ns of skew on setup.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export CTS_MAX_SKEW = 0.3
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+    -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew $(CTS_MAX_SKEW)
+export PRE_CTS_TCL = $(XPIC_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(XPIC_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
@@ -58,3 +65,11 @@ export HOLD_SLACK_MARGIN = 0.1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(XPIC_FLOW)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(XPIC_FLOW)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(XPIC_FLOW)/post_global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# Fill cells only: the kit's decap cells break rule M1.b.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
