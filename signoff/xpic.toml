@@ -1,10 +1,17 @@
-include = "signoff/xpic.limits.toml"
+include = ["signoff/xpic.limits.toml", "signoff/xpic_power_$power_run.toml"]
 design = "design.json"
 patience = 3
 
+# The build folder and the power run can be given with -D, such as -D power_run=idle. Each power
+# run has its own window in signoff/xpic_power_RUN.toml, because a time can't be passed as a var.
+[vars]
+build = "build/xpic"
+power_run = "workload"
+
 [files]
-synth = "build/xpic/synth/xpic.v"
-def = "build/xpic/place/xpic.def"
+synth = "$build/synth/xpic.v"
+def = "$build/final/xpic.def"
+gds = "$build/final/xpic.gds"
 
 [[mode]]
 name = "func"
