@@ -7,7 +7,7 @@ estimate_parasitics -placement
 set ::timing_scene [lindex [lmap scene [sta::scenes] {$scene name}] 0]
 proc clock_arrival {pin {edge ^}} {
     with_output_to_variable text {report_arrival -scene $::timing_scene -digits 4 $pin}
-    if {![regexp "\\(\[a-z_\]+ \\$edge\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late]} {
+    if {![regexp "\\(\[a-z_\]+ \\$edge\\) r \\S+:(-?\[0-9\]\[0-9.\]*)" $text -> late]} {
         error "post_cts.tcl: no clock arrival at [get_full_name $pin]: $text"
     }
     return $late
@@ -49,7 +49,10 @@ proc tree_nets {root} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ahead 0.4
-set reach [expr {300 * $dbu}]
+set reach 500
+set halo [expr {round($::env(XPIC_HALO) * $dbu)}]
+set row_height [expr {round(3.78 * $dbu)}]
+set core [$block getCoreArea]
 set root [[$block findBTerm clk] getNet]
 set nets [tree_nets $root]
 set arrivals {}
@@ -61,7 +64,7 @@ dict for {net info} $nets {
 puts "post_cts.tcl: [dict size $arrivals] true-edge nets of the clk tree"
 
 dict for {gate_name info} $::sram_clock_gates {
-    lassign $info macro_name
+    lassign $info macro_name sram_pin_name
     set gate [$block findInst $gate_name]
     set macro [$block findInst $macro_name]
     set readers {}
@@ -88,39 +91,55 @@ dict for {gate_name info} $::sram_clock_gates {
     }
     set mean [expr {[tcl::mathop::+ {*}$readers] / [llength $readers]}]
     set target [expr {$mean - $ahead}]
-    lassign [$gate getLocation] gate_x gate_y
-    set gate_delay 0.25
+
+    # The gate drives the SRAM's clock pin alone and is too weak for a long wire (0.86 ns of slew
+    # from 400 um away), so it moves in line with that pin, to the first row beyond the halo.
+    set sram_pin [$macro findITerm $sram_pin_name]
+    lassign [$sram_pin getAvgXY] found pin_x
+    set box [$macro getBBox]
+    if {[$macro getOrient] eq "R0"} {
+        set rows [expr {([$box yMin] - $halo - [$core yMin]) / $row_height - 1}]
+    } else {
+        set rows [expr {([$box yMax] + $halo - [$core yMin] + $row_height - 1) / $row_height}]
+    }
+    set gate_x [expr {$pin_x - [[$gate getMaster] getWidth] / 2}]
+    set gate_y [expr {[$core yMin] + $rows * $row_height}]
+    $gate setLocation $gate_x $gate_y
     set clock_pin [$gate findITerm CLK]
     set gclk [sta_pin $gate_name GCLK]
-    for {set round 0} {$round < 2} {incr round} {
-        set best ""
-        set best_cost 1e9
-        dict for {net arrival} $arrivals {
-            lassign [dict get $nets $net] driver loads
-            if {$loads >= 8 && [$clock_pin getNet] ne $net} continue
-            lassign [[$driver getInst] getLocation] x y
-            set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-            if {$distance > $reach} continue
-            set cost [expr {abs($arrival + $gate_delay - $target) + 0.5 * $distance / $dbu / 1000.0}]
-            if {$cost < $best_cost} {
-                set best $net
-                set best_cost $cost
-            }
-        }
-        if {$best eq ""} {
-            error "post_cts.tcl: no tree net within reach of $gate_name"
-        }
-        if {[$clock_pin getNet] ne "NULL"} {
-            set old [$clock_pin getNet]
-            dict set nets $old [lreplace [dict get $nets $old] 1 1 [expr {[lindex [dict get $nets $old] 1] - 1}]]
-            $clock_pin disconnect
-        }
-        $clock_pin connect $best
-        dict set nets $best [lreplace [dict get $nets $best] 1 1 [expr {[lindex [dict get $nets $best] 1] + 1}]]
-        estimate_parasitics -placement
-        set reached [clock_arrival $gclk]
-        set gate_delay [expr {$reached - [dict get $arrivals $best]}]
+
+    # Candidates ranked by a rough guess of the gate's own delay and its input wire, then the best
+    # few tried on estimated wires; the one nearest the target stays.
+    set ranked {}
+    dict for {net arrival} $arrivals {
+        lassign [dict get $nets $net] driver loads
+        if {$loads >= 8} continue
+        lassign [[$driver getInst] getLocation] x y
+        set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+        if {$distance > $reach} continue
+        set guess [expr {$arrival + 0.25 + 0.0008 * $distance}]
+        lappend ranked [list [expr {abs($guess - $target)}] $net]
     }
+    if {![llength $ranked]} {
+        error "post_cts.tcl: no tree net within reach of $gate_name"
+    }
+    set best ""
+    set best_error 1e9
+    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 7] {
+        set net [lindex $candidate 1]
+        if {[$clock_pin getNet] ne "NULL"} { $clock_pin disconnect }
+        $clock_pin connect $net
+        estimate_parasitics -placement
+        set arrival [clock_arrival $gclk]
+        if {abs($arrival - $target) < $best_error} {
+            set best $net
+            set best_error [expr {abs($arrival - $target)}]
+            set reached $arrival
+        }
+    }
+    $clock_pin disconnect
+    $clock_pin connect $best
+    dict set nets $best [lreplace [dict get $nets $best] 1 1 [expr {[lindex [dict get $nets $best] 1] + 1}]]
     puts [format "post_cts.tcl: %-40s on %-30s SRAM clock %.3f ns, read registers %.3f ns (%d)" \
         $gate_name [$best getName] $reached $mean [llength $readers]]
 }

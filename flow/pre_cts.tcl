@@ -20,7 +20,7 @@ foreach inst [$block getInsts] {
         }
         set gate [$driver getInst]
         set clock_pin [$gate findITerm CLK]
-        dict set ::sram_clock_gates [$gate getName] [list [$inst getName] [[$clock_pin getNet] getName]]
+        dict set ::sram_clock_gates [$gate getName] [list [$inst getName] $pin]
         $clock_pin disconnect
     }
 }
