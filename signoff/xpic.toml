@@ -38,5 +38,20 @@ reason = "outside resets, asserted asynchronously and released through a synchro
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.*"]
-reason = "four-phase request and acknowledge between the ring node and the core, and the core's reset state into the ring domain"
+from = ["u_ring.req"]
+reason = "the ring's request, into the core's two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.ack", "u_ring.core_down"]
+reason = "the core's acknowledge and its reset state, into the ring's two-stage synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.cmd_write", "u_ring.cmd_addr", "u_ring.cmd_wdata"]
+reason = "the request word is loaded before the request rises and held until the acknowledge falls. The core takes it only under cmd_valid, which follows from the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.answer_refused", "u_ring.answer_data"]
+reason = "the answer word is loaded before the acknowledge rises and held until the request falls. The ring loads it into the segment only under the synchronized acknowledge"
