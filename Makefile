@@ -114,10 +114,12 @@ $(BUILD)/final/xpic.gds: $(STAMPS)/gds $(BUILD)/route/xpic.def
 early: $(BUILD)/place/xpic.def
 	signoff run signoff/xpic.toml --early $<
 
-# Sign-off of the routed block, then the project's own checks whatever its verdict.
+# Sign-off of the routed block, then the project's own checks whatever its verdict. SIGNOFF_ARGS can
+# add --record after a change that moves the recorded figures.
+SIGNOFF_ARGS =
 signoff: $(BUILD)/final/xpic.gds
 	@status=0; \
-	signoff run signoff/xpic.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/xpic.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
