@@ -414,11 +414,13 @@ module xpic_tb;
         6: begin
           end_sample();
           at_negedge(w[1]);
-          if (w[2] == 1) begin
-            $display("FIGURE idle_start_ns %0.1f", $realtime);
-          end else begin
-            $display("FIGURE idle_end_ns %0.1f", $realtime);
-          end
+          case (w[2])
+            1: $display("FIGURE idle_start_ns %0.1f", $realtime);
+            2: $display("FIGURE idle_end_ns %0.1f", $realtime);
+            3: $display("FIGURE stream_start_ns %0.1f", $realtime);
+            4: $display("FIGURE stream_end_ns %0.1f", $realtime);
+            default: fail($sformatf("unknown mark %0d", w[2]));
+          endcase
         end
         7: begin
           end_sample();
