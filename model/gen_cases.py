@@ -24,6 +24,15 @@ EARLY_FLAG, NOT_READY_FLAG, REFUSED_FLAG, SKIP_FLAG = 1, 2, 4, 8
 CYCLES_PER_SYMBOL = 1
 FIRST_FALL = 8
 
+# marks in the sample schedule, each printed as a FIGURE
+IDLE_START, IDLE_END, STREAM_START, STREAM_END = 1, 2, 3, 4
+
+# the two power runs measure the same stream, and differ only in the co-polar-only bit
+POWER_SYMBOLS = 1820
+POWER_EXPORT = 64
+POWER_SEED = 11
+FIRST_TAP_READ = 400
+
 
 def start(run):
     """Both resets from time zero, then the core's own initialization."""
@@ -38,10 +47,12 @@ def preload(run):
     run.write(ffe_address("vv", 5), MAIN_TAP_WORD)
 
 
-def setup(run, ctrl, step=0x0509, export=0, taps=True):
+def setup(run, ctrl, step=0x0509, export=0, taps=True, more_taps=None):
     start(run)
     if taps:
         preload(run)
+    for address, value in (more_taps or {}).items():
+        run.write(address, value)
     run.write(STEP, step)
     if export:
         run.write(EXPORT, export)
@@ -194,31 +205,43 @@ def window_after(run, fall, early, late, before=4, following=None):
     return executed - before, last - (executed - before) + 1, 3
 
 
-def workload():
-    run = Run("workload")
-    run.flags |= CYCLES_PER_SYMBOL
-    setup(run, ENABLE | PRECODE, export=64)
-    run.read(STATUS, expect=RUNNING)
-    run.settle()
+def power_stream(run, transmitter):
+    """The back-to-back stream that power is measured over, between two marks.
 
-    transmitter = Transmitter(11)
-    run.stream_offset = len(run.decisions)
-    total = 1820
-    first_read = 400
+    The marks are one whole number of symbol periods apart, from the edge at
+    which the first sample is driven to the one at which the next would be.
+    Every FFE tap in use is read over the ring during the stream.
+    """
     state = {}
 
     def start_reads(run):
         reads = [0x10 + k for k in range(48)]
         state["planned"] = tap_reads(run, run.frame_after_cycle(run.cycle), reads)
 
-    stream(run, transmitter, total, record_taps=True, actions={first_read: start_reads})
+    run.mark(STREAM_START, cycle=run.cycle + 11)
+    stream(run, transmitter, POWER_SYMBOLS, record_taps=True,
+           actions={FIRST_TAP_READ: start_reads})
     assert run.next_fall < run.fall_at_or_after_cycle(run.cycle), "stream ends before the reads"
-    check_converged(run, transmitter, 400, total)
+    run.mark(STREAM_END, cycle=run.cycle + 11)
+    return state["planned"]
+
+
+def workload():
+    run = Run("workload")
+    run.flags |= CYCLES_PER_SYMBOL
+    setup(run, ENABLE | PRECODE, export=POWER_EXPORT)
+    run.read(STATUS, expect=RUNNING)
+    run.settle()
+
+    transmitter = Transmitter(POWER_SEED)
+    run.stream_offset = len(run.decisions)
+    planned = power_stream(run, transmitter)
+    check_converged(run, transmitter, FIRST_TAP_READ, POWER_SYMBOLS)
     run.drain()
-    run.read(SYMBOLS, expect=total)
+    run.read(SYMBOLS, expect=POWER_SYMBOLS)
     run.read(STATUS, expect=RUNNING)
     run.finish()
-    fill_tap_tables(run, state["planned"])
+    fill_tap_tables(run, planned)
     return run
 
 
@@ -229,9 +252,9 @@ def idle():
     run.stream_offset = len(run.decisions)
     stream(run, transmitter, 400)
     run.drain()
-    run.mark(1)
+    run.mark(IDLE_START)
     run.quiet(4000)
-    run.mark(2)
+    run.mark(IDLE_END)
     stream(run, transmitter, 100)
     check_converged(run, transmitter, 400, 500)
     run.drain()
@@ -247,39 +270,46 @@ def idle():
 
 def copolar():
     run = Run("copolar")
-    start(run)
-    preload(run)
 
     # nonzero cross taps for the stopped lanes to keep
     rng = random.Random(33)
-    for name in ("hv", "vh"):
-        for k in range(12):
-            run.write(ffe_address(name, k), rng.randrange(1 << 32))
-    run.write(STEP, 0x0509)
-    run.write(EXPORT, 32)
-    run.write(CTRL, ENABLE | PRECODE | COPOLAR)
+    cross = {ffe_address(name, k): rng.randrange(1 << 32) for name in ("hv", "vh")
+             for k in range(12)}
+    setup(run, ENABLE | PRECODE | COPOLAR, export=POWER_EXPORT, more_taps=cross)
+    run.read(STATUS, expect=RUNNING)
     run.settle()
 
-    transmitter = Transmitter(31)
+    transmitter = Transmitter(POWER_SEED)
     run.stream_offset = len(run.decisions)
+    planned = power_stream(run, transmitter)
+
+    # Read these cross taps in traffic that goes on after the measured stream,
+    # so that both power runs make the same ring accesses inside their window.
+    tail = 150
+    state = {}
 
     def cross_reads(run):
+        state["first"] = run.frame_after_cycle(run.cycle)
         for address in (ffe_address("hv", 0), ffe_address("hv", 11), ffe_address("vh", 0),
                         ffe_address("vh", 6)):
             run.read(address, expect=run.model.read_tap(address),
                      fall=run.frame_after_cycle(run.cycle))
 
-    stream(run, transmitter, 700, actions={200: cross_reads})
+    end_mark = run.cycle + 11
+    stream(run, transmitter, tail, record_taps=True, actions={1: cross_reads})
+    assert state["first"] >= run.fall_at_or_after_cycle(end_mark + 1), "cross read in the window"
+    assert run.next_fall < run.fall_at_or_after_cycle(run.cycle), "tail ends before the reads"
     run.drain()
 
     # every tap in use while enabled and idle: direct lanes waiting, cross lanes stopped
     for address in range(0x10, 0x40):
         run.read(address, expect=run.model.read_tap(address))
-    run.read(SYMBOLS, expect=700)
+    run.read(SYMBOLS, expect=POWER_SYMBOLS + tail)
     run.read(STATUS, expect=RUNNING)
     run.write(CTRL, PRECODE | COPOLAR)
     run.read(BANKS, expect=run.model.bank_word())
     run.finish()
+    fill_tap_tables(run, planned)
     return run
 
 
