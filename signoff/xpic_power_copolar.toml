@@ -1,5 +1,5 @@
-# Co-polar only: the stream after the preload through the ring, before the drain and the tap reads
+# Co-polar only: the same stream and settings as the full load, with the co-polar-only bit set
 [power]
 workload = "test=copolar"
-from_ns = 76000
-to_ns = 135000
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"

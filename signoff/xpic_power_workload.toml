@@ -1,6 +1,5 @@
-# Full load: from the first symbols after start-up to the end of the stream, before the drain and
-# the tap reads
+# Full load: the back-to-back stream as the testbench marks it, with the tap reads made during it
 [power]
 workload = "test=workload"
-from_ns = 20000
-to_ns = 178000
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"
