@@ -164,10 +164,11 @@ module xpic #(
   logic        rd_en_q;
   logic [3:0]  rd_tap_q;
   logic [3:0]  lane_read;
-  logic        addr_load;
+  logic [3:0]  lane_addr_load;
   logic [3:0]  addr_tap_next;
   logic [3:0]  addr_bank_next;
   logic [1:0]  hist_read;
+  logic [1:0]  hist_addr_load;
   logic [3:0]  hist_addr_next;
   logic [3:0]  hist_write_addr;
   logic [3:0]  pass_update;
@@ -208,10 +209,11 @@ module xpic #(
     .rd_en_q          (rd_en_q),
     .rd_tap_q         (rd_tap_q),
     .lane_read        (lane_read),
-    .addr_load        (addr_load),
+    .lane_addr_load   (lane_addr_load),
     .addr_tap_next    (addr_tap_next),
     .addr_bank_next   (addr_bank_next),
     .hist_read        (hist_read),
+    .hist_addr_load   (hist_addr_load),
     .hist_addr_next   (hist_addr_next),
     .hist_write_addr  (hist_write_addr),
     .bank_active      (bank_active),
@@ -240,8 +242,8 @@ module xpic #(
 
   logic [19:0] pin_h;
   logic [19:0] pin_v;
-  logic [19:0] sample_h;
-  logic [19:0] sample_v;
+  logic [19:0] sample_next_h;
+  logic [19:0] sample_next_v;
   logic [19:0] history_h;
   logic [19:0] history_v;
   logic [1:0]  hist_a_enable;
@@ -266,7 +268,7 @@ module xpic #(
     .rd_en_q     (rd_en_q),
     .rd_tap_q    (rd_tap_q),
     .pin_sample  (pin_h),
-    .sample      (sample_h)
+    .sample_next (sample_next_h)
   );
 
   xpic_smp u_smp_v (
@@ -282,7 +284,7 @@ module xpic #(
     .rd_en_q     (rd_en_q),
     .rd_tap_q    (rd_tap_q),
     .pin_sample  (pin_v),
-    .sample      (sample_v)
+    .sample_next (sample_next_v)
   );
 
   xpic_hist u_hist_h (
@@ -292,7 +294,7 @@ module xpic #(
     .init_q       (init_q),
     .init_count   (init_count),
     .read         (hist_read[0]),
-    .addr_load    (addr_load),
+    .addr_load    (hist_addr_load[0]),
     .addr_next    (hist_addr_next),
     .sample       (history_h),
     .smp_valid_q  (smp_valid_q),
@@ -316,7 +318,7 @@ module xpic #(
     .init_q       (init_q),
     .init_count   (init_count),
     .read         (hist_read[1]),
-    .addr_load    (addr_load),
+    .addr_load    (hist_addr_load[1]),
     .addr_next    (hist_addr_next),
     .sample       (history_v),
     .smp_valid_q  (smp_valid_q),
@@ -359,11 +361,11 @@ module xpic #(
     .init_q         (init_q),
     .init_count     (init_count),
     .read           (lane_read[HH]),
-    .addr_load      (addr_load),
+    .addr_load      (lane_addr_load[HH]),
     .addr_tap_next  (addr_tap_next),
     .addr_bank_next (addr_bank_next[HH]),
     .accept_q       (accept_q),
-    .sample         (sample_h),
+    .sample_next    (sample_next_h),
     .update_valid   (update_valid[HH]),
     .update_addr    (update_addr[HH]),
     .update_data    (update_data[HH]),
@@ -397,11 +399,11 @@ module xpic #(
     .init_q         (init_q),
     .init_count     (init_count),
     .read           (lane_read[HV]),
-    .addr_load      (addr_load),
+    .addr_load      (lane_addr_load[HV]),
     .addr_tap_next  (addr_tap_next),
     .addr_bank_next (addr_bank_next[HV]),
     .accept_q       (accept_q),
-    .sample         (sample_v),
+    .sample_next    (sample_next_v),
     .update_valid   (update_valid[HV]),
     .update_addr    (update_addr[HV]),
     .update_data    (update_data[HV]),
@@ -435,11 +437,11 @@ module xpic #(
     .init_q         (init_q),
     .init_count     (init_count),
     .read           (lane_read[VH]),
-    .addr_load      (addr_load),
+    .addr_load      (lane_addr_load[VH]),
     .addr_tap_next  (addr_tap_next),
     .addr_bank_next (addr_bank_next[VH]),
     .accept_q       (accept_q),
-    .sample         (sample_h),
+    .sample_next    (sample_next_h),
     .update_valid   (update_valid[VH]),
     .update_addr    (update_addr[VH]),
     .update_data    (update_data[VH]),
@@ -473,11 +475,11 @@ module xpic #(
     .init_q         (init_q),
     .init_count     (init_count),
     .read           (lane_read[VV]),
-    .addr_load      (addr_load),
+    .addr_load      (lane_addr_load[VV]),
     .addr_tap_next  (addr_tap_next),
     .addr_bank_next (addr_bank_next[VV]),
     .accept_q       (accept_q),
-    .sample         (sample_v),
+    .sample_next    (sample_next_v),
     .update_valid   (update_valid[VV]),
     .update_addr    (update_addr[VV]),
     .update_data    (update_data[VV]),

@@ -22,7 +22,7 @@ module xpic_lane #(
   input  logic [3:0]  addr_tap_next,
   input  logic        addr_bank_next,
   input  logic        accept_q,
-  input  logic [19:0] sample,
+  input  logic [19:0] sample_next,
 
   // updater writes, for the port B registers at the next edge
   input  logic        update_valid,
@@ -193,6 +193,7 @@ module xpic_lane #(
   logic [3:0]  fresh_tap_q;
   logic        fresh_q;
 
+  logic [19:0]        sample;
   logic signed [11:0] tap_i;
   logic signed [11:0] tap_q;
   logic signed [9:0]  sample_i;
@@ -224,6 +225,24 @@ module xpic_lane #(
   end
 
   assign m1_go = (fresh_q & (fresh_tap_q != 4'd0)) | (accept_qq & tap_zero_q);
+
+  // The sample line feeds both lanes of a column, so each lane keeps its own
+  // copy of the operand and loads it only for its own products. A stopped lane
+  // then holds both multiplier inputs.
+  logic sample_load;
+  logic sample_clk;
+
+  assign sample_load = (read_q & (read_tap_q != 4'd0)) | (accept_q & (read_q | tap_zero_q));
+
+  xpic_clock_gate u_gate_sample (
+    .clk       (clk),
+    .enable    (sample_load),
+    .scan_en   (scan_en),
+    .gated_clk (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk)
+    sample <= sample_next;
 
   assign tap_i    = round_tap(tap[31:16]);
   assign tap_q    = round_tap(tap[15:0]);

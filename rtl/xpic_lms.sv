@@ -97,7 +97,7 @@ module xpic_lms #(
   logic       bank5_q;
   logic       any_valid;
 
-  assign any_valid = rd_en_q | valid1 | valid2 | valid3 | valid4 | valid5;
+  assign any_valid = (rd_en_q & (|update)) | valid1 | valid2 | valid3 | valid4 | valid5;
 
   // the second lane, if any, updates in this pass
   logic sel_next;

@@ -37,10 +37,11 @@ module xpic_seq #(
   output logic        rd_en_q,
   output logic [3:0]  rd_tap_q,
   output logic [3:0]  lane_read,
-  output logic        addr_load,
+  output logic [3:0]  lane_addr_load,
   output logic [3:0]  addr_tap_next,
   output logic [3:0]  addr_bank_next,
   output logic [1:0]  hist_read,
+  output logic [1:0]  hist_addr_load,
   output logic [3:0]  hist_addr_next,
   output logic [3:0]  hist_write_addr,
 
@@ -87,6 +88,7 @@ module xpic_seq #(
   logic        runup_go;
   logic        drop;
   logic        park;
+  logic        preload;
   logic        running_was_q;
   logic        waiting_q;
   logic [31:0] symbol_q;
@@ -259,9 +261,14 @@ module xpic_seq #(
   // Port A addresses. The address registers at the RAM pins are loaded one
   // edge ahead of each read. After tap 0 they are preloaded with tap 11 of
   // the next pass, in the bank that pass will read if the waiting sample
-  // comes, so that a pass starts on the registered accept alone.
-  assign park      = ~running_q & (running_was_q | init_q);
-  assign addr_load = rd_en_q | park;
+  // comes, so that a pass starts on the registered accept alone. A RAM that
+  // has no reads in a pass skips the loads inside it but still takes the
+  // preload, because the next pass may read it.
+  assign park    = ~running_q & (running_was_q | init_q);
+  assign preload = park | (rd_en_q & (rd_tap_q == 4'd0));
+
+  assign lane_addr_load = {4{preload}} | lane_read;
+  assign hist_addr_load = {2{preload}} | hist_read;
 
   always_comb begin
     addr_tap_next  = 4'd11;

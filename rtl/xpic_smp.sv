@@ -1,5 +1,5 @@
-// Sample line of one polarization: pin registers, delay line and the sample
-// register that feeds both lanes of the column, one sample a cycle in tap order
+// Sample line of one polarization: pin registers, delay line and the sample of
+// each tap in turn for the two lanes of the column, which register it themselves
 
 module xpic_smp (
   input  logic        clk,
@@ -17,12 +17,11 @@ module xpic_smp (
   input  logic [3:0]  rd_tap_q,
 
   output logic [19:0] pin_sample,
-  output logic [19:0] sample
+  output logic [19:0] sample_next
 );
 
   logic [19:0] newest;
   logic [19:0] line [11];
-  logic        select_go;
   logic [3:0]  select_tap;
 
   // pin registers
@@ -72,34 +71,22 @@ module xpic_smp (
     end
   end
 
-  // tap order: the sample of tap k loads with the tap word
+  // tap order: the sample of tap k goes to the lanes with the tap word
   logic select_clk;
 
   xpic_clock_gate u_gate_select (
     .clk       (clk),
-    .enable    (rd_en_q | select_go),
+    .enable    (rd_en_q),
     .scan_en   (scan_en),
     .gated_clk (select_clk)
   );
 
   always_ff @(posedge select_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      select_go  <= 1'b0;
+    if (!rst_n)
       select_tap <= 4'd0;
-    end else begin
-      select_go  <= rd_en_q & (rd_tap_q != 4'd0);
+    else
       select_tap <= rd_tap_q;
-    end
   end
-
-  logic sample_clk;
-
-  xpic_clock_gate u_gate_sample (
-    .clk       (clk),
-    .enable    (select_go | accept_q),
-    .scan_en   (scan_en),
-    .gated_clk (sample_clk)
-  );
 
   // tap k takes x(n-k), which sits in line[k-1] until the sample comes
   logic [19:0] older;
@@ -111,11 +98,6 @@ module xpic_smp (
         older = line[k];
   end
 
-  always_ff @(posedge sample_clk) begin
-    if (accept_q)
-      sample <= newest;
-    else
-      sample <= older;
-  end
+  assign sample_next = accept_q ? newest : older;
 
 endmodule
