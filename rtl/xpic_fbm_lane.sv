@@ -72,6 +72,11 @@ module xpic_fbm_lane #(
     update_on = ~freeze & ~(copolar & (q != OUTPUT_V));
   endfunction
 
+  // polarization of the decision that the correlation of a slot takes
+  function automatic logic source_of(input logic freeze, input logic copolar, input logic q);
+    source_of = update_on(freeze, copolar, q) ? q : OUTPUT_V;
+  endfunction
+
   // error times conjugate extended decision
   function automatic logic [35:0] correlate(input logic [11:0] error, input logic [17:0] extended);
     logic signed [5:0]  error_i;
@@ -142,6 +147,7 @@ module xpic_fbm_lane #(
   logic        use_active_q;
   logic [2:0]  use_slot_q;
   logic        use_runup_q;
+  logic        use_source_q;
   logic        use_go;
   logic [2:0]  use_slot;
   logic        use_runup;
@@ -178,6 +184,7 @@ module xpic_fbm_lane #(
       use_active_q <= 1'b0;
       use_slot_q   <= 3'd0;
       use_runup_q  <= 1'b0;
+      use_source_q <= 1'b0;
       read_valid   <= 1'b0;
       read_slot    <= 3'd0;
       read_runup   <= 1'b0;
@@ -194,6 +201,7 @@ module xpic_fbm_lane #(
       use_active_q <= use_go & (use_slot != 3'd7);
       use_slot_q   <= use_slot + 3'd1;
       use_runup_q  <= use_runup;
+      use_source_q <= source_of(settings_prev[5], settings_prev[4], ~use_slot[0]);
       read_valid   <= use_go;
       read_slot    <= use_slot;
       read_runup   <= use_runup;
@@ -212,6 +220,9 @@ module xpic_fbm_lane #(
   // read the tap and correlate the error of two symbols back
   logic [31:0] read_word;
   logic [35:0] read_product;
+  logic        use_on;
+  logic        use_source;
+  logic [17:0] use_extended;
 
   logic read_clk;
 
@@ -222,16 +233,38 @@ module xpic_fbm_lane #(
     .gated_clk (read_clk)
   );
 
-  always_ff @(posedge read_clk) begin
-    read_word    <= taps_use[word_of(use_slot)];
-    read_product <= correlate(error_prev, use_slot[0] ? pick(history_v, j_of(use_slot[2:1]) + 3'd1)
-                                                      : pick(history_h, j_of(use_slot[2:1]) + 3'd1));
-  end
+  always_ff @(posedge read_clk)
+    read_word <= taps_use[word_of(use_slot)];
+
+  // A slot that is not updated, such as a cross slot in co-polar-only mode,
+  // still reads its word for the feedback term but skips the correlation. It
+  // takes the decision of the same j from the lane's own polarization, which
+  // the slot beside it takes too, so the multipliers hold still. The source
+  // is registered a slot ahead to keep it off their path.
+  assign use_on       = update_on(settings_prev[5], settings_prev[4], use_slot[0]);
+  assign use_source   = use_active_q ? use_source_q : source_of(settings_prev[5], settings_prev[4], 1'b0);
+  assign use_extended = use_source ? pick(history_v, j_of(use_slot[2:1]) + 3'd1)
+                              : pick(history_h, j_of(use_slot[2:1]) + 3'd1);
+
+  logic read_product_clk;
+
+  xpic_clock_gate u_gate_read_product (
+    .clk       (clk),
+    .enable    (use_go & use_on),
+    .scan_en   (scan_en),
+    .gated_clk (read_product_clk)
+  );
+
+  always_ff @(posedge read_product_clk)
+    read_product <= correlate(error_prev, use_extended);
 
   // rounding shift
   logic [31:0] round_word;
   logic [31:0] round_delta;
   logic        round_on;
+  logic        read_on;
+
+  assign read_on = update_on(settings_prev[5], settings_prev[4], read_slot[0]);
 
   logic round_clk;
 
@@ -243,10 +276,21 @@ module xpic_fbm_lane #(
   );
 
   always_ff @(posedge round_clk) begin
-    round_word  <= read_word;
-    round_delta <= round_step(read_product, settings_prev[3:0]);
-    round_on    <= update_on(settings_prev[5], settings_prev[4], read_slot[0]);
+    round_word <= read_word;
+    round_on   <= read_on;
   end
+
+  logic round_delta_clk;
+
+  xpic_clock_gate u_gate_round_delta (
+    .clk       (clk),
+    .enable    (read_valid & read_on),
+    .scan_en   (scan_en),
+    .gated_clk (round_delta_clk)
+  );
+
+  always_ff @(posedge round_delta_clk)
+    round_delta <= round_step(read_product, settings_prev[3:0]);
 
   // saturating add, written back except at a run-up
   logic [31:0] use_updated;
@@ -264,18 +308,30 @@ module xpic_fbm_lane #(
     .gated_clk (write_clk)
   );
 
-  always_ff @(posedge write_clk) begin
+  always_ff @(posedge write_clk)
     write_cancel_word <= round_runup ? round_word : use_updated;
-    write_updated     <= use_updated;
-  end
+
+  // the updated word only goes on to the taps ahead, at a run-up
+  logic write_updated_clk;
+
+  xpic_clock_gate u_gate_write_updated (
+    .clk       (clk),
+    .enable    (round_valid & round_runup),
+    .scan_en   (scan_en),
+    .gated_clk (write_updated_clk)
+  );
+
+  always_ff @(posedge write_updated_clk)
+    write_updated <= use_updated;
 
   logic [7:0] use_write;
   logic [7:0] use_clk;
 
+  // a word that is not updated keeps its value, so it is not written
   always_comb begin
     for (int w = 0; w < 8; w++)
       use_write[w] = clear | (ring_write & (ring_word == 3'(w))) |
-                     (round_valid & ~round_runup & (word_of(round_slot) == 3'(w)));
+                     (round_valid & round_on & ~round_runup & (word_of(round_slot) == 3'(w)));
   end
 
   for (genvar w = 0; w < 8; w++) begin : g_use
@@ -410,6 +466,7 @@ module xpic_fbm_lane #(
   logic        ahead_active_q;
   logic [2:0]  ahead_slot_q;
   logic        ahead_resync_q;
+  logic        ahead_source_q;
   logic        ahead_go;
   logic [2:0]  ahead_slot;
   logic        ahead_resync;
@@ -439,6 +496,7 @@ module xpic_fbm_lane #(
       ahead_active_q <= 1'b0;
       ahead_slot_q   <= 3'd0;
       ahead_resync_q <= 1'b0;
+      ahead_source_q <= 1'b0;
       fetch_valid    <= 1'b0;
       fetch_slot     <= 3'd0;
       fetch_resync   <= 1'b0;
@@ -449,6 +507,7 @@ module xpic_fbm_lane #(
       ahead_active_q <= ahead_go & (ahead_slot != 3'd7);
       ahead_slot_q   <= ahead_slot + 3'd1;
       ahead_resync_q <= ahead_resync;
+      ahead_source_q <= source_of(settings_now[5], settings_now[4], ~ahead_slot[0]);
       fetch_valid    <= ahead_go;
       fetch_slot     <= ahead_slot;
       fetch_resync   <= ahead_resync;
@@ -458,35 +517,49 @@ module xpic_fbm_lane #(
     end
   end
 
-  // tap ahead, or the updated tap in use at a run-up, and its correlation
+  // Tap ahead, or the updated tap in use at a run-up, and its correlation. A
+  // slot that is not updated and not rebuilt keeps its word and is skipped,
+  // with the correlation held as in the sweep of the taps in use.
   logic [31:0] fetch_word;
   logic [35:0] fetch_product;
+  logic        ahead_on;
+  logic        ahead_source;
+  logic [17:0] ahead_extended;
+
+  assign ahead_on       = update_on(settings_now[5], settings_now[4], ahead_slot[0]);
+  assign ahead_source   = ahead_active_q ? ahead_source_q : source_of(settings_now[5], settings_now[4], 1'b0);
+  assign ahead_extended = ahead_source ? pick(history_v, j_of(ahead_slot[2:1]))
+                                  : pick(history_h, j_of(ahead_slot[2:1]));
 
   logic fetch_clk;
 
   xpic_clock_gate u_gate_fetch (
     .clk       (clk),
-    .enable    (ahead_go),
+    .enable    (ahead_go & (ahead_on | ahead_resync)),
     .scan_en   (scan_en),
     .gated_clk (fetch_clk)
   );
 
   always_ff @(posedge fetch_clk) begin
     fetch_word    <= ahead_resync ? write_updated : taps_ahead[word_of(ahead_slot)];
-    fetch_product <= correlate(error_now, ahead_slot[0] ? pick(history_v, j_of(ahead_slot[2:1]))
-                                                        : pick(history_h, j_of(ahead_slot[2:1])));
+    fetch_product <= correlate(error_now, ahead_extended);
   end
 
   // rounding shift
   logic [31:0] step_word;
   logic [31:0] step_delta;
   logic        step_on;
+  logic        fetch_on;
+  logic        step_live;
+
+  assign fetch_on  = update_on(settings_now[5], settings_now[4], fetch_slot[0]);
+  assign step_live = step_valid & (step_resync | update_on(settings_now[5], settings_now[4], step_slot[0]));
 
   logic step_clk;
 
   xpic_clock_gate u_gate_step (
     .clk       (clk),
-    .enable    (fetch_valid),
+    .enable    (fetch_valid & (fetch_on | fetch_resync)),
     .scan_en   (scan_en),
     .gated_clk (step_clk)
   );
@@ -494,7 +567,7 @@ module xpic_fbm_lane #(
   always_ff @(posedge step_clk) begin
     step_word  <= fetch_word;
     step_delta <= round_step(fetch_product, settings_now[3:0]);
-    step_on    <= update_on(settings_now[5], settings_now[4], fetch_slot[0]);
+    step_on    <= fetch_on;
   end
 
   // saturating add and write back
@@ -510,7 +583,7 @@ module xpic_fbm_lane #(
 
     xpic_clock_gate u_gate_word (
       .clk       (clk),
-      .enable    (step_valid & (word_of(step_slot) == 3'(w))),
+      .enable    (step_live & (word_of(step_slot) == 3'(w))),
       .scan_en   (scan_en),
       .gated_clk (ahead_clk[w])
     );
