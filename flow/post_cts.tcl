@@ -109,7 +109,8 @@ dict for {gate_name info} $::sram_clock_gates {
     set gclk [sta_pin $gate_name GCLK]
 
     # Candidates ranked by a rough guess of the gate's own delay and its input wire, then the best
-    # few tried on estimated wires; the one nearest the target stays.
+    # sixteen tried on estimated wires; the one nearest the target stays. Eight left one SRAM clock
+    # 0.62 ns ahead.
     set ranked {}
     dict for {net arrival} $arrivals {
         lassign [dict get $nets $net] driver loads
@@ -125,7 +126,7 @@ dict for {gate_name info} $::sram_clock_gates {
     }
     set best ""
     set best_error 1e9
-    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 7] {
+    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 15] {
         set net [lindex $candidate 1]
         if {[$clock_pin getNet] ne "NULL"} { $clock_pin disconnect }
         $clock_pin connect $net
