@@ -32,7 +32,7 @@ $(STAMPS)/synth: FORCE
 	@scripts/stamp.sh $@ $(FILE_LIST) $(RTL_FILES) tools/synth.tcl tools/flow.mk constraints/xpic_func.sdc \
 	    =LMS_LANES=$(LMS_LANES)
 $(STAMPS)/floorplan: $(STAMPS)/synth FORCE
-	@scripts/stamp.sh $@ $(STAMPS)/synth scripts/outline.py $(FLOW_COMMON) $(FLOORPLAN_SCRIPTS)
+	@scripts/stamp.sh $@ $(STAMPS)/synth scripts/outline.py flow/outline.env $(FLOW_COMMON) $(FLOORPLAN_SCRIPTS)
 $(STAMPS)/place: $(STAMPS)/floorplan FORCE
 	@scripts/stamp.sh $@ $(STAMPS)/floorplan $(PLACE_SCRIPTS)
 $(STAMPS)/cts: $(STAMPS)/place FORCE
@@ -48,7 +48,7 @@ $(STAMPS)/gds: $(STAMPS)/route FORCE
 synth: $(BUILD)/synth/xpic.v
 $(BUILD)/synth/xpic.v: $(STAMPS)/synth
 	$(SYNTHESIZE)
-	scripts/outline.py $@ $(LEFS) > $(BUILD)/synth/outline.env
+	scripts/outline.py $@ $(LEFS) --frozen flow/outline.env > $(BUILD)/synth/outline.env
 	cat $(BUILD)/synth/outline.env
 
 equivalence: $(BUILD)/equivalence/passed

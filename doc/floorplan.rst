@@ -8,8 +8,12 @@ the right leg holds the V column. The six SRAMs stand in pairs at the edges, wit
 the lane band between them, so that the per-cycle sample traffic of each polarization stays inside
 its own column and only per-symbol sums and errors cross the L.
 
-The flow recomputes the outline from each synthesis until the RTL is frozen, so the figures below
-are those of run 9 in ``runs/`` (LMS_LANES = 2) and move a little with the RTL.
+The outline was recomputed from each synthesis until RTL freeze. It is now fixed in
+``flow/outline.env``, written from the netlist of the frozen RTL (commit 2f3a1d5): a die of 2196.48
+by 1466.64 um (3,221,445 um2) with a notch of 1098.24 by 733.32 um, and an L-shaped core of
+2,337,158 um2, which the frozen netlist fills to 52.9%. The flow keeps that die and notch and only
+recomputes the utilization, so the outline never grows. The worked figures below are those of
+run 9 in ``runs/`` (LMS_LANES = 2), a little smaller than the frozen outline.
 
 Outline
 =======
