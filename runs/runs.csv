@@ -1,10 +1,14 @@
-run,id,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
-1,first-synthesis-l4,796be48,synth,-1.157,,,,,1283982,44816
-2,first-synthesis-l2,796be48,synth,-0.989,,,,,1229202,41160
-3,test-mode-free,b13ed83,place,-0.365,-11.794,-0.634,0.0997,,1438988,50019
-4,test-mode-held,07bbe46,place,0.381,0.000,-0.649,0.0990,,1436889,50028
-5,first-tree,f90ac28,cts,0.120,0.000,0.100,,,1467585,52734
-6,pin-edge-registers,990f902,place,0.536,0.000,-0.643,0.0997,,1436673,49966
-7,two-updaters,046117e,place,0.101,0.000,-0.639,0.0987,,1376558,46453
-8,scan-en-multicycle,0283189,place,-0.441,-0.441,-0.638,0.0991,,1375473,46572
-9,placement-repair,4e5414c,place,0.804,0.000,-0.638,0.0991,,1376202,46610
+run,id,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,grt_overflow_tracks
+1,first-synthesis-l4,796be48,synth,-1.157,,,,,1283982,44816,
+2,first-synthesis-l2,796be48,synth,-0.989,,,,,1229202,41160,
+3,test-mode-free,b13ed83,place,-0.365,-11.794,-0.634,0.0997,,1438988,50019,
+4,test-mode-held,07bbe46,place,0.381,0.000,-0.649,0.0990,,1436889,50028,
+5,first-tree,f90ac28,cts,0.120,0.000,0.100,,,1467585,52734,
+6,pin-edge-registers,990f902,place,0.536,0.000,-0.643,0.0997,,1436673,49966,
+7,two-updaters,046117e,place,0.101,0.000,-0.639,0.0987,,1376558,46453,
+8,scan-en-multicycle,0283189,place,-0.441,-0.441,-0.638,0.0991,,1375473,46572,
+9,placement-repair,4e5414c,place,0.804,0.000,-0.638,0.0991,,1376202,46610,
+10,first-route,1a7fad9,route,0.616,0.000,0.100,0.0987,43,1408998,,124
+11,notch-pins-clear,bc21341,route,0.700,0.000,0.100,0.0987,0,1408310,,6
+12,first-signoff,e34961d,signoff,0.493,0.000,0.073,0.0987,0,1408310,48792,6
+13,signoff-pass,03f8fed,signoff,0.263,0.000,0.056,,0,1409305,48945,
