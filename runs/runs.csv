@@ -12,3 +12,4 @@ run,id,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,grt_overfl
 11,notch-pins-clear,bc21341,route,0.700,0.000,0.100,0.0987,0,1408310,,6
 12,first-signoff,e34961d,signoff,0.493,0.000,0.073,0.0987,0,1408310,48792,6
 13,signoff-pass,03f8fed,signoff,0.263,0.000,0.056,,0,1409305,48945,
+14,signoff-sram-clock-taps,78a2712,signoff,0.209,0.000,0.065,,0,1408332,49024,1
