@@ -284,15 +284,27 @@ set and every other bit zero.
 The error value needs no handshake, which is why it is loaded at the execution
 edge. A command whose acknowledge has not reached the node when ``rst_n`` is
 asserted is answered with the error value, even if the core has already carried
-it out. A frame executed at one of the first three edges after ``rst_n`` rises
-can still be answered with the error value. From the fourth edge on, the core
-executes it.
+it out. This holds for a reset of any length, also one that falls between two
+``ring_clk`` edges. The core side comes out of reset reporting itself in reset,
+and keeps doing so until it has seen the request low. The node therefore always
+sees the reset, drops its request and loads the error value, and the next
+command is executed as usual. A frame executed at one of the first three edges
+after ``rst_n`` rises can still be answered with the error value. From the
+fourth edge on, the core executes it.
 
 While ``ring_rst_n`` is low the segment is cleared and ``ring_out`` is low. The
 reset is released through two synchronizer stages, so the first frame after it
 must not start before the fourth edge after ``ring_rst_n`` rises. A command
 that is with the core when the ring reset comes is completed there, and its
 answer is lost.
+
+A frame that a ring reset interrupts is discarded. After the release the node
+neither shifts nor executes until it has seen ``ring_frame`` low at a rising
+edge, so the rest of the frame passes by and its falling edge executes
+nothing. The segment stays cleared, and the next frame carries out an all-zero
+answer (bit 39 clear, not answered). Without this rule the node would execute
+a segment of stale and displaced bits, with a data bit in place of the write
+flag.
 
 Registers
 =========
@@ -418,6 +430,8 @@ Where requests meet
        value if the reset comes before the core has answered
    * - ``ring_rst_n`` asserted while the core holds a ring command
      - the core completes or drops the command whole; its answer is lost
+   * - ``ring_rst_n`` asserted while a frame shifts
+     - the frame is discarded, not executed; the next answer is all zeros
    * - ring frame while the previous command is still with the core
      - early: not executed, bits 38 and 36 of the next answer set
    * - snapshot while a frame waits on ``cfx_ready``

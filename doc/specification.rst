@@ -355,12 +355,13 @@ synchronizers are bypassed, so that a tester holds the resets from the pins.
      - core (``clk``)
      - registers to defaults, every pass abandoned, outputs idle, tap
        initialization after release; ring accesses answer with the fixed error
-       value while it lasts
+       value while it lasts, and so does an access pending when it comes,
+       however short the reset
    * - ``ring_rst_n``
      - ring (``ring_clk``)
-     - ring node cleared, ``ring_out`` low, frames ignored while it lasts; the
-       core keeps running, and an access already handed to the core is
-       completed or dropped whole
+     - ring node cleared, ``ring_out`` low, frames ignored while it lasts and
+       a frame that it interrupts discarded; the core keeps running, and an
+       access already handed to the core is completed or dropped whole
 
 Neither reset disturbs the other domain. The words held across the crossing
 have no reset, so a reset of either side in mid-handshake can never make the
