@@ -3,6 +3,8 @@
 // A command crosses to the core as a four-phase request and acknowledge, and
 // the answer is loaded into the segment for the next frame to carry out. A
 // frame that starts before the answer is back is early and answered as such.
+// After a ring reset the node waits for ring_frame low before it shifts, so
+// the rest of an interrupted frame is discarded.
 
 module xpic_ring (
   input  logic        ring_clk,
@@ -32,6 +34,8 @@ module xpic_ring (
   logic        ring_rst_sync_n;
   logic        ack_ring;
   logic        core_down_ring;
+  logic        armed;
+  logic        shifting;
   logic        frame_last;
   logic        early;
   logic        req;
@@ -77,6 +81,7 @@ module xpic_ring (
     .q     (core_down_ring)
   );
 
+  assign shifting     = ring_frame & armed;
   assign execute      = frame_last & ~ring_frame;
   assign idle         = ~req & ~settling;
   assign start        = execute & idle & ~early & ~core_down_ring;
@@ -88,16 +93,20 @@ module xpic_ring (
   // the request, so a late answer never overwrites an incoming command.
   always_ff @(posedge ring_clk or negedge ring_rst_sync_n) begin
     if (!ring_rst_sync_n) begin
+      armed      <= 1'b0;
       frame_last <= 1'b0;
       early      <= 1'b0;
       req        <= 1'b0;
       settling   <= 1'b1;
     end else begin
-      frame_last <= ring_frame;
+      frame_last <= shifting;
+
+      if (!ring_frame)
+        armed <= 1'b1;
 
       if (execute)
         early <= 1'b0;
-      else if (ring_frame && req)
+      else if (shifting && req)
         early <= 1'b1;
 
       if (start)
@@ -115,7 +124,7 @@ module xpic_ring (
   // Segment
   xpic_clock_gate u_gate_segment (
     .clk       (ring_clk),
-    .enable    (ring_frame | execute | load_answer),
+    .enable    (shifting | execute | load_answer),
     .scan_en   (scan_en),
     .gated_clk (segment_clk)
   );
@@ -123,7 +132,7 @@ module xpic_ring (
   always_ff @(posedge segment_clk or negedge ring_rst_sync_n) begin
     if (!ring_rst_sync_n) begin
       segment <= '0;
-    end else if (ring_frame) begin
+    end else if (shifting) begin
       segment <= {segment[38:0], ring_in};
     end else if (execute) begin
       if (early || !idle)
