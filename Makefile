@@ -152,3 +152,43 @@ ci: bench bench-sim equivalence place check-floorplan test-check-floorplan test-
 
 clean:
 	rm -rf $(BUILD)
+
+# hand-off views of the routed block, each step timed into times.txt. The power reports come from the
+# runs of make power-ratios, which this target never starts.
+VIEWS = $(BUILD)/views
+VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+VIEW_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
+VIEW_LIBS_slow_1p08V_125C = $(VIEW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(VIEW_SRAM)_slow_1p08V_125C.lib
+VIEW_LIBS_typ_1p20V_25C = $(VIEW_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(VIEW_SRAM)_typ_1p20V_25C.lib
+# the SRAM's fast view is characterized at -55 C
+VIEW_LIBS_fast_1p32V_m40C = $(VIEW_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(VIEW_SRAM)_fast_1p32V_m55C.lib
+POWER_RUNS = build/signoff
+VIEW_STEP = scripts/views_step.sh $(VIEWS)/times.txt
+
+include tools/views.mk
+
+.PHONY: views
+views: $(BUILD)/final/xpic.gds
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)/work
+	$(VIEW_STEP) power $(VIEWS)/logs/power.log \
+	    python3 scripts/views_power.py --runs $(POWER_RUNS) --def $(BUILD)/final/xpic.def --out $(VIEWS)
+	$(VIEW_STEP) copies $(VIEWS)/logs/copies.log sh -c 'cp $(BUILD)/final/xpic.gds $(BUILD)/final/xpic.v \
+	    constraints/xpic_func.sdc constraints/xpic_shift.sdc $(VIEWS)/ && cp $(ORFS_RESULTS)/6_final.spef $(VIEWS)/xpic.spef'
+	$(VIEW_STEP) model-constraints $(VIEWS)/logs/model_constraints.log sh -c \
+	    'sed "/^set_driving_cell/d" constraints/xpic_func.sdc > $(VIEWS)/work/xpic_func_model.sdc && \
+	    ! grep -n set_driving_cell $(VIEWS)/work/xpic_func_model.sdc'
+	$(VIEW_STEP) abstract $(VIEWS)/logs/abstract.log $(VIEW_ABSTRACT)
+	set -a && . $(BUILD)/synth/outline.env && set +a && $(VIEW_STEP) lef $(VIEWS)/logs/lef.log \
+	    python3 scripts/views_lef.py $(VIEWS)/work/abstract.lef $(VIEW_PLATFORM)/lef/sg13g2_tech.lef \
+	    --notch "$$XPIC_NOTCH" -o $(VIEWS)/xpic.lef
+	$(VIEW_STEP) lef-check $(VIEWS)/logs/lef_check.log $(VIEW_LEF_CHECK)
+	tail -n 1 $(VIEWS)/logs/lef_check.log
+	$(foreach corner,$(VIEW_CORNERS),$(VIEW_STEP) liberty-$(corner) $(VIEWS)/logs/liberty_$(corner).log \
+	    $(call VIEW_LIBERTY,$(corner)) && ) true
+	grep -H '^worst slack' $(VIEWS)/logs/liberty_*.log
+	$(VIEW_STEP) manifest $(VIEWS)/logs/manifest.log \
+	    python3 scripts/views_manifest.py $(VIEWS) $(VIEW_PLATFORM)/sg13g2.lyp
+	cat $(VIEWS)/logs/manifest.log
+	awk -F '\t' '{ total += $$2 } END { printf "views: %.1f s in all\n", total }' $(VIEWS)/times.txt
