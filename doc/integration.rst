@@ -17,7 +17,7 @@ Views
 =====
 
 ``make views`` writes the views to ``build/xpic/views`` from the routed
-database, after ``make gds`` and ``make power-ratios``. It takes about 40 s and
+database, after ``make gds`` and ``make power-ratios``. It takes 30 to 40 s and
 never rebuilds the layout while the stages' stamps are current.
 
 .. list-table::
