@@ -42,8 +42,9 @@ test-power-ratios:
 	$(call EXPECT_FAILURES,$(patsubst %/,%,$(wildcard tests/cases/power_ratios/*/)),python3 scripts/power_ratios.py --reports)
 
 # all of them, each run even when an earlier one fails
-OWN_CHECKS = scan-shift xstate gated-flops power-ratios check-floorplan \
-    test-scan-shift test-xstate test-gated-flops test-power-ratios test-check-floorplan
+# views follows power-ratios, whose runs give its power reports, and reads its LEF back against the netlist
+OWN_CHECKS = scan-shift xstate gated-flops power-ratios views check-floorplan \
+    test-scan-shift test-xstate test-gated-flops test-power-ratios test-check-floorplan test-views-lef
 
 own-checks:
 	@failed=""; for target in $(OWN_CHECKS); do \
