@@ -111,9 +111,12 @@ class Run:
         time = clk_edge(cycle)
         return time // RING + 1
 
-    # core reset, released at the given cycle
-    def core_reset(self, fall_time, rise_cycle):
-        rise_time = clk_edge(rise_cycle) + 7
+    # core reset, released at the given cycle or at a fine time
+    def core_reset(self, fall_time, rise_cycle=None, rise_time=None):
+        if rise_time is None:
+            rise_time = clk_edge(rise_cycle) + 7
+        else:
+            rise_cycle = first_clk_after(rise_time) - 1
         self.stim.append([S_RESET, fall_time, rise_time])
         self.regs = {CTRL: 0, STEP: 0x0A0A, EXPORT: 0}
         self.lane_regs = dict(self.regs)

@@ -10,12 +10,12 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from cases import (SNAPSHOT_DELAY, ANSWERED, BANKS, CHECK_EITHER, CHECK_ONE_OF, CHECK_TAPS, COPOLAR,
-                   CTRL, EARLY, ENABLE, EXPORT, FB_FREEZE, FFE_FREEZE, ID, ID_VALUE, INIT,
-                   INIT_CYCLES, PRECODE, REFUSED, S_SAMPLE, STATUS, STEP, SYMBOLS, Run,
-                   ffe_address)
+from cases import (SNAPSHOT_DELAY, ANSWERED, BANKS, CHECK_EITHER, CHECK_MASKED, CHECK_ONE_OF,
+                   CHECK_TAPS, COPOLAR, CTRL, EARLY, ENABLE, ERROR_VALUE, EXPORT, FB_FREEZE,
+                   FFE_FREEZE, ID, ID_VALUE, INIT, INIT_CYCLES, IN_RESET, PRECODE, REFUSED,
+                   S_SAMPLE, STATUS, STEP, SYMBOLS, WRITE_EFFECT, Run, ffe_address)
 from stimulus import DELAY, MAIN_TAP_WORD, Transmitter
-from timeline import clk_edge, first_clk_after, first_ring_after, ring_edge
+from timeline import RING, SHIFTS, clk_edge, first_clk_after, first_ring_after, ring_edge
 
 ROOT = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 
@@ -620,8 +620,95 @@ def resets():
     stream(run, transmitter, 60)
     run.drain()
     run.read(SYMBOLS, expect=60)
+
+    core_pulses(run)
+    interrupted_frames(run, transmitter)
     run.finish()
     return run
+
+
+def core_pulses(run):
+    """Core resets inside the handshake of a register read and of a tap read.
+
+    The short pulses lie between two ring_clk edges, so the node can learn of
+    them only from the core side's state. Each is placed after the execute
+    edge: before the core takes the command, after it takes it, or after it
+    hands the answer back but before the acknowledge reaches the node. Every
+    one must end with the error value and leave the next access working.
+    """
+    tap = ffe_address("hh", 5)
+    cases = ((ID, "requested", 20), (ID, "taken", 20), (ID, "answered", 20),
+             (ID, "answered", 300), (tap, "requested", 20), (tap, "taken", 20),
+             (tap, "taken", 300))
+    for address, where, length in cases:
+        fall = run.frame_after_cycle(run.cycle)
+        while True:
+            executed = ring_edge(fall + SHIFTS)
+            taken = run.exec_cycle(fall) + WRITE_EFFECT - 1
+            start = {"requested": executed + 8,
+                     "taken": clk_edge(taken) + 5,
+                     "answered": clk_edge(taken + 1) + 5}[where]
+            # a 20 ns pulse must end 2 ns before the next ring_clk edge
+            if start + 4 * 20 <= executed + RING - 8:
+                break
+            fall += 1
+        run.frame(address, fall=fall, check=CHECK_MASKED, status=ANSWERED | IN_RESET,
+                  expect=ERROR_VALUE)
+        run.core_reset(start, rise_time=start + 4 * length)
+        run.read(ID, expect=ID_VALUE)
+        run.settle()
+        run.read(tap, expect=0x40000000)
+        run.read(STATUS, expect=0)
+
+
+# Data of the interrupted writes: bits 31 to 24 are a write of CTRL, and bit 0
+# lands on init when that write is read a byte late.
+STRAY_DATA = 0x80000101
+
+
+def interrupted_frames(run, transmitter):
+    """Ring resets of three cycles inside a write frame, released before it ends.
+
+    The frame before each one reads ID, whose answer (bit 39 set) is in the
+    segment when the write frame starts. Executed as a command it would write
+    CTRL with init and enable, and the write itself would set CTRL or EXPORT,
+    so a node that executed old or displaced bits changes a register that the
+    reads afterwards check. The answer of the ID read is checked up to the
+    reset, and the next frame must carry out all zeros.
+    """
+    preload(run)
+    run.write(STEP, 0x050A)
+    run.write(EXPORT, 8)
+    run.write(CTRL, ENABLE | PRECODE)
+    run.settle()
+    stream(run, transmitter, 40)
+    run.drain()
+    run.write(CTRL, PRECODE)
+
+    def interrupted(address, shifted):
+        kept = ((1 << shifted) - 1) << (40 - shifted)
+        run.frame(ID, check=CHECK_MASKED, status=ANSWERED, expect=ID_VALUE,
+                  status_mask=kept >> 32, data_mask=kept & 0xFFFFFFFF)
+        fall = run.frame(0x80 | address, STRAY_DATA, check=CHECK_MASKED, status=0, expect=0)
+        # asserted 5 ns after the rising edge that shifts the given bit
+        run.ring_reset(ring_edge(fall + shifted - 1) + 20, ring_edge(fall + shifted + 2) + 20)
+        run.read(ID, expect=ID_VALUE)
+
+    # equalizer stopped: early, middle and late in the frame
+    unchanged = ((CTRL, PRECODE), (STEP, 0x050A), (EXPORT, 8), (STATUS, 0), (SYMBOLS, 40))
+    for address, shifted in ((CTRL, 3), (EXPORT, 20), (CTRL, 34), (EXPORT, 37)):
+        interrupted(address, shifted)
+        for register, value in unchanged:
+            run.read(register, expect=value)
+
+    # in traffic, which must go on undisturbed
+    run.write(CTRL, ENABLE | PRECODE)
+    run.settle()
+    stream(run, transmitter, 120, actions={10: lambda run: interrupted(CTRL, 12)})
+    run.drain()
+    for register, value in ((CTRL, ENABLE | PRECODE), (EXPORT, 8), (STATUS, RUNNING),
+                            (SYMBOLS, 160)):
+        run.read(register, expect=value)
 
 
 def ring():
