@@ -16,6 +16,9 @@ rounding and error saturation at their extremes, the SRAM read path, the pin
 counts on every edge, idle power against its limit, co-polar-only power near
 60% of full load, and static IR drop on the Metal1 rails.
 
+A second reading of the plan, after sign-off, worked the resets of the ring
+through the handshake and the frame and gave findings 12 and 13.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 8 30 30 28
@@ -123,9 +126,8 @@ counts on every edge, idle power against its limit, co-polar-only power near
      - Each macro is clocked up to 0.5 ns ahead of its registers, and the
        rest is repaired with delay cells at the pin edge, counted in the
        area.
-     - Hold at both corners with the early macro clocks, from the first
-       routed run (not yet run: the block has been taken through placement
-       only).
+     - Hold at both corners with the early macro clocks, in the routed
+       sign-off runs (runs/, from run 12 on).
    * - 10
      - medium
      - The H column's lane band with ``hist_h`` in the stack is about 200 by
@@ -145,3 +147,30 @@ counts on every edge, idle power against its limit, co-polar-only power near
      - The estimate counts logic cells at synthesis, ties and buffers aside,
        and each macro's constant pins share a few tie cells at its pin edge.
      - Synthesis and placed cell counts side by side in runs/.
+   * - 12
+     - high
+     - A core reset pulse of 20 ns, between two ``ring_clk`` edges, while
+       the ring's request is up and not yet acknowledged. After release the
+       core waits for the request to fall, the ring waits for the
+       acknowledge, and every later access is lost until a ring reset.
+     - The core side leaves reset reporting itself in reset and keeps that
+       state until it has seen the request low, so the ring always sees it,
+       drops the request and answers with the error value. This was in the
+       design before the case was raised.
+     - ``resets``: 20 ns pulses before the core takes a read, after it
+       takes it and after it answers, and 300 ns resets, each answered with
+       the error value and followed by working accesses.
+   * - 13
+     - high
+     - ``ring_rst_n`` alone asserted for three ``ring_clk`` cycles in the
+       middle of a frame. The node misses bits and executes a displaced
+       segment at the frame's end, possibly with a data bit as the write
+       flag. Our node cleared its segment on reset, so the flag was never an
+       old bit, but it still ran the rest of the frame as a read of a
+       displaced address, or answered it as early.
+     - After a ring reset the node neither shifts nor executes until it has
+       seen ``ring_frame`` low, so the interrupted frame is discarded and the
+       next answer reads all zeros. The interface specification states it.
+     - ``resets``: ring resets after 3, 20, 34 and 37 bits of a register
+       write, and one in traffic, each followed by reads showing that no
+       register changed. Four of the five failed before the change.
