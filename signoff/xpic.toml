@@ -55,3 +55,14 @@ reason = "the request word is loaded before the request rises and held until the
 scheme = "qualified"
 from = ["u_ring.answer_refused", "u_ring.answer_data"]
 reason = "the answer word is loaded before the acknowledge rises and held until the request falls. The ring loads it into the segment only under the synchronized acknowledge"
+
+# Faults of the ring's resets, each of which the resets run must catch
+[[fault]]
+name = "ring_frame_after_reset"
+patch = "tests/cases/faults/ring_frame_after_reset.patch"
+fails = "bench"
+
+[[fault]]
+name = "core_reset_unseen"
+patch = "tests/cases/faults/core_reset_unseen.patch"
+fails = "bench"
