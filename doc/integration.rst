@@ -10,14 +10,14 @@ are given in the XPIC receiver block specification and the XPIC interface
 specification, and are not repeated here.
 
 Every figure below comes from one ``make views`` run on the routed database of
-commit 78a2712 (the GDS's SHA-256 starts with ``90f56053``). The power figures
+commit 026f465 (the GDS's SHA-256 starts with ``72653c76``). The power figures
 come from the sign-off power runs on the same routed DEF, which that run read.
 
 Views
 =====
 
 ``make views`` writes the views to ``build/xpic/views`` from the routed
-database, after ``make gds`` and ``make power-ratios``. It takes 30 to 40 s and
+database, after ``make gds`` and ``make power-ratios``. It takes about 28 s and
 never rebuilds the layout while the stages' stamps are current.
 
 .. list-table::
@@ -28,10 +28,10 @@ never rebuilds the layout while the stages' stamps are current.
      - size
      - content and origin
    * - ``xpic.gds``
-     - 60.4 MB
+     - 58.7 MB
      - the layout with the six SRAMs' layouts merged in, copied from the flow
    * - ``xpic.lef``
-     - 95 kB
+     - 84 kB
      - the abstract: outline, pins as placed with their antenna areas,
        obstructions over the L only (see below)
    * - ``xpic_slow_1p08V_125C.lib``, ``xpic_typ_1p20V_25C.lib``,
@@ -69,8 +69,8 @@ so the tool used leaves the driver out anyway.
 The kit has one calibrated set of extraction rules, with a single model, so
 there is one SPEF and it is the nominal corner. The kit also ships minimum,
 nominal and maximum rules generated with open tools, which its own flow set-up
-leaves switched off. On this layout they gave 1,028, 1,162 and 1,295 pF of wire
-capacitance against 454 pF from the calibrated rules, so we did not use them.
+leaves switched off. On this layout they gave 1,068, 1,207 and 1,346 pF of wire
+capacitance against 464 pF from the calibrated rules, so we did not use them.
 All three timing models are therefore built on nominal wires. Sign-off times
 the slow corner with maximum and the fast corner with minimum wires, about 11%
 from nominal, so the wire part of each arc is short of sign-off's by up to that
@@ -149,8 +149,8 @@ level, with a TopVia2 wherever one of its straps crosses a strap of the same
 net (in OpenROAD, a macro grid with ``add_pdn_connect`` between TopMetal1 and
 TopMetal2).
 
-As an example, at full load the block draws 83.24 mW at the typical corner, or
-about 69 mA a net at 1.2 V. The technology LEF gives TopVia2 a current density
+As an example, at full load the block draws 84.33 mW at the typical corner, or
+about 70 mA a net at 1.2 V. The technology LEF gives TopVia2 a current density
 of 10 mA per um2, which makes about 8 mA for one 0.9 um cut, so each net needs
 at least nine cuts. One TopMetal2 strap of each net across the arm already
 crosses all 29 straps of its net.
@@ -171,32 +171,32 @@ latest register, at a clock slew of 0.1 ns, with the constraints' 5% derates.
      - typical
      - fast
    * - ``clk`` insertion delay (ns)
-     - 1.53 to 2.34
-     - 0.98 to 1.49
-     - 0.66 to 1.00
+     - 1.28 to 1.92
+     - 0.83 to 1.24
+     - 0.57 to 0.84
    * - ``ring_clk`` insertion delay (ns)
-     - 0.97 to 1.00
-     - 0.63 to 0.65
-     - 0.42 to 0.44
+     - 0.71 to 0.74
+     - 0.46 to 0.48
+     - 0.32 to 0.33
    * - ``clk`` least period (ns)
-     - 7.18
-     - 4.60
-     - 3.12
+     - 6.68
+     - 4.29
+     - 2.91
    * - ``ring_clk`` least period (ns)
-     - 3.72
-     - 2.41
-     - 1.65
+     - 3.71
+     - 2.39
+     - 1.62
    * - worst setup and hold slack inside (ns)
-     - +0.323, +0.117
-     - +1.904, +0.072
-     - +2.515, +0.036
+     - +0.819, +0.212
+     - +2.106, +0.145
+     - +2.638, +0.085
 
 The least period counts the constraints' setup uncertainty of 0.225 ns. The
 setup and hold arcs of the ports do not, and the chip adds its own. The
 slacks are those of the sessions that wrote the models, with nominal wires.
 
-The port arcs below are taken at a clock and data slew of 0.1 ns and an output
-load of 20 fF, the worst of each group. Setup and hold count from the edge at
+The port arcs below are taken at a clock and data slew of 0.1 ns with no load on
+the outputs, the worst of each group. Setup and hold count from the edge at
 the clock port. The inputs on ``clk`` reach their first registers over a short
 path while the clock has its whole tree to go, so they need a hold time of most
 of the insertion delay and a setup time near zero or below it.
@@ -211,56 +211,56 @@ of the insertion delay and a setup time near zero or below it.
      - fast
    * - ``smp_valid``, ``smp_h_*``, ``smp_v_*`` (setup, hold)
      - ``clk``
-     - -0.53, 1.64
-     - -0.35, 1.04
-     - -0.27, 0.71
+     - 0.10, 1.32
+     - 0.05, 0.85
+     - 0.00, 0.58
    * - ``cfx_ready``
      - ``clk``
-     - 0.08, 1.49
-     - 0.07, 0.93
-     - 0.03, 0.61
+     - 0.15, 1.26
+     - 0.08, 0.80
+     - 0.02, 0.55
    * - ``ring_in``, ``ring_frame``
      - ``ring_clk``
-     - 2.77, 0.33
-     - 1.73, 0.22
-     - 1.11, 0.15
+     - 2.66, 0.09
+     - 1.65, 0.07
+     - 1.05, 0.05
    * - ``scan_in[0]`` to ``scan_in[6]``
      - ``clk``
-     - -0.98, 1.73
-     - -0.62, 1.08
-     - -0.42, 0.73
+     - -0.53, 1.34
+     - -0.34, 0.84
+     - -0.23, 0.57
    * - ``scan_in[7]``
      - ``ring_clk``
-     - -0.09, 0.38
-     - -0.09, 0.26
-     - -0.07, 0.19
+     - -0.01, 0.22
+     - -0.01, 0.14
+     - -0.02, 0.11
    * - ``dec_*`` (clock to output, latest, earliest)
      - ``clk``
-     - 2.87, 2.69
-     - 1.81, 1.71
-     - 1.22, 1.15
+     - 2.85, 2.36
+     - 1.81, 1.50
+     - 1.22, 1.01
    * - ``cfx_valid``, ``cfx_last``, ``cfx_data``
      - ``clk``
-     - 4.03, 3.02
-     - 2.55, 1.91
-     - 1.67, 1.29
+     - 2.55, 2.33
+     - 1.62, 1.48
+     - 1.09, 1.01
    * - ``ring_out``
      - ``ring_clk``
-     - 1.99, 1.92
-     - 1.26, 1.21
-     - 0.84, 0.81
+     - 1.74, 1.67
+     - 1.11, 1.05
+     - 0.74, 0.71
    * - ``scan_out[0]`` to ``scan_out[6]``
      - ``clk``
-     - 3.66, 2.75
-     - 2.31, 1.74
-     - 1.53, 1.17
+     - 3.38, 2.57
+     - 2.14, 1.64
+     - 1.43, 1.11
    * - ``scan_out[7]``
      - ``ring_clk``
-     - 2.47, 2.34
-     - 1.56, 1.46
-     - 1.03, 0.98
+     - 1.85, 1.77
+     - 1.18, 1.11
+     - 0.79, 0.75
 
-The resets carry only a setup arc, -0.97 ns for ``rst_n`` and -0.08 ns for
+The resets carry only a setup arc, -0.83 ns for ``rst_n`` and +0.01 ns for
 ``ring_rst_n`` at the slow corner. ``scan_en`` and ``test_mode`` carry none,
 since the functional mode holds them low.
 
@@ -359,7 +359,7 @@ views' netlist:
    * - 7
      - ``scan_in[7]`` to ``scan_out[7]``
      - ``ring_clk``
-     - 90
+     - 91
 
 No flop is left off a chain.
 
@@ -379,29 +379,29 @@ unnamed logic.
      - idle
      - co-polar-only
    * - total (mW)
-     - 83.24
-     - 5.22
-     - 51.81
+     - 84.33
+     - 5.19
+     - 52.02
    * - SRAMs (mW)
-     - 32.22
+     - 32.23
      - 0.00
-     - 16.56
+     - 16.55
    * - standard cells (mW)
-     - 51.02
-     - 5.22
-     - 35.26
+     - 52.10
+     - 5.19
+     - 35.47
    * - largest shares of the cells
-     - unnamed logic 11.39, clock tree 9.19, ``u_fbm`` 9.19
-     - clock tree 4.03
-     - ``u_fbm`` 7.58, unnamed logic 7.50, clock tree 7.35
+     - unnamed logic 11.88, clock tree 9.35, ``u_fbm`` 9.04
+     - clock tree 3.99
+     - unnamed logic 7.65, ``u_fbm`` 7.48, clock tree 7.30
 
 What the GDS and the netlist leave out
 ======================================
 
 The GDS has no metal fill and no fill of Activ or GatPoly (no shape of
 datatype 22 on any layer), and no fill-exclusion marks, so the chip's fill run
-covers the block's area too. It holds the standard-cell fillers, the 20
-antenna diodes and the six SRAMs, and pin shapes and labels on Metal1 to
+covers the block's area too. It holds the standard-cell fillers, the single
+antenna diode and the six SRAMs, and pin shapes and labels on Metal1 to
 Metal4 and TopMetal1. The netlist leaves out the fillers and the antenna
-diodes, which have no logic, and has no supply ports, so a chip LVS has to
-allow for the diodes of the layout.
+diode, which have no logic, and has no supply ports, so a chip LVS has to
+allow for the diode of the layout.
