@@ -72,8 +72,8 @@ nominal and maximum rules generated with open tools, which its own flow set-up
 leaves switched off. On this layout they gave 1,068, 1,207 and 1,346 pF of wire
 capacitance against 464 pF from the calibrated rules, so we did not use them.
 All three timing models are therefore built on nominal wires. Sign-off times
-the slow corner with maximum and the fast corner with minimum wires, about 11%
-from nominal, so the wire part of each arc is short of sign-off's by up to that
+the slow corner with maximum and the fast corner with minimum wires, 12% above
+and below nominal capacitance, so the wire part of each arc is short of sign-off's by up to that
 much at the slow corner and long by as much at the fast one. Chip-level hold
 checks on the fast model should leave margin for it.
 
@@ -120,7 +120,8 @@ sees the notch as free.
      - x 1257.12 to 1312.32
      - ``ring_*``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
 
-Pins are 0.2 by 1.0 um and stand 2.52 um apart. Those on the east and north
+Pins are 0.2 by 1.0 um and stand 2.52 um apart on Metal3, and 2.4 or 2.88 um
+apart on Metal4. Those on the east and north
 edges touch the outline. Those on the notch's edges and the south edge stand
 0.3 um inside it, where the flow keeps them clear of its routing obstructions
 in the notch, so the chip's wire must reach 0.3 um into the block.
