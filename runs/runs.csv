@@ -13,3 +13,5 @@ run,id,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,grt_overfl
 12,first-signoff,e34961d,signoff,0.493,0.000,0.073,0.0987,0,1408310,48792,6
 13,signoff-pass,03f8fed,signoff,0.263,0.000,0.056,,0,1409305,48945,
 14,signoff-sram-clock-taps,78a2712,signoff,0.209,0.000,0.065,,0,1408332,49024,1
+15,signoff-ring-resets,026f465,signoff,0.655,0.000,0.057,,0,1409250,48970,10
+16,signoff-faults-record,d9a5ef1,signoff,0.655,0.000,0.057,,0,1409250,48970,10
