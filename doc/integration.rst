@@ -320,8 +320,8 @@ What the models leave out
   crosstalk and power. The SDC's derates are in.
 
 Note that both SDC files run ``source /opt/signoff/sdc.tcl``, the sign-off
-helper that defines ``at_mean_arrival``, which the chip's flow has to provide
-or replace.
+command's procedures, for ``at_mean_arrival``. The chip's flow has to provide
+that procedure or replace it.
 
 Resets, ring and test
 =====================
