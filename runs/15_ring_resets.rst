@@ -93,7 +93,9 @@ Figures
 The new netlist is a little different throughout, so placement and the tree came out differently
 too. The setup gain is not the work of the one flop. The global-route overflow sits at the inner
 corner of the notch (1123 to 1152 um in x, 720 to 749 um in y), where the sample pins of both
-notch edges meet the ``clk`` and ``rst_n`` pins. The detailed router routed it clean.
+notch edges meet the ``clk`` and ``rst_n`` pins, and the notch's routing obstruction cuts the
+gcells, and at the south-west corner of ``tap_hv`` by its pin edge. The detailed router routed
+both clean.
 
 Not checked: the kit's density rules (the GDS has no fill, see the integration notes), IR drop
 with real bumps or pads, glitch power and crosstalk.
