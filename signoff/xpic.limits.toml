@@ -76,3 +76,8 @@ max = 12.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 19.0
+
+# outline frozen with the RTL: 2196.48 by 1466.64 um at 53% utilization of the L-shaped core; it never grows
+[[goal]]
+figure = "die_area_um2"
+max = 3221446.0
