@@ -13,6 +13,8 @@ export PDK_ROOT ?= /opt/pdk
 
 include tools/flow.mk
 -include tools/checks.mk
+# targets of single checks and reports, one file each
+include $(sort $(wildcard make/*.mk))
 
 RTL_FILES = $(shell sed -e 's|//.*||; s|#.*||' $(FILE_LIST))
 ORFS_RESULTS = $(REAL_BUILD)/orfs/results/ihp-sg13g2/xpic/base
