@@ -46,12 +46,14 @@ test-power-ratios:
 OWN_CHECKS = scan-shift xstate gated-flops power-ratios views check-floorplan \
     test-scan-shift test-xstate test-gated-flops test-power-ratios test-check-floorplan test-views-lef
 
+# OWN_CHECK_LIST picks a part of them, in the order given
+OWN_CHECK_LIST = $(OWN_CHECKS)
 own-checks:
-	@failed=""; for target in $(OWN_CHECKS); do \
+	@failed=""; for target in $(OWN_CHECK_LIST); do \
 	    echo "== $$target"; \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	count=$$(echo $$failed | wc -w); \
 	[ -z "$$failed" ] || echo "failed:$$failed"; \
-	echo "own checks: $$(( $(words $(OWN_CHECKS)) - count )) passed, $$count failed"; \
+	echo "own checks: $$(( $(words $(OWN_CHECK_LIST)) - count )) passed, $$count failed"; \
 	[ -z "$$failed" ]
