@@ -116,13 +116,16 @@ $(BUILD)/final/xpic.gds: $(STAMPS)/gds $(BUILD)/route/xpic.def
 early: $(BUILD)/place/xpic.def
 	signoff run signoff/xpic.toml --early $<
 
-# Sign-off of the routed block, then the project's own checks whatever its verdict. SIGNOFF_ARGS can
-# add --record after a change that moves the recorded figures.
+# Sign-off of the routed block and the project's own checks, each run whatever the others give. The
+# power runs and the views come first, because sign-off holds the committed views to the ones just
+# built. SIGNOFF_ARGS can add --record after a change that moves the recorded figures.
 SIGNOFF_ARGS =
+OWN_CHECKS_FIRST = power-ratios views
 signoff: $(BUILD)/final/xpic.gds
 	@status=0; \
+	$(MAKE) --no-print-directory own-checks OWN_CHECK_LIST="$(OWN_CHECKS_FIRST)" || status=1; \
 	signoff run signoff/xpic.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks OWN_CHECK_LIST="$(filter-out $(OWN_CHECKS_FIRST),$(OWN_CHECKS))" || status=1; \
 	exit $$status
 
 check-floorplan: $(BUILD)/place/xpic.def
