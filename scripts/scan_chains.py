@@ -30,9 +30,11 @@ def clock_port(netlist, flop):
 
 
 def trace(netlist, index):
-    """Flops of chain INDEX from scan_in to scan_out, and whether the chain inverts."""
+    """Flops of chain INDEX from scan_in to scan_out, whether each one's SCD sees the scan-in data
+    inverted, and whether scan_out does."""
     net = netlist.resolve(f"scan_out[{index}]")
     flops = []
+    inversions = []
     inverted = False
     while True:
         driver = netlist.driver.get(net)
@@ -52,6 +54,7 @@ def trace(netlist, index):
             if name in flops:
                 raise NetlistError(f"chain {index} loops at {name}")
             flops.append(name)
+            inversions.append(inverted)
             net = netlist.pin_net(name, "SCD")
             if net is None:
                 raise NetlistError(f"chain {index}: {name} has no SCD connection")
@@ -62,8 +65,11 @@ def trace(netlist, index):
             net = netlist.pin_net(name, "A")
         else:
             raise NetlistError(f"chain {index} passes through {cell} {name}")
+
+    # each parity so far counts from the flop to scan_out: count it from scan_in instead
     flops.reverse()
-    return flops, inverted
+    inversions = [inverted != parity for parity in reversed(inversions)]
+    return flops, inversions, inverted
 
 
 def main():
@@ -84,7 +90,7 @@ def main():
         return 2
 
     chained = set()
-    for index, (flops, inverted) in enumerate(chains):
+    for index, (flops, _, inverted) in enumerate(chains):
         clocks = {}
         for flop in flops:
             clocks.setdefault(clock_port(netlist, flop), []).append(flop)
@@ -110,7 +116,7 @@ def main():
 
     if arguments.plusargs:
         with open(arguments.plusargs, "w") as handle:
-            for index, (flops, inverted) in enumerate(chains):
+            for index, (flops, _, inverted) in enumerate(chains):
                 handle.write(f"+length{index}={len(flops)} +invert{index}={int(inverted)}\n")
 
     for failure in failures:
