@@ -1,17 +1,37 @@
 #!/usr/bin/env bash
-# Scan shift through every chain of the newest layout, in Poppy: tools/scan_shift.sh [--spoil SED] [DEF]
+# Scan shift through every chain of the newest layout, in Poppy:
+# tools/scan_shift.sh [--spoil SED] [--view STIL [--spoil-view SED]] [DEF]
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
+# With --view the testbench is generated from the scan view and checks every cell by name in the
+# view's order, and --spoil-view edits a copy of the view first.
 spoil=""
-if [ "${1:-}" = "--spoil" ]; then
-    spoil=$2
-    shift 2
-    [ -f "$spoil" ] || { echo "scan_shift: no such case: $spoil"; exit 1; }
+view=""
+view_spoil=""
+def=""
+while [ $# -gt 0 ]; do
+    case "$1" in
+        --spoil) spoil=$2; shift 2 ;;
+        --view) view=$2; shift 2 ;;
+        --spoil-view) view_spoil=$2; shift 2 ;;
+        *) def=$1; shift ;;
+    esac
+done
+for file in "$spoil" "$view_spoil"; do
+    [ -z "$file" ] || [ -f "$file" ] || { echo "scan_shift: no such case: $file"; exit 1; }
+done
+if [ -n "$view" ] && [ ! -f "$view" ]; then
+    echo "scan_shift: no such view: $view"
+    exit 1
 fi
+if [ -n "$view_spoil" ] && [ -z "$view" ]; then
+    echo "scan_shift: --spoil-view needs --view"
+    exit 1
+fi
+threads=${SCAN_SHIFT_THREADS:-4}
 
 # newest layout of the flow
-def=${1:-}
 if [ -z "$def" ]; then
     def=$(ls -t build/xpic/{final,route,cts,place}/xpic.def 2>/dev/null | head -n 1 || true)
 fi
@@ -30,7 +50,11 @@ for file in "${models[@]}" "$lef/sg13g2_tech.lef" "$lef/sg13g2_stdcell.lef"; do
     [ -f "$file" ] || { echo "scan_shift: kit file not found: $file"; exit 1; }
 done
 
-work="${CHECKS_DIR:-/var/cache/xpic/checks}/scan_shift/$(basename "${spoil:-main}" .sed)"
+if [ -n "$view" ]; then
+    work="${CHECKS_DIR:-/var/cache/xpic/checks}/scan_view/$(basename "${view_spoil:-main}" .sed)"
+else
+    work="${CHECKS_DIR:-/var/cache/xpic/checks}/scan_shift/$(basename "${spoil:-main}" .sed)"
+fi
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -59,16 +83,40 @@ fi
 # chains and their lengths from the netlist
 python3 scripts/scan_chains.py "$work/xpic.v" --plusargs "$work/plusargs.txt"
 
+# testbench, the fixed one or one written from the view
+bench=tests/scan/xpic_scan_tb.sv
+top=xpic_scan_tb
+plusargs=$(cat "$work/plusargs.txt")
+if [ -n "$view" ]; then
+    echo "view: $view"
+    cp "$view" "$work/view.stil"
+    if [ -n "$view_spoil" ]; then
+        sed -i -f "$view_spoil" "$work/view.stil"
+        if cmp -s "$view" "$work/view.stil"; then
+            echo "scan_shift: the case changed nothing in the view"
+            exit 1
+        fi
+    fi
+    python3 scripts/scan_view.py bench "$work/view.stil" --netlist "$work/xpic.v" -o "$work/xpic_scan_view_tb.sv"
+    bench=$work/xpic_scan_view_tb.sv
+    top=xpic_scan_view_tb
+    plusargs=""
+fi
+
 # shift mode from X, cells without timing
-printf '%s\n' "${models[@]}" "$work/xpic.v" tests/scan/xpic_scan_tb.sv > "$work/files.f"
+printf '%s\n' "${models[@]}" "$work/xpic.v" "$bench" > "$work/files.f"
 status=0
-timeout 1200 poppy sim -f "$work/files.f" --top xpic_scan_tb -nospecify --threads 4 --seed 1 \
-    $(cat "$work/plusargs.txt") > "$work/sim.log" 2>&1 || status=$?
-grep -E '^scan_chain[0-9]_mismatches|^scan_chains_failed|^chain [0-9]' "$work/sim.log" || true
+timeout 1200 poppy sim -f "$work/files.f" --top "$top" -nospecify --threads "$threads" --seed 1 \
+    $plusargs > "$work/sim.log" 2>&1 || status=$?
+grep -E '^scan_chain[0-9]_(mismatches|checks)|^scan_chains_failed|^chain [0-9]' "$work/sim.log" || true
 last=$(grep -v '^[[:space:]]*$' "$work/sim.log" | tail -n 1 || true)
 if [ "$status" -ne 0 ] || [ "$last" != "SCAN SHIFT PASS" ] || ! grep -q '^scan_chains_failed 0$' "$work/sim.log"; then
     grep -iE 'error|fatal' "$work/sim.log" | head -n 10 || true
     echo "scan_shift: FAIL (exit $status, log $work/sim.log)"
     exit 1
 fi
-echo "scan_shift: every chain shifts its length"
+if [ -n "$view" ]; then
+    echo "scan_shift: every chain shifts as the view gives it, cell by cell"
+else
+    echo "scan_shift: every chain shifts its length"
+fi
