@@ -151,6 +151,17 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# SRAM inputs repaired to twice the hold margin
+# Their hold time (0.37 ns fast, 1.0 ns slow) is met by delay cells at the pin edge, whose short wires the
+# placement estimate reads about 0.05 ns long against sign-off's extraction. Repaired to the plain margin
+# they ended at 0.057 ns (run 15), so their clock pins get that margin once more as hold uncertainty.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin {A_CLK B_CLK} { lappend sram_clock_pins [sta_pin [$inst getName] $pin] }
+}
+set_clock_uncertainty -hold [expr {0.05 + $::env(HOLD_SLACK_MARGIN)}] $sram_clock_pins
+
 # setup, then hold with margin at every corner
 set hold_before [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] hold*]]
 repair_timing_helper
