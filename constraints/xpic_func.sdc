@@ -24,17 +24,8 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # test controls
 # test_mode is low in use; it only lets the tester hold the resets from the pins
 set_case_analysis 0 [port_list test_mode]
-# The flow leaves scan_en free, so that the shift paths are timed and get their hold repair together
-# with the functional ones. Sign-off holds it low in this mode.
-if {[info exists ::env(SIGNOFF_MODE)]} {
-    # scan_en is low in use
-    set_case_analysis 0 [port_list scan_en]
-} else {
-    # scan_en never changes in use and a shift runs at 40 ns, so its own paths get five core periods
-    set_multicycle_path -setup 5 -from [port_list scan_en]
-    # with their hold check left at the launch edge
-    set_multicycle_path -hold 4 -from [port_list scan_en]
-}
+# scan_en is low in use; its moves are timed in mode shift
+set_case_analysis 0 [port_list scan_en]
 
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

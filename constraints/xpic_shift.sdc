@@ -1,4 +1,4 @@
-# xpic, scan shift: both clocks at 40 ns, every port at half the period
+# xpic, scan shift: both clocks at 40 ns, scan_en free, every port at half the period
 
 # Stop at a pattern that matches no port, so that a renamed port can't drop its constraint unseen.
 proc port_list {args} {
@@ -23,8 +23,6 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # test controls
 # test_mode is high while the tester holds the resets from the pins
 set_case_analysis 1 [port_list test_mode]
-# scan_en is high through the shift
-set_case_analysis 1 [port_list scan_en]
 
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -57,7 +55,7 @@ set_output_delay {*}$ring -max $half [port_list ring_out]
 set_output_delay {*}$ring -min 0.0 [port_list ring_out]
 
 # test and scan: chains 0 to 6 on clk, chain 7 on ring_clk
-set core_scan_in [port_list test_mode scan_en scan_in\[0\] scan_in\[1\] scan_in\[2\] scan_in\[3\] \
+set core_scan_in [port_list test_mode scan_in\[0\] scan_in\[1\] scan_in\[2\] scan_in\[3\] \
     scan_in\[4\] scan_in\[5\] scan_in\[6\]]
 set core_scan_out [port_list scan_out\[0\] scan_out\[1\] scan_out\[2\] scan_out\[3\] scan_out\[4\] \
     scan_out\[5\] scan_out\[6\]]
@@ -69,6 +67,15 @@ set_input_delay {*}$ring -max $half [port_list scan_in\[7\]]
 set_input_delay {*}$ring -min 0.0 [port_list scan_in\[7\]]
 set_output_delay {*}$ring -max $half [port_list scan_out\[7\]]
 set_output_delay {*}$ring -min 0.0 [port_list scan_out\[7\]]
+
+# scan enable
+# The tester moves scan_en between shift and capture, so it is timed against both clocks that capture
+# it. The bounds and hold cuts between the clocks below keep each flop to its own clock's budget.
+set scan_enable [port_list scan_en]
+set_input_delay {*}$core -max $half $scan_enable
+set_input_delay {*}$core -min 0.0 $scan_enable
+set_input_delay {*}$ring -max $half -add_delay $scan_enable
+set_input_delay {*}$ring -min 0.0 -add_delay $scan_enable
 
 # resets
 set_input_delay {*}$core -max $half [port_list rst_n]
