@@ -64,11 +64,38 @@ proc check_supplies {args} {
     }
 }
 
-# No endpoint without a constraint.
+# No endpoint without a constraint, in the mode of commands.
 proc check_constrained {} {
     with_output_to_variable report {check_setup -verbose -unconstrained_endpoints -no_clock}
     if {[string trim $report] ne ""} {
         puts $report
         error "unconstrained endpoints or unclocked registers"
+    }
+}
+
+# A port's net and every net of the buffer tree behind it within a fanout limit.
+proc check_buffered {port limit} {
+    set block [ord::get_db_block]
+    set queue [list [[$block findBTerm $port] getNet]]
+    set nets 0
+    set over {}
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        incr nets
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            incr loads
+            set inst [$iterm getInst]
+            if {[regexp {^sg13g2_(buf|inv|dly)} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+                }
+            }
+        }
+        if {$loads > $limit} { lappend over "[$net getName] with $loads" }
+    }
+    if {[llength $over]} {
+        error "$port: [llength $over] of the $nets nets of its tree over $limit loads, such as [lrange $over 0 2]"
     }
 }

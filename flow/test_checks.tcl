@@ -17,8 +17,8 @@ proc expect_stop {name script} {
     }
 }
 
-proc spoiled_sdc {name pattern replacement} {
-    set handle [open $::env(XPIC_SDC)]
+proc spoiled_sdc {name pattern replacement {source ""}} {
+    set handle [open [expr {$source eq "" ? $::env(XPIC_SDC) : $source}]]
     set text [regsub -all -line $pattern [read $handle] $replacement]
     close $handle
     set path $::scratch/$name.sdc
@@ -34,6 +34,44 @@ expect_stop "unconstrained endpoint" check_constrained
 
 # a constraint on a port that is gone
 expect_stop "pattern that matches nothing" [list read_sdc [spoiled_sdc renamed {cfx_ready} {cfx_ready_gone}]]
+
+# mode shift beside func: clean as committed, then scan_en without its input delays, then a port gone
+set shift_sdc [file join [file dirname $::env(XPIC_SDC)] xpic_shift.sdc]
+set libs [lmap lib [get_libs *] {get_name $lib}]
+read_sdc -mode func $::env(XPIC_SDC)
+define_scene func -mode func -liberty $libs
+read_sdc -mode shift $shift_sdc
+define_scene shift -mode shift -liberty $libs
+set_mode shift
+if {[catch check_constrained message]} {
+    puts "mode shift as committed: stopped by mistake: $message"
+    incr failed
+}
+read_sdc -mode shift_spoiled [spoiled_sdc no_scan_enable {^set_input_delay .*\$scan_enable$} "" $shift_sdc]
+define_scene shift_spoiled -mode shift_spoiled -liberty $libs
+set_mode shift_spoiled
+expect_stop "scan_en untimed in mode shift" check_constrained
+set_mode func
+expect_stop "mode shift naming a port that is gone" \
+    [list read_sdc -mode shift_renamed [spoiled_sdc shift_renamed {port_list scan_en\]} {port_list scan_en_gone]} $shift_sdc]]
+
+# SE pins straight on the port, more than the fanout limit of 8
+set scan_enable [[$block findBTerm scan_en] getNet]
+set moved 0
+foreach inst [$block getInsts] {
+    if {$moved == 9} break
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm SCE]
+    if {[$pin getNet] eq $scan_enable} continue
+    $pin disconnect
+    $pin connect $scan_enable
+    incr moved
+}
+expect_stop "scan_en without a buffer tree" {check_buffered scan_en 8}
+if {[catch {check_buffered test_mode 8} message]} {
+    puts "test_mode: stopped by mistake: $message"
+    incr failed
+}
 
 # a supply pin left open
 set cell [lindex [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [continue] : $inst} }] 0]
