@@ -38,7 +38,8 @@ $(STAMPS)/floorplan: $(STAMPS)/synth FORCE
 $(STAMPS)/place: $(STAMPS)/floorplan FORCE
 	@scripts/stamp.sh $@ $(STAMPS)/floorplan $(PLACE_SCRIPTS)
 $(STAMPS)/cts: $(STAMPS)/place FORCE
-	@scripts/stamp.sh $@ $(STAMPS)/place flow/pre_cts.tcl flow/post_cts.tcl constraints/xpic_func.sdc
+	@scripts/stamp.sh $@ $(STAMPS)/place flow/pre_cts.tcl flow/post_cts.tcl flow/post_cts_shift.tcl flow/modes.tcl \
+	    constraints/xpic_func.sdc constraints/xpic_shift.sdc
 $(STAMPS)/grt: $(STAMPS)/cts FORCE
 	@scripts/stamp.sh $@ $(STAMPS)/cts flow/pre_global_route.tcl flow/post_global_route.tcl
 $(STAMPS)/route: $(STAMPS)/grt FORCE

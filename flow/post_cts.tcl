@@ -151,6 +151,9 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# mode shift beside func, with its own repair of the scan_en tree
+source $::env(XPIC_FLOW)/post_cts_shift.tcl
+
 # SRAM inputs repaired to twice the hold margin
 # Their hold time (0.37 ns fast, 1.0 ns slow) is met by delay cells at the pin edge, whose short wires the
 # placement estimate reads about 0.05 ns long against sign-off's extraction. Repaired to the plain margin
