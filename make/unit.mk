@@ -9,8 +9,8 @@ UNIT_MODELS = $(UNIT_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(UNIT_KIT)/sg13g2
 UNIT_VERILATOR = verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
     -Wno-TIMESCALEMOD -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique
 
-.PHONY: unit unit-sim unit-verilator test-unit-mutants
-unit: unit-sim unit-verilator
+.PHONY: unit unit-sim unit-verilator unit-proof test-unit-proof test-unit-mutants
+unit: unit-sim unit-verilator unit-proof test-unit-proof
 
 unit-sim:
 	tools/unit_poppy.sh --logs $(UNIT_BUILD)/poppy
@@ -38,3 +38,25 @@ unit-verilator:
 
 test-unit-mutants:
 	tools/unit_mutants.sh --work $(UNIT_BUILD)/mutants
+
+# Bit 0 of a divider's dividend whenever its start is high, with every register and clock gate of the
+# estimator cut, so that their outputs and all inputs are free. For the even-symbol divider (0) the
+# proof must hold, and for the odd-symbol one (1) it must find a counterexample.
+UNIT_PROOF_FILES = tb/unit/clock_gate_box.sv rtl/xpic_clock_gate.sv rtl/xpic_fbm_div.sv rtl/xpic_fbm_lane.sv \
+    rtl/xpic_fbm.sv
+UNIT_PROOF = yosys -q -l $(UNIT_BUILD)/proof_divider_$(1).log -p 'read_slang $(UNIT_PROOF_FILES) --top xpic_fbm; \
+    hierarchy -top xpic_fbm; proc; flatten; delete t:$$*ff* t:$$*latch* t:sg13g2_slgcp_1; \
+    sat -verify -set g_divider[$(1)].u_div.start 1 -prove g_divider[$(1)].u_div.dividend[0] 1'
+
+unit-proof:
+	@mkdir -p $(UNIT_BUILD)
+	$(call UNIT_PROOF,0) > /dev/null
+	@grep -q "no model found: SUCCESS" $(UNIT_BUILD)/proof_divider_0.log
+	@echo "pass  even-symbol divider: its dividend is odd whenever it starts"
+
+test-unit-proof:
+	@mkdir -p $(UNIT_BUILD)
+	@if $(call UNIT_PROOF,1) > /dev/null 2>&1; then echo "FAIL  the proof holds for the odd-symbol divider"; exit 1; fi
+	@grep -q "model found: FAIL" $(UNIT_BUILD)/proof_divider_1.log || \
+	    { echo "FAIL  the odd-symbol divider's proof stopped without a counterexample"; exit 1; }
+	@echo "pass  odd-symbol divider: a counterexample found, as expected"
