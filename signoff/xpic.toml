@@ -66,3 +66,9 @@ fails = "bench"
 name = "core_reset_unseen"
 patch = "tests/cases/faults/core_reset_unseen.patch"
 fails = "bench"
+
+# A run past symbol 65,535 with the export interval at 0, which no run of the testbench reaches
+[[extra_bench]]
+top = "xpic_export_long_tb"
+files = ["tb/unit/top/xpic_export_long_tb.sv"]
+plusargs = ["+run=export_long"]
