@@ -154,7 +154,7 @@ bench:
 bench-sim:
 	$(BENCH_SIM)
 
-ci: bench bench-sim equivalence place check-floorplan test-check-floorplan test-flow-checks early
+ci: bench bench-sim unit test-unit-mutants equivalence place check-floorplan test-check-floorplan test-flow-checks early
 
 clean:
 	rm -rf $(BUILD)
