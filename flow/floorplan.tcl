@@ -27,9 +27,32 @@ foreach row [$block getRows] {
 
 # hard placement blockage and routing obstructions on every layer of ours
 odb::dbBlockage_create $block 0 0 $notch_x $notch_y
+
+# The pins of the notch's edges have their outer edges on the outline, on Metal3 at the east edge and
+# Metal4 at the north edge (pins.tcl). Those two layers' obstructions end one minimum spacing short of
+# that edge, so that a pin stands exactly a spacing clear of them and no wire can pass the outline.
+# The other layers and edges keep the whole notch.
 foreach name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
-    odb::dbObstruction_create $block [$tech findLayer $name] 0 0 $notch_x $notch_y
+    set layer [$tech findLayer $name]
+    set east $notch_x
+    set north $notch_y
+    if {$name eq "Metal3"} {
+        set east [expr {$notch_x - [$layer getSpacing]}]
+    } elseif {$name eq "Metal4"} {
+        set north [expr {$notch_y - [$layer getSpacing]}]
+    }
+    odb::dbObstruction_create $block $layer 0 0 $east $north
 }
+
+# Room at the notch's inner corner. Every wire between the arm and the west of the leg turns there,
+# over the gcells that the notch cuts and the strap columns, and the ring node and register logic
+# gathered on the same spot, so that their wires had no column to turn in but the first few. A partial
+# blockage holds the cells to 30% from 60 um west to 160 um east of the corner and from 240 um below
+# it to 40 um above, which moves those ends apart.
+set corner_x [expr {$notch_x / double($dbu)}]
+set corner_y [expr {$notch_y / double($dbu)}]
+create_blockage -region [list [expr {$corner_x - 60}] [expr {$corner_y - 240}] [expr {$corner_x + 160}] \
+    [expr {$corner_y + 40}]] -max_density 30
 
 # Scan flops. Each plain flop becomes its scan twin under the same name, with SCE on scan_en and SCD
 # left open until the chains are stitched after global placement. This must come before the power

@@ -14,17 +14,19 @@ set sram_w 702.83
 set sram_h 136.97
 
 # Ports in the order given, from start along the edge, one every pitch; layers and tracks:
-# Metal3 on vertical edges (y on 0.42 um), Metal4 on horizontal ones (x on 0.48 um).
-# Pins on the notch's edges stand 0.3 um clear of its obstructions, which a touching pin shorts.
+# Metal3 on vertical edges (y on 0.42 um), Metal4 on horizontal ones (x on 0.48 um). Every pin is
+# 1 um deep with its outer edge on the outline. The notch's obstructions end a spacing short of its
+# edges (floorplan.tcl), so its pins keep clear of them.
 proc place_row {ports edge position start pitch} {
+    set inward [dict get {east -0.5 notch_east 0.5 north -0.5 notch_north 0.5 south 0.5} $edge]
     foreach port $ports {
         if {$edge in {east notch_east}} {
             set y [expr {round($start / 0.42) * 0.42}]
-            set x [expr {$edge eq "east" ? $position - 0.5 : $position + 0.8}]
+            set x [expr {$position + $inward}]
             place_pin -pin_name [get_full_name $port] -layer Metal3 -location [list $x $y] -pin_size {1.0 0.2}
         } else {
             set x [expr {round($start / 0.48) * 0.48}]
-            set y [expr {$edge eq "north" ? $position - 0.5 : $position + 0.8}]
+            set y [expr {$position + $inward}]
             place_pin -pin_name [get_full_name $port] -layer Metal4 -location [list $x $y] -pin_size {0.2 1.0}
         }
         set start [expr {$start + $pitch}]
@@ -45,8 +47,9 @@ proc ports_of {names} {
 
 set pitch 2.52
 
-# clock and reset at the inner corner of the notch
-place_row [ports_of {clk rst_n}] notch_east $notch_x [expr {$notch_y - 5.0}] -$pitch
+# Clock and reset at the inner corner of the notch, in the two gcell rows (7.2 um) below the corner's.
+# The corner gcell has only the 1.08 um of the arm above the notch for its horizontal tracks.
+place_row [ports_of {clk rst_n}] notch_east $notch_x [expr {$notch_y - 9.7}] -7.2
 
 # V samples on the notch's east edge, level with the V lane band
 set v_samples [ports_of [concat smp_valid [bus smp_v_i*] [bus smp_v_q*]]]
