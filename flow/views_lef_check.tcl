@@ -43,18 +43,22 @@ dict for {name direction} $ports {
     }
 }
 
-# Signal pins sit on the outline, on Metal3 at an upright edge and on Metal4 at a level one. Those on
-# the notch's edges and the south edge stand 0.3 um inside it, so a pin may lie up to reach from its
-# edge, and the strip between them must be free of obstructions on its layer.
-set reach [expr {round(0.5 * $dbu)}]
+# Signal pins sit with their outer edge on the outline, the L's notch edges included, on Metal3 at an
+# upright edge and on Metal4 at a level one. A pin found within reach of an edge but short of it is
+# reported with its inset, and the pin's own strip must be free of obstructions on its layer.
+set reach [expr {round(2.0 * $dbu)}]
 proc access_strip {box width height notch_width notch_height reach} {
     set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
-    if {$x0 <= $reach && $y0 >= $notch_height} { return [list Metal3 0 $y0 $x1 $y1] }
-    if {$x1 >= $width - $reach} { return [list Metal3 $x0 $y0 $width $y1] }
-    if {abs($x0 - $notch_width) <= $reach && $y1 <= $notch_height} { return [list Metal3 $notch_width $y0 $x1 $y1] }
-    if {$y1 >= $height - $reach} { return [list Metal4 $x0 $y0 $x1 $height] }
-    if {$y0 <= $reach && $x0 >= $notch_width} { return [list Metal4 $x0 0 $x1 $y1] }
-    if {abs($y0 - $notch_height) <= $reach && $x1 <= $notch_width} { return [list Metal4 $x0 $notch_height $x1 $y1] }
+    if {$x0 <= $reach && $y0 >= $notch_height} { return [list Metal3 $x0 0 $y0 $x1 $y1] }
+    if {$x1 >= $width - $reach} { return [list Metal3 [expr {$width - $x1}] $x0 $y0 $width $y1] }
+    if {abs($x0 - $notch_width) <= $reach && $y1 <= $notch_height} {
+        return [list Metal3 [expr {$x0 - $notch_width}] $notch_width $y0 $x1 $y1]
+    }
+    if {$y1 >= $height - $reach} { return [list Metal4 [expr {$height - $y1}] $x0 $y0 $x1 $height] }
+    if {$y0 <= $reach && $x0 >= $notch_width} { return [list Metal4 $y0 $x0 0 $x1 $y1] }
+    if {abs($y0 - $notch_height) <= $reach && $x1 <= $notch_width} {
+        return [list Metal4 [expr {$y0 - $notch_height}] $x0 $notch_height $x1 $y1]
+    }
     return ""
 }
 proc overlaps {box x0 y0 x1 y1} {
@@ -98,8 +102,11 @@ foreach pin [$master getMTerms] {
                 lappend problems "pin $name is not on the outline"
             } elseif {[lindex $strip 0] ne $layer} {
                 lappend problems "pin $name is on $layer, and its edge takes [lindex $strip 0]"
+            } elseif {[lindex $strip 1] != 0} {
+                lappend problems [format "pin %s stands %.3f um inside the outline" $name \
+                    [expr {[lindex $strip 1] / double($dbu)}]]
             } else {
-                lappend strips $name $strip
+                lappend strips $name [lreplace $strip 1 1]
             }
         }
     }

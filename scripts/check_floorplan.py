@@ -64,10 +64,12 @@ class Def:
             place = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", entry)
             if not name or "USE POWER" in entry or "USE GROUND" in entry:
                 continue
-            pin = {"layer": None, "x": None, "y": None}
+            pin = {"layer": None, "x": None, "y": None, "box": None}
             if layer and place:
-                pin = {"layer": layer.group(1), "x": int(place.group(1)) / self.unit,
-                       "y": int(place.group(2)) / self.unit}
+                x, y = int(place.group(1)), int(place.group(2))
+                x0, y0, x1, y1 = (int(value) for value in layer.groups()[1:])
+                pin = {"layer": layer.group(1), "x": x / self.unit, "y": y / self.unit,
+                       "box": [(x + x0) / self.unit, (y + y0) / self.unit, (x + x1) / self.unit, (y + y1) / self.unit]}
             self.pins[unescape(name.group(1))] = pin
 
     def _nets(self, section):
@@ -86,7 +88,12 @@ class Def:
                 continue
             box = [int(value) / self.unit for value in rect.groups()]
             layer = re.search(r"- LAYER (\S+)", entry)
-            kind = layer.group(1) if layer else ("soft" if "SOFT" in entry else "placement")
+            if layer:
+                kind = layer.group(1)
+            elif "SOFT" in entry or "PARTIAL" in entry:
+                kind = "soft"
+            else:
+                kind = "placement"
             self.blockages.append((kind, box))
 
 
@@ -106,6 +113,28 @@ def lef_sizes(paths):
                 elif name and len(words) >= 4 and words[0] == "SIZE":
                     sizes[name] = (float(words[1]), float(words[3]))
     return sizes
+
+
+def lef_spacings(path):
+    """Minimum spacing of each routing layer in a technology LEF."""
+    spacings = {}
+    layer = None
+    table = False
+    with open(path) as handle:
+        for line in handle:
+            words = line.replace(";", " ").split()
+            if len(words) >= 2 and words[0] == "LAYER" and not line.startswith(" "):
+                layer, table = words[1], False
+            elif layer and words[:1] == ["SPACING"] and len(words) >= 2:
+                spacings.setdefault(layer, float(words[1]))
+            elif layer and words[:1] == ["SPACINGTABLE"]:
+                table = True
+            elif layer and table and words[:1] == ["WIDTH"] and len(words) >= 3:
+                spacings.setdefault(layer, float(words[2]))
+                table = False
+            elif layer and words == ["END", layer]:
+                layer = None
+    return spacings
 
 
 def read_settings(path):
@@ -139,8 +168,9 @@ def inside(inner, outer, slack=0.0):
 
 
 class Checker:
-    def __init__(self, layout, settings, config, sizes):
+    def __init__(self, layout, settings, config, sizes, spacings):
         self.layout = layout
+        self.spacings = spacings
         self.settings = settings
         self.config = config
         self.sizes = sizes
@@ -204,9 +234,19 @@ class Checker:
                 self.expect(not overlaps(self.box(name), notch), f"{name} lies in the notch")
         hard = [box for kind, box in self.layout.blockages if kind == "placement"]
         self.expect(any(inside(notch, box) for box in hard), "no hard placement blockage covers the notch")
+        # Obstructions cover the notch and may end up to one spacing of their layer short of its two
+        # inner edges, where the pins stand, but never reach into the L.
         for layer in NOTCH_LAYERS:
+            spacing = self.spacings.get(layer)
+            self.expect(spacing is not None, f"no spacing for {layer} in the technology LEF")
+            if spacing is None:
+                continue
+            least = [0.0, 0.0, self.notch_x - spacing - 0.0005, self.notch_y - spacing - 0.0005]
             boxes = [box for kind, box in self.layout.blockages if kind == layer]
-            self.expect(any(inside(notch, box) for box in boxes), f"no {layer} obstruction covers the notch")
+            self.expect(any(inside(least, box) for box in boxes), f"no {layer} obstruction covers the notch")
+            into = [box for box in boxes if overlaps(box, [self.notch_x, 0.0, self.width, self.height])
+                    or overlaps(box, [0.0, self.notch_y, self.width, self.height])]
+            self.expect(not into, f"a {layer} obstruction reaches into the L at {into[:1]}")
 
     def halos(self):
         for macro in self.macros:
@@ -280,6 +320,11 @@ class Checker:
             self.expect(layer is not None, f"pin {name} is not placed")
             if layer is None:
                 continue
+            # the pin's outer edge on the outline, notch edges included
+            x0, y0, x1, y1 = pin["box"]
+            inset = {"notch_north": y0 - self.notch_y, "notch_east": x0 - self.notch_x, "east": self.width - x1,
+                     "north": self.height - y1, "south": y0}[edge]
+            self.expect(abs(inset) <= 0.0005, f"pin {name} stands {inset:.3f} um inside the {edge} edge of the outline")
             if edge == "notch_north":
                 good = abs(y - self.notch_y) <= 1.0 and 0 <= x <= self.notch_x and layer in HORIZONTAL_PIN_LAYERS
             elif edge == "notch_east":
@@ -398,7 +443,8 @@ def main():
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
     sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef", SRAM + ".lef")
     sizes = lef_sizes([os.path.join(platform, "sg13g2_stdcell.lef"), sram])
-    checker = Checker(Def(args.def_file), read_settings(args.outline), read_config(args.config), sizes)
+    spacings = lef_spacings(os.path.join(platform, "sg13g2_tech.lef"))
+    checker = Checker(Def(args.def_file), read_settings(args.outline), read_config(args.config), sizes, spacings)
     for check in (checker.utilization, checker.notch, checker.halos, checker.macro_places,
                   checker.pin_edges, checker.chains, checker.layers):
         check()
