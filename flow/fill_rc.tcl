@@ -1,7 +1,8 @@
 # Parasitics of the routed block with the GDS's metal fill drawn in as one grounded special net, and
-# the worst setup paths at the slow corner on them. Environment: FILL_LEFS, FILL_DEF, FILL_BOXES
-# (from scripts/fill.py --boxes, empty for the run without fill), FILL_RULES, FILL_LIBS, FILL_SDC,
-# FILL_OUT. Grounded fill is the upper bound: floating fill puts its coupling in series and adds less.
+# the worst paths of one corner on them. Environment: FILL_LEFS, FILL_DEF, FILL_BOXES (from
+# scripts/fill.py --boxes, empty for the run without fill), FILL_RULES, FILL_LIBS, FILL_CAP_SCALE,
+# FILL_SDC, FILL_OUT. Grounded fill is the upper bound: floating fill puts its coupling in series
+# and adds less.
 
 foreach library $env(FILL_LIBS) {
     read_liberty $library
@@ -39,12 +40,14 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $env(FILL_RULES)
 write_spef $env(FILL_OUT).raw
 
-# sign-off times the slow corner with wires 12% above nominal
-exec sed -e {s/^\*C_UNIT 1 PF/*C_UNIT 1.12 PF/} $env(FILL_OUT).raw > $env(FILL_OUT).spef
+# sign-off's spread of the wires about nominal, 1.12 at the slow corner and 0.88 at the fast one
+exec sed -e "s/^\\*C_UNIT 1 PF/*C_UNIT $env(FILL_CAP_SCALE) PF/" $env(FILL_OUT).raw > $env(FILL_OUT).spef
 read_spef $env(FILL_OUT).spef
 set ::clock_tree_built 1
 foreach sdc $env(FILL_SDC) {
     read_sdc $sdc
 }
 report_checks -path_delay max -group_path_count 3 -fields {cap slew} -digits 4 > $env(FILL_OUT).setup.rpt
+report_checks -path_delay min -group_path_count 3 -fields {cap slew} -digits 4 > $env(FILL_OUT).hold.rpt
 puts "worst setup slack: [format %.4f [sta::worst_slack -max]]"
+puts "worst hold slack: [format %.4f [sta::worst_slack -min]]"

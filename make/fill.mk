@@ -26,19 +26,21 @@ test-fill: $(BUILD)/final/xpic_filled.gds
 	        --spoil "$$case" || failed=$$((failed + 1)); \
 	done; [ $$failed -eq 0 ]
 
-# wire capacitance and slow-corner setup without and with the fill, the fill taken as grounded
+# wire capacitance, setup and hold without and with the fill, the fill taken as grounded
 FILL_RC = $(BUILD)/fill/rc
+FILL_RC_CORNERS = slow_1p08V_125C:1.12 fast_1p32V_m40C:0.88
 .PHONY: fill-rc
 fill-rc: $(BUILD)/final/xpic_filled.gds
 	mkdir -p $(FILL_RC)
 	python3 scripts/fill.py $< --check $(FILL_ARGS) --boxes $(FILL_RC)/fill.txt > $(FILL_RC)/check.log
 	: > $(FILL_RC)/none.txt
-	for run in none fill; do \
+	$(foreach corner,$(FILL_RC_CORNERS),for run in none fill; do \
+	    out=$(REAL_BUILD)/fill/rc/$${run}_$(word 1,$(subst :, ,$(corner))); \
 	    FILL_LEFS="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(LEFS)" FILL_DEF=$(BUILD)/final/xpic.def \
 	    FILL_BOXES=$(FILL_RC)/$$run.txt FILL_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
-	    FILL_LIBS="$(VIEW_LIBS_slow_1p08V_125C)" FILL_SDC=constraints/xpic_func.sdc FILL_OUT=$(REAL_BUILD)/fill/rc/$$run \
-	    openroad -no_splash -threads 1 -exit flow/fill_rc.tcl > $(FILL_RC)/$$run.log 2>&1 || { tail $(FILL_RC)/$$run.log; exit 1; }; \
-	    awk -v run=$$run '/^\*D_NET/ { total += $$3 } END { printf "%s: wire capacitance %.1f pF (nominal)\n", run, total }' \
-	        $(FILL_RC)/$$run.raw; \
-	    grep -H '^worst setup slack' $(FILL_RC)/$$run.log; \
-	done
+	    FILL_LIBS="$(VIEW_LIBS_$(word 1,$(subst :, ,$(corner))))" FILL_CAP_SCALE=$(word 2,$(subst :, ,$(corner))) \
+	    FILL_SDC=constraints/xpic_func.sdc FILL_OUT=$$out \
+	    openroad -no_splash -threads 1 -exit flow/fill_rc.tcl > $$out.log 2>&1 || { tail $$out.log; exit 1; }; \
+	    awk -v run=$$run '/^\*D_NET/ { total += $$3 } END { printf "%s: wire capacitance %.1f pF (nominal)\n", run, total }' $$out.raw; \
+	    grep -H '^worst' $$out.log; \
+	done && ) true
