@@ -69,8 +69,7 @@ GROUPS = {"reset_core": {"asynchronous"}, "reset_ring": {"asynchronous"}}
 
 # Classes that hold no path, with the reason; every other class must hold one.
 NO_PATHS = {
-    ("func", "*", "in_test"): "test_mode and scan_en are held by case analysis",
-    ("shift", "*", "in_test"): "test_mode and scan_en are held by case analysis",
+    ("func", "*", "in_test"): "test_mode and scan_en are held low by case analysis",
     ("*", "min", "bound_clk_to_ring"): "the crossings have no hold relation (set_false_path -hold)",
     ("*", "min", "bound_ring_to_clk"): "the crossings have no hold relation (set_false_path -hold)",
     ("*", "min", "reset_rst_n_port"): "the reset pins have no hold relation (set_false_path -hold)",
