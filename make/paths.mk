@@ -3,7 +3,8 @@
 #   make path-classes BUILD=... SIGNOFF_OUT=... [PATHS_COMMIT=... PATHS_FILE=runs/paths_NAME.txt PATHS_LABEL=...]
 # PATHS_COMMIT names the commit whose SDC that sign-off run read.
 
-SIGNOFF_OUT = $(BUILD)/signoff/slack
+# make signoff's own run by default
+SIGNOFF_OUT = build/signoff/xpic
 PATHS_FILE =
 PATHS_COMMIT = $(shell git rev-parse --short HEAD)
 PATHS_LABEL = $(BUILD)
