@@ -169,7 +169,12 @@ def grid_fill(room, size, space, least):
     pieces = room & tiles
     opening = um(least / 2) - 1
     pieces = pieces.sized(-opening).sized(opening) & pieces
-    return pieces.with_area(um(least) ** 2, None, False).snapped(GRID, GRID)
+    pieces = pieces.with_area(um(least) ** 2, None, False).snapped(GRID, GRID)
+
+    # The opening leaves steps narrower than LEAST across a corner, and a short neck that it
+    # removes leaves two pieces closer than SPACE: such pieces are dropped.
+    narrow = pieces.width_check(um(least)).polygons(1) + pieces.space_check(um(space)).polygons(1)
+    return pieces - pieces.interacting(narrow)
 
 
 def metal_fill(block):
@@ -349,6 +354,8 @@ def main():
         top.shapes(layer(layout, *OUTLINE)).insert(block.outline)
         options = db.SaveLayoutOptions()
         options.format = "GDS2"
+        # no dates in the library and cell headers, so the same layout gives the same file
+        options.gds2_write_timestamps = False
         layout.write(args.out, options)
         print(f"fill: wrote {args.out}, with the L on prBoundary ({block.outline.area() * DBU * DBU:.0f} um2)")
     if args.boxes:
