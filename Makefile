@@ -122,7 +122,7 @@ early: $(BUILD)/place/xpic.def
 # built. SIGNOFF_ARGS can add --record after a change that moves the recorded figures.
 SIGNOFF_ARGS =
 OWN_CHECKS_FIRST = power-ratios views
-signoff: $(BUILD)/final/xpic.gds
+signoff: $(BUILD)/final/xpic_filled.gds
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks OWN_CHECK_LIST="$(OWN_CHECKS_FIRST)" || status=1; \
 	signoff run signoff/xpic.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
@@ -175,12 +175,12 @@ VIEW_STEP = scripts/views_step.sh $(VIEWS)/times.txt
 include tools/views.mk
 
 .PHONY: views
-views: $(BUILD)/final/xpic.gds
+views: $(BUILD)/final/xpic_filled.gds
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)/work
 	$(VIEW_STEP) power $(VIEWS)/logs/power.log \
 	    python3 scripts/views_power.py --runs $(POWER_RUNS) --def $(BUILD)/final/xpic.def --out $(VIEWS)
-	$(VIEW_STEP) copies $(VIEWS)/logs/copies.log sh -c 'cp $(BUILD)/final/xpic.gds $(BUILD)/final/xpic.v \
+	$(VIEW_STEP) copies $(VIEWS)/logs/copies.log sh -c 'cp $(BUILD)/final/xpic_filled.gds $(VIEWS)/xpic.gds && cp $(BUILD)/final/xpic.v \
 	    constraints/xpic_func.sdc constraints/xpic_shift.sdc $(VIEWS)/ && cp $(ORFS_RESULTS)/6_final.spef $(VIEWS)/xpic.spef'
 	$(VIEW_STEP) model-constraints $(VIEWS)/logs/model_constraints.log sh -c \
 	    'sed "/^set_driving_cell/d" constraints/xpic_func.sdc > $(VIEWS)/work/xpic_func_model.sdc && \
