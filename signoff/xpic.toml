@@ -11,7 +11,11 @@ power_run = "workload"
 [files]
 synth = "$build/synth/xpic.v"
 def = "$build/final/xpic.def"
-gds = "$build/final/xpic.gds"
+gds = "$build/final/xpic_filled.gds"
+
+# the kit's density rules, on the filled GDS whose prBoundary is the L
+[decks]
+density = true
 
 [[mode]]
 name = "func"
