@@ -194,6 +194,8 @@ views: $(BUILD)/final/xpic_filled.gds
 	$(foreach corner,$(VIEW_CORNERS),$(VIEW_STEP) liberty-$(corner) $(VIEWS)/logs/liberty_$(corner).log \
 	    $(call VIEW_LIBERTY,$(corner)) && ) true
 	grep -H '^worst slack' $(VIEWS)/logs/liberty_*.log
+	$(VIEW_STEP) headers $(VIEWS)/logs/headers.log \
+	    sed -i '/generated-by: /d' $(VIEWS)/xpic.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/xpic_$(corner).lib)
 	$(VIEW_STEP) scan-view $(VIEWS)/logs/scan_view.log $(SCAN_VIEW_WRITE)
 	$(VIEW_STEP) manifest $(VIEWS)/logs/manifest.log \
 	    python3 scripts/views_manifest.py $(VIEWS) $(VIEW_PLATFORM)/sg13g2.lyp
