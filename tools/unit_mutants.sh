@@ -46,7 +46,7 @@ for patch_file in "${patches[@]}"; do
     # every named testbench must fail by its own verdict
     missed=""
     for bench in $benches; do
-        tools/unit_poppy.sh --rtl "$scratch/rtl" --logs "$scratch" "$bench" > "$scratch/$bench.run" 2>&1 || true
+        tools/unit_sim.sh --rtl "$scratch/rtl" --logs "$scratch" "$bench" > "$scratch/$bench.run" 2>&1 || true
         if ! grep -qx "BENCH FAIL" "$scratch/$bench.log" 2>/dev/null; then
             missed="$missed $bench"
         fi

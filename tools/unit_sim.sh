@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Runs the unit testbenches of tb/unit in Poppy: tools/unit_poppy.sh [--rtl DIR] [--logs DIR] [BENCH...]
+# Runs the unit testbenches of tb/unit in Poppy: tools/unit_sim.sh [--rtl DIR] [--logs DIR] [BENCH...]
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
