@@ -13,7 +13,7 @@ UNIT_VERILATOR = verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-styl
 unit: unit-sim unit-verilator unit-proof test-unit-proof
 
 unit-sim:
-	tools/unit_poppy.sh --logs $(UNIT_BUILD)/poppy
+	tools/unit_sim.sh --logs $(UNIT_BUILD)/sim
 
 # Each bench is built and run on its own; a run passes only on BENCH PASS as its last line.
 unit-verilator:
