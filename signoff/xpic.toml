@@ -1,4 +1,4 @@
-include = ["signoff/xpic.limits.toml", "signoff/xpic_power_$power_run.toml", "signoff/xpic_supply.toml"]
+include = ["signoff/xpic.limits.toml", "signoff/xpic_power_$power_run.toml", "signoff/xpic_supply.toml", "signoff/xpic_views.toml"]
 design = "design.json"
 patience = 3
 
