@@ -9,16 +9,23 @@ how it is timed from outside. The function, the ports and the register ring
 are given in the XPIC receiver block specification and the XPIC interface
 specification, and are not repeated here.
 
-Every figure below comes from one ``make views`` run on the routed database of
-commit 026f465 (the GDS's SHA-256 starts with ``72653c76``). The power figures
-come from the sign-off power runs on the same routed DEF, which that run read.
+Every figure below is that of run 17's layout, the layout of the release. The
+views come from ``make views`` on its routed database and filled GDS (the GDS's
+SHA-256 starts with ``6c3385d0``), the timing figures of the block itself from
+the sign-off timing run of that layout, and the power figures from the
+sign-off power runs on the same routed DEF. A figure that comes from run 15's
+layout says so.
 
 Views
 =====
 
 ``make views`` writes the views to ``build/xpic/views`` from the routed
-database, after ``make gds`` and ``make power-ratios``. It takes about 28 s and
-never rebuilds the layout while the stages' stamps are current.
+database, after ``make fill`` and ``make power-ratios``. It takes about 50 s
+and never rebuilds the layout while the stages' stamps are current.
+``make release-views`` copies every view except the GDS, the netlist and the
+SPEF into views/ of the repository. Those committed copies are what the chip
+team reads, and sign-off's ``[[rebuilt]]`` entries hold each of them to the one
+just built, so a change of the layout can't leave a stale copy there.
 
 .. list-table::
    :header-rows: 1
@@ -28,10 +35,11 @@ never rebuilds the layout while the stages' stamps are current.
      - size
      - content and origin
    * - ``xpic.gds``
-     - 58.7 MB
-     - the layout with the six SRAMs' layouts merged in, copied from the flow
+     - 79.7 MB
+     - the filled layout, with the six SRAMs' layouts merged in, copied from
+       the fill stage
    * - ``xpic.lef``
-     - 84 kB
+     - 87 kB
      - the abstract: outline, pins as placed with their antenna areas,
        obstructions over the L only (see below)
    * - ``xpic_slow_1p08V_125C.lib``, ``xpic_typ_1p20V_25C.lib``,
@@ -39,17 +47,21 @@ never rebuilds the layout while the stages' stamps are current.
      - 0.5 MB each
      - timing models, one for each sign-off corner
    * - ``xpic.v``
-     - 6.1 MB
+     - 6.2 MB
      - the routed netlist
    * - ``xpic.spef``
-     - 71 MB
+     - 72.5 MB
      - parasitics of the routed nets at the nominal corner
    * - ``xpic_func.sdc``, ``xpic_shift.sdc``
-     - 5 kB, 4 kB
+     - 5 kB each
      - the project's constraints of modes ``func`` and ``shift``, as they are
    * - ``power_full.txt``, ``power_idle.txt``, ``power_copolar.txt``
      - 3 kB each
      - power at full load, idle and co-polar-only, by unit
+   * - ``xpic.stil``
+     - 341 kB
+     - the STIL scan view: the eight chains in shift order with their ports,
+       clocks and cells, the shift timing at 40 ns and the test-mode settings
    * - ``manifest.txt``
      -
      - size and SHA-256 of every view, and the layers of the GDS
@@ -69,13 +81,14 @@ so the tool used leaves the driver out anyway.
 The kit has one calibrated set of extraction rules, with a single model, so
 there is one SPEF and it is the nominal corner. The kit also ships minimum,
 nominal and maximum rules generated with open tools, which its own flow set-up
-leaves switched off. On this layout they gave 1,068, 1,207 and 1,346 pF of wire
-capacitance against 464 pF from the calibrated rules, so we did not use them.
-All three timing models are therefore built on nominal wires. Sign-off times
-the slow corner with maximum and the fast corner with minimum wires, 12% above
-and below nominal capacitance, so the wire part of each arc is short of sign-off's by up to that
-much at the slow corner and long by as much at the fast one. Chip-level hold
-checks on the fast model should leave margin for it.
+leaves switched off. On run 15's layout they gave 1,068, 1,207 and 1,346 pF of
+wire capacitance against 464 pF from the calibrated rules, so we did not use
+them. All three timing models are therefore built on nominal wires. Sign-off
+times the slow corner with maximum and the fast corner with minimum wires, 12%
+above and below nominal capacitance, so the wire part of each arc is short of
+sign-off's by up to that much at the slow corner and long by as much at the
+fast one. Chip-level hold checks on the fast model should leave margin for it.
+Neither the SPEF nor the models count the metal fill (see "Fill and density").
 
 Placing the block
 =================
@@ -107,7 +120,7 @@ sees the notch as free.
    * - notch, east edge (x = 1098.24)
      - 23
      - Metal3
-     - y 342.72 to 728.28
+     - y 342.72 to 723.66
      - ``clk``, ``rst_n`` at the inner corner, ``smp_valid``, ``smp_v_*``
    * - notch, north edge (y = 733.32)
      - 20
@@ -121,40 +134,62 @@ sees the notch as free.
      - ``ring_*``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
 
 Pins are 0.2 by 1.0 um and stand 2.52 um apart on Metal3, and 2.4 or 2.88 um
-apart on Metal4. Those on the east and north
-edges touch the outline. Those on the notch's edges and the south edge stand
-0.3 um inside it, where the flow keeps them clear of its routing obstructions
-in the notch, so the chip's wire must reach 0.3 um into the block.
+apart on Metal4. Every pin is 1 um deep with its outer edge on the outline, on
+the notch's edges as on the others, so the chip's wire meets it at the
+outline. ``clk`` and ``rst_n`` stand 7.14 um apart in the two gcell rows below
+the corner's gcell, with their centres 9.66 um and 16.80 um below the notch's
+inner corner (y = 723.66 and 716.52 um).
+
+Inside the block, the notch is a hard placement blockage with routing
+obstructions on Metal1 to Metal5 and TopMetal1. The obstructions on Metal3 and
+Metal4 end one minimum spacing (0.21 um) short of the notch's east and north
+edges, where the pins on those layers stand, so each pin is a spacing clear of
+them. Around the inner corner a partial placement blockage holds the cells to
+30% from 60 um west to 160 um east of the corner and from 240 um below it to
+40 um above (x 1038.24 to 1258.24 um, y 493.32 to 773.32 um). It spreads the
+ends of the wires that turn there between the arm and the leg, and asks
+nothing of the chip.
 
 Signals are routed on Metal2 to Metal5, and Metal1 holds the cells and their
-rails. TopMetal1 holds only the supply straps, and nothing of the block is on
-TopMetal2, which is free for the chip over the whole L. The LEF obstructs
-Metal1 to Metal5 and TopMetal1 over the L and nowhere else. Around every pin it
-leaves one routing pitch of its layer free (0.42 um on Metal3, 0.48 um on
-Metal4, 2.28 um on TopMetal1), which also opens the 0.3 um gap in front of the
-inset pins. The abstract as the tool writes it obstructs those six layers over
-the whole bounding box, notch included, and the views target redraws the
-obstructions before it reads the LEF back. That check compares the pins with
-the netlist's ports and found all 166 ports as pins of the same direction, each
-on its edge's layer with its way in unobstructed, and VDD and VSS on TopMetal1
-only.
+rails. TopMetal1 holds only the supply straps and fill, and nothing of the
+block is on TopMetal2, which is free for the chip over the whole L. The LEF
+obstructs Metal1 to Metal5 and TopMetal1 over the L and nowhere else. Around
+every pin it leaves one routing pitch of its layer free (0.42 um on Metal3,
+0.48 um on Metal4, 2.28 um on TopMetal1). The abstract as the tool writes it
+obstructs those six layers over the whole bounding box, notch included, and the
+views target redraws the obstructions before it reads the LEF back. That check
+compares the pins with the netlist's ports and found all 166 ports as pins of
+the same direction on the outline, each on its edge's layer with its way in
+unobstructed, and VDD and VSS on TopMetal1 only.
 
 Supply pins
 -----------
 
 The supply pins are the block's TopMetal1 straps: 29 for ``VDD`` and 29 for
 ``VSS``, 2.2 um wide and upright, alternating every 37.8 um, so each net repeats
-every 75.6 um. In the leg they run from y = 11.12 to 1455.52 um, and in the
-arm from y = 734.96 um up. The chip joins them from TopMetal2, which runs
+every 75.6 um. In the leg they run from about y = 11 um to 1455.5 um, and in
+the arm from y = 734.96 um up. The chip joins them from TopMetal2, which runs
 level, with a TopVia2 wherever one of its straps crosses a strap of the same
 net (in OpenROAD, a macro grid with ``add_pdn_connect`` between TopMetal1 and
 TopMetal2).
 
-As an example, at full load the block draws 84.33 mW at the typical corner, or
-about 70 mA a net at 1.2 V. The technology LEF gives TopVia2 a current density
-of 10 mA per um2, which makes about 8 mA for one 0.9 um cut, so each net needs
-at least nine cuts. One TopMetal2 strap of each net across the arm already
-crosses all 29 straps of its net.
+Sign-off's static IR drop feeds the grid only where the chip's straps are
+assumed to cross the block's. The assumed TopMetal2 straps run level every
+200 um from y = 100 um, with a via on every TopMetal1 strap of their own net
+that they cross, which gives 147 feed points for ``VDD`` and 143 for ``VSS``
+(signoff/xpic_supply.toml, written by scripts/supply_sources.py from the routed
+DEF). On run 15's layout this gave a worst drop of 0.12% (1.40 mV) at full load,
+against the specification's 3% a rail. The figure of the release run is given
+in the README. The block's figure holds only if the chip brings TopMetal2 straps
+of each net at a pitch of 200 um or closer, with at least one TopVia2 at every
+crossing.
+
+As an example, at full load the block draws 84.46 mW at the typical corner, or
+about 70 mA a net at 1.2 V, which is about 0.5 mA at each feed point. The
+technology LEF gives TopVia2 a current density of 10 mA per um2, which makes
+about 8 mA for one 0.9 um cut. One cut at each crossing therefore has ample
+room, and the drop is set by how far apart the feed points are, not by the
+vias.
 
 Timing
 ======
@@ -172,29 +207,35 @@ latest register, at a clock slew of 0.1 ns, with the constraints' 5% derates.
      - typical
      - fast
    * - ``clk`` insertion delay (ns)
-     - 1.28 to 1.92
-     - 0.83 to 1.24
-     - 0.57 to 0.84
+     - 1.84 to 2.69
+     - 1.17 to 1.70
+     - 0.78 to 1.14
    * - ``ring_clk`` insertion delay (ns)
-     - 0.71 to 0.74
-     - 0.46 to 0.48
-     - 0.32 to 0.33
+     - 1.12 to 1.19
+     - 0.73 to 0.77
+     - 0.50 to 0.53
    * - ``clk`` least period (ns)
-     - 6.68
-     - 4.29
-     - 2.91
+     - 6.97
+     - 4.48
+     - 3.02
    * - ``ring_clk`` least period (ns)
-     - 3.71
-     - 2.39
-     - 1.62
+     - 4.05
+     - 2.60
+     - 1.78
    * - worst setup and hold slack inside (ns)
-     - +0.819, +0.212
-     - +2.106, +0.145
-     - +2.638, +0.085
+     - +0.532, +0.098
+     - +1.864, +0.073
+     - +2.473, +0.045
+
+The clock tree of this layout is deeper than that of run 15's layout (28 levels
+on ``clk`` against 18), so ``clk`` reaches its registers about 0.6 ns later at
+the slow corner, and every port arc on ``clk`` moves with it.
 
 The least period counts the constraints' setup uncertainty of 0.225 ns. The
 setup and hold arcs of the ports do not, and the chip adds its own. The
 slacks are those of the sessions that wrote the models, with nominal wires.
+Sign-off's own worst slacks, on its wire spread, are +0.464 ns (setup, slow)
+and +0.089 ns (hold, fast).
 
 The port arcs below are taken at a clock and data slew of 0.1 ns with no load on
 the outputs, the worst of each group. Setup and hold count from the edge at
@@ -212,58 +253,59 @@ of the insertion delay and a setup time near zero or below it.
      - fast
    * - ``smp_valid``, ``smp_h_*``, ``smp_v_*`` (setup, hold)
      - ``clk``
-     - 0.10, 1.32
-     - 0.05, 0.85
-     - 0.00, 0.58
+     - -0.11, 1.76
+     - -0.10, 1.13
+     - -0.10, 0.76
    * - ``cfx_ready``
      - ``clk``
-     - 0.15, 1.26
-     - 0.08, 0.80
-     - 0.02, 0.55
+     - 0.19, 1.67
+     - 0.10, 1.06
+     - 0.02, 0.72
    * - ``ring_in``, ``ring_frame``
      - ``ring_clk``
-     - 2.66, 0.09
-     - 1.65, 0.07
-     - 1.05, 0.05
+     - 2.46, 0.54
+     - 1.52, 0.36
+     - 0.99, 0.25
    * - ``scan_in[0]`` to ``scan_in[6]``
      - ``clk``
-     - -0.53, 1.34
-     - -0.34, 0.84
-     - -0.23, 0.57
+     - -0.87, 2.00
+     - -0.57, 1.25
+     - -0.41, 0.84
    * - ``scan_in[7]``
      - ``ring_clk``
-     - -0.01, 0.22
-     - -0.01, 0.14
-     - -0.02, 0.11
+     - -0.35, 0.63
+     - -0.23, 0.41
+     - -0.17, 0.28
    * - ``dec_*`` (clock to output, latest, earliest)
      - ``clk``
-     - 2.85, 2.36
-     - 1.81, 1.50
-     - 1.22, 1.01
+     - 3.96, 2.91
+     - 2.49, 1.85
+     - 1.65, 1.24
    * - ``cfx_valid``, ``cfx_last``, ``cfx_data``
      - ``clk``
-     - 2.55, 2.33
-     - 1.62, 1.48
-     - 1.09, 1.01
+     - 3.23, 2.92
+     - 2.05, 1.86
+     - 1.39, 1.26
    * - ``ring_out``
      - ``ring_clk``
-     - 1.74, 1.67
-     - 1.11, 1.05
-     - 0.74, 0.71
+     - 2.18, 2.11
+     - 1.39, 1.34
+     - 0.93, 0.90
    * - ``scan_out[0]`` to ``scan_out[6]``
      - ``clk``
-     - 3.38, 2.57
-     - 2.14, 1.64
-     - 1.43, 1.11
+     - 3.76, 2.67
+     - 2.39, 1.69
+     - 1.59, 1.13
    * - ``scan_out[7]``
      - ``ring_clk``
-     - 1.85, 1.77
-     - 1.18, 1.11
-     - 0.79, 0.75
+     - 3.06, 2.87
+     - 1.94, 1.79
+     - 1.28, 1.20
 
-The resets carry only a setup arc, -0.83 ns for ``rst_n`` and +0.01 ns for
+The resets carry only a setup arc, -1.44 ns for ``rst_n`` and -0.66 ns for
 ``ring_rst_n`` at the slow corner. ``scan_en`` and ``test_mode`` carry none,
-since the functional mode holds them low.
+since the functional mode holds them low and the models are of that mode.
+``scan_en`` is timed in mode ``shift`` instead (see "Scan enable" below).
 
 Port budgets
 ------------
@@ -306,6 +348,59 @@ see 10 fF.
 Every minimum delay is 0. In ``shift`` both clocks run at 40 ns, and every
 port has half of that.
 
+Worst path of each class
+------------------------
+
+The path classes (``make path-classes``) split the block's paths by region and
+kind and report the worst of each, timed as sign-off times them. On the
+sign-off timing run of run 17's layout every mode and corner agrees with
+sign-off's worst slack, and no class is under its margin. The worst paths are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 12 50
+
+   * - class
+     - mode, corner
+     - worst slack (ns)
+     - what limits it
+   * - register to register, V column (setup)
+     - ``func``, slow
+     - +0.464
+     - a lane's tap multiplier, ``u_lane_vv.tap[12]`` to ``product_qq[20]``
+       in 33 stages, captured 0.26 ns earlier in the tree than launched
+   * - ``rst_n`` pin to its synchronizer (recovery)
+     - ``func``, typical
+     - +1.718
+     - the one-period bound on ``rst_n``, of which the input delay takes
+       half, so the path inside has 3.75 ns at every corner
+   * - register to register, hub (hold)
+     - ``func``, fast
+     - +0.089
+     - a flop feeding the next flop's scan data pin directly
+       (``u_fbm.u_lane_v.fetch_word[20]`` to ``u_cfx.words[15][29]``), with
+       the capture clock 0.14 ns later
+   * - register to register, hub (hold)
+     - ``func``, slow
+     - +0.235
+     - ``u_fbm.u_lane_h.round_delta[18]`` to ``round_word[15]`` through one
+       hold cell, with the capture clock 0.66 ns later
+   * - ``rst_n`` pin (recovery)
+     - ``shift``, slow
+     - +11.910
+     - ``rst_n`` straight from the pin with ``test_mode`` high, through 29
+       stages to a divider register of ``u_fbm``, under the 40 ns bound
+   * - ``scan_en`` (hold, setup)
+     - ``shift``, fast and slow
+     - +0.149, +14.894
+     - the ``scan_en`` tree, to ``u_lane_hv.b_addr_q[1]`` (hold) and to
+       ``u_ring.armed`` under the bound between the clocks (setup)
+
+The worst hold in ``shift`` is the functional one, +0.089 ns fast and +0.235 ns
+slow on the same paths. SRAM input hold, the one class under its margin on
+run 15's layout, is now +0.139 ns fast and +0.366 ns slow. The excerpts of every
+class, with the largest stages of each path, are in runs/paths_run17.txt.
+
 What the models leave out
 -------------------------
 
@@ -315,9 +410,9 @@ What the models leave out
 - The one-period bound on the resets, which the SDC sets with
   ``set_max_delay -ignore_clock_latency``.
 - Mode ``shift``. Scan timing at the chip level needs the netlist, the SPEF and
-  ``xpic_shift.sdc``.
+  ``xpic_shift.sdc``, and the window of ``scan_en`` is given below.
 - Clock uncertainty on the port arcs, the wires' corner spread (see above),
-  crosstalk and power. The SDC's derates are in.
+  the metal fill, crosstalk and power. The SDC's derates are in.
 
 Note that both SDC files run ``source /opt/signoff/sdc.tcl``, the sign-off
 command's procedures, for ``at_mean_arrival``. The chip's flow has to provide
@@ -340,7 +435,7 @@ Scan has eight chains, stitched by location after global placement. Chains 0
 to 6 run on ``clk`` and chain 7 on ``ring_clk``, so no chain mixes the clocks.
 ``scan_en`` selects shift for all of them, and the shift mode's constraints
 hold ``test_mode`` high as well. Counted by ``scripts/scan_chains.py`` on the
-views' netlist:
+views' netlist, and the same in the scan view:
 
 .. list-table::
    :header-rows: 1
@@ -364,6 +459,77 @@ views' netlist:
 
 No flop is left off a chain.
 
+Scan enable
+-----------
+
+The tester moves ``scan_en`` between shift and capture, so mode ``shift``
+times it against both clocks that capture it, ``clk`` and ``ring_clk``, with
+an input delay of half the 40 ns period (``xpic_shift.sdc``). Like every port
+budget, that delay counts from the clock's arrival at a reference register near
+the tree's mean, not from the edge at the clock port.
+
+We turned the slacks into a window at the pins with the sign-off timing run of
+run 17's layout, its libraries and parasitics, and the shift SDC, reporting the
+worst setup and hold path from ``scan_en`` to the registers and clock gates of
+each clock (``report_checks -from [get_ports scan_en]``) in each corner. Times
+count from a rising edge at the clock port, and a change is the one that the
+SDC's input delay describes, at the input of the assumed ``sg13g2_buf_4``
+driver. Let L be the latency of the reference register. With a setup slack s,
+``scan_en`` may change up to L + 20 + s after the edge that launches it, that
+is 40 - (L + 20 + s) before the next edge. With a hold slack h at the minimum
+input delay of 0, it may change h ahead of L, that is L - h after the edge.
+For example, at the slow corner on ``clk`` the late L is 2.531 ns and s is
++15.728 ns, so the latest change is 38.26 ns after an edge, 1.74 ns before the
+next, and the early L is 2.290 ns and h is +0.401 ns, so the earliest is
+1.89 ns after the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - setup, hold slack (ns)
+     - earliest change after an edge (ns)
+     - latest change before the next edge (ns)
+   * - ``clk``
+     - slow
+     - +15.728, +0.401
+     - 1.89
+     - 1.74
+   * - ``clk``
+     - typical
+     - +17.273, +0.268
+     - 1.15
+     - 1.16
+   * - ``clk``
+     - fast
+     - +18.181, +0.149
+     - 0.79
+     - 0.78
+   * - ``ring_clk``
+     - slow
+     - +17.056, +0.794
+     - 0.39
+     - 1.64
+   * - ``ring_clk``
+     - typical
+     - +18.086, +0.463
+     - 0.28
+     - 1.10
+   * - ``ring_clk``
+     - fast
+     - +18.688, +0.271
+     - 0.23
+     - 0.76
+
+The slow corner sets every bound. Over the three corners, ``scan_en`` may
+change from 1.89 ns after a ``clk`` edge to 1.74 ns before the next, and from
+0.39 ns after a ``ring_clk`` edge to 1.64 ns before the next. With both clocks
+pulsed together, as in the scan view's shift table (inputs at 0 ns, both clocks
+rising at 20 ns), the ``clk`` window holds for both, and the scan view's change
+20 ns from either edge is well inside it. The bounds between the clocks, which
+keep each flop to its own clock, pass with 14.9 ns or more at the slow corner.
+
 Power
 =====
 
@@ -380,29 +546,135 @@ unnamed logic.
      - idle
      - co-polar-only
    * - total (mW)
-     - 84.33
-     - 5.19
-     - 52.02
+     - 84.46
+     - 5.30
+     - 52.10
    * - SRAMs (mW)
      - 32.23
      - 0.00
-     - 16.55
+     - 16.56
    * - standard cells (mW)
-     - 52.10
-     - 5.19
-     - 35.47
+     - 52.23
+     - 5.30
+     - 35.55
    * - largest shares of the cells
-     - unnamed logic 11.88, clock tree 9.35, ``u_fbm`` 9.04
-     - clock tree 3.99
-     - unnamed logic 7.65, ``u_fbm`` 7.48, clock tree 7.30
+     - unnamed logic 11.77, clock tree 9.58, ``u_fbm`` 9.02
+     - clock tree 4.10
+     - unnamed logic 7.56, ``u_fbm`` 7.45, clock tree 7.44
+
+Fill and density
+================
+
+The GDS carries fill on Activ, GatPoly, Metal1 to Metal5 and TopMetal1 (shapes
+of datatype 22), written by the fill stage (``make fill``). Activ, GatPoly and
+TopMetal1 fill come from the kit's filler script, and Metal1 to Metal5 fill is
+cut from the room that the kit's fill rules leave, 0.6 um from drawn metal.
+Metal fill stays 1.2 um inside the outline, 1 um off the SRAMs and 1.5 um off
+the pins on their layers. There is no fill in the notch and none on TopMetal2,
+and the fill stage refuses a GDS that has any. The prBoundary layer holds the
+L, so the kit's density deck counts the block's own 2,416,084 um2.
+
+The fill counts come from the fill stage of run 17's layout, and the densities
+over the L from sign-off's density deck on run 15's layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - fill shapes
+     - fill area (um2)
+     - density over the L, run 15's layout
+     - kit's limits
+   * - Activ
+     - 7,399
+     - 85,532
+     - 36.41%
+     - 35 to 55%
+   * - GatPoly
+     - 7,399
+     - 51,793
+     - 22.91%
+     - 15% at least
+   * - Metal1
+     - 44,877
+     - 438,290
+     - 45.41%
+     - 35 to 60%
+   * - Metal2
+     - 55,220
+     - 616,870
+     - 41.82%
+     - 35 to 60%
+   * - Metal3
+     - 45,677
+     - 587,311
+     - 42.76%
+     - 35 to 60%
+   * - Metal4
+     - 52,263
+     - 740,405
+     - 48.60%
+     - 35 to 60%
+   * - Metal5
+     - 43,362
+     - 629,010
+     - 42.26%
+     - 35 to 60%
+   * - TopMetal1
+     - 10,121
+     - 523,408
+     - 27.38%
+     - 25 to 70%
+   * - TopMetal2
+     - 0
+     - 0
+     - 0.00%
+     - 25 to 70%
+
+On run 15's layout every global density rule of the block's own layers passed,
+and so did every 800 um window inside the L. The deck also marks the windows
+that the L clips at the notch (rules AFil.g2 and M1Fil.h to M5Fil.h), although
+its own figures for each clipped window are inside the limit: 34.5 to 36.8% of
+Activ and 30.8 to 50.5% of Metal1 to Metal5, against 25%. Sign-off lists those
+marks as open, and ``make density-windows`` stands in for them, failing on any
+marked window that the deck's figures put short of its limit. TopMetal2 is the
+chip's, so its density over the block is 0% against the kit's 25% minimum
+(TM2.c), and the chip's TopMetal2 straps and fill must bring it up.
+
+The fill adds capacitance that the SPEF, the models and sign-off's timing do
+not count. ``make fill-rc`` extracts the routed block without and with its
+metal fill and times both sign-off corners on their wire spread. It takes the
+fill as one grounded net, which is the upper bound, since floating fill puts
+its coupling in series and adds less. On run 15's layout its own extraction
+gave 455.4 pF of nominal wire capacitance without the fill and 510.4 pF with it
+(+12%), and the worst slacks moved as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst slack (ns)
+     - without fill
+     - with grounded fill
+   * - setup, slow
+     - +0.655
+     - +0.508
+   * - hold, slow
+     - +0.228
+     - +0.288
+   * - setup, fast
+     - +2.575
+     - +2.533
+   * - hold, fast
+     - +0.057
+     - +0.085
 
 What the GDS and the netlist leave out
 ======================================
 
-The GDS has no metal fill and no fill of Activ or GatPoly (no shape of
-datatype 22 on any layer), and no fill-exclusion marks, so the chip's fill run
-covers the block's area too. It holds the standard-cell fillers, the single
-antenna diode and the six SRAMs, and pin shapes and labels on Metal1 to
-Metal4 and TopMetal1. The netlist leaves out the fillers and the antenna
-diode, which have no logic, and has no supply ports, so a chip LVS has to
-allow for the diode of the layout.
+The GDS holds the standard-cell fillers, three antenna diodes, the six SRAMs,
+the fill above, and pin shapes and labels on Metal1 to Metal4 and TopMetal1.
+It has no fill-exclusion marks, so the chip's fill run must leave the block's
+layers alone over the L, which its prBoundary marks, and fill only the notch
+and TopMetal2. The netlist leaves out the fillers and the antenna diodes, which
+have no logic, and has no supply ports, so a chip LVS has to allow for the
+three diodes of the layout.
