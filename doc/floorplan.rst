@@ -56,8 +56,12 @@ gives:
      - 11.34 to 1447.74
 
 The die stays rectangular. In the notch the rows are removed, a hard placement blockage covers it,
-and routing obstructions lie on Metal1 to Metal5 and TopMetal1. The check of the placed DEF
-(``make check-floorplan``) accepts the utilization within one point of 53%.
+and routing obstructions lie on Metal1 to Metal5 and TopMetal1. Those on Metal3 and Metal4 end one
+minimum spacing (0.21 um) short of the notch's east and north edges, where the pins on those layers
+stand with their outer edges on the outline, so every pin is a spacing clear of them and no wire of
+ours can pass into the notch. The check of the placed DEF (``make check-floorplan``) accepts the
+utilization within one point of 53%, and obstructions that end up to one spacing short of the notch
+but none that reach into the L.
 
 Regions and macros
 ==================
@@ -90,6 +94,11 @@ SRAM has a halo of 20 um with no rows, and its constant pins (BIST inputs, the u
 and mask, ``A_DLY`` and ``B_DLY``) share tie cells in the first row beyond the halo, eight pins to a
 cell. That takes about 200 tie cells in place of the 1,550 that one cell per pin would need.
 
+The notch's inner corner is where every wire between the arm and the west of the leg turns, over
+the gcells that the notch cuts, and the ring node and register logic would otherwise gather on the
+same spot. A partial placement blockage holds the cells there to 30%, from 60 um west to 160 um east of
+the corner and from 240 um below it to 40 um above, which spreads the ends of those wires.
+
 An SRAM's read data arrive 5.6 ns after the clock at the slow corner, so each register that takes a
 DOUT pin is set in line with its pin in the first row beyond the halo once global placement is
 done. The wire to the register's loads then falls in the next cycle.
@@ -102,7 +111,11 @@ Pins
 ====
 
 Every port has a pin on the edge of its interface, on Metal3 where the edge is vertical and on
-Metal4 where it is horizontal. Pins stand 2.52 um apart, centred on their registers' region.
+Metal4 where it is horizontal. Pins are 1 um deep with their outer edge on the outline, on the
+notch's edges and the south edge as on the east and north ones, and stand 2.52 um apart, centred on
+their registers' region. ``clk`` and ``rst_n`` stand in the two gcell rows below the corner's gcell,
+9.66 and 16.80 um below the inner corner, because the corner gcell has only the 1.08 um of the arm
+above the notch for its horizontal tracks.
 
 .. list-table::
    :header-rows: 1
@@ -159,6 +172,17 @@ The rails reach TopMetal1 through via stacks where the straps cross them. The co
 sit in the middle of a row, never over a rail, because a strap over a rail of the other net would
 cut that rail off from every stack. Nothing of ours is on TopMetal2, and signals use Metal1 to
 Metal5.
+
+Routing
+=======
+
+On run 17's layout the first global route ends with one gcell edge one track over its adjusted
+capacity, on Metal3 at the south-west corner of ``tap_hv``, by its pin edge (x 1476.0 to 1483.2 um,
+y 554.4 to 561.6 um), with real tracks free. The reroutes of the repair steps that follow clear it,
+so no gcell edge is over capacity after repair, and detailed routing is clean. Before the pins reached the outline and the corner blockage was added,
+9 edges stayed over by 10 tracks, at the notch's inner corner and at the same corner of ``tap_hv``.
+``make congestion`` draws both spots before and after that change (runs/17_congestion_before.png
+and runs/17_congestion_after.png).
 
 Clocking and scan
 =================
