@@ -645,8 +645,8 @@ The fill adds capacitance that the SPEF, the models and sign-off's timing do
 not count. ``make fill-rc`` extracts the routed block without and with its
 metal fill and times both sign-off corners on their wire spread. It takes the
 fill as one grounded net, which is the upper bound, since floating fill puts
-its coupling in series and adds less. On run 15's layout its own extraction
-gave 455.4 pF of nominal wire capacitance without the fill and 510.4 pF with it
+its coupling in series and adds less. On run 17's layout its own extraction
+gave 450.2 pF of nominal wire capacitance without the fill and 505.9 pF with it
 (+12%), and the worst slacks moved as follows.
 
 .. list-table::
@@ -656,17 +656,22 @@ gave 455.4 pF of nominal wire capacitance without the fill and 510.4 pF with it
      - without fill
      - with grounded fill
    * - setup, slow
-     - +0.655
-     - +0.508
+     - +0.464
+     - +0.307
    * - hold, slow
-     - +0.228
-     - +0.288
+     - +0.235
+     - +0.194
    * - setup, fast
-     - +2.575
-     - +2.533
+     - +2.398
+     - +2.360
    * - hold, fast
-     - +0.057
-     - +0.085
+     - +0.089
+     - +0.089
+
+Without the fill, the run gives sign-off's own figures, so the two columns
+compare directly. Even as grounded metal the fill leaves setup positive, but
+with 0.307 ns, under 5% of the period. The real, floating fill lies between
+the two columns.
 
 What the GDS and the netlist leave out
 ======================================
