@@ -647,7 +647,8 @@ metal fill and times both sign-off corners on their wire spread. It takes the
 fill as one grounded net, which is the upper bound, since floating fill puts
 its coupling in series and adds less. On run 17's layout its own extraction
 gave 450.2 pF of nominal wire capacitance without the fill and 505.9 pF with it
-(+12%), and the worst slacks moved as follows.
+(+12%). A typical net of 2.8 fF (the median) gains 0.24 fF or 8.6%, and one
+net in ten gains 26% or more. The worst slacks moved as follows.
 
 .. list-table::
    :header-rows: 1
