@@ -40,6 +40,14 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "outside resets, asserted asynchronously and released through a synchronizer in their own domain"
 
+# In mode shift, test_mode takes both resets from the pins past their synchronizers, and scan_en is
+# free, so the raw resets reach the functional registers.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in test mode the tester drives both resets straight from the pins, past the synchronizers; it holds them released through a shift and changes them only while both clocks stand still, as the integration notes and the STIL view's procedures say"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.req"]
