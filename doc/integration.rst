@@ -423,7 +423,9 @@ Resets, ring and test
 
 The two resets are asserted asynchronously and released inside the block
 through synchronizers of their own clock, and with ``test_mode`` high a tester
-drives them straight from the pins. The register ring is one node of a daisy
+drives them straight from the pins. The tester must then hold both released
+through every shift and change them only while both clocks stand still,
+because nothing synchronizes them on that way in. The register ring is one node of a daisy
 chain on ``ring_clk``: ``ring_in`` and ``ring_frame`` come from the previous
 node and ``ring_out`` goes to the next. How frames shift and execute, the gap
 between frames, and what each reset does to a pending access are given in the
