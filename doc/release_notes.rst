@@ -1,0 +1,158 @@
+=======================
+XPIC release 1.0 notes
+=======================
+
+Release 1.0 of ``xpic`` is the cross-polar interference canceller of a
+dual-polarization microwave backhaul modem as one hard block in IHP SG13G2,
+signed off at 133.33 MHz. It is commit ad550b8, and its layout and
+figures come from run 17, a ``make signoff`` with the release bars from a
+clean checkout (runs/17_closure_release.rst).
+
+What the release contains
+=========================
+
+The block takes one complex sample per polarization every 12 cycles, runs a
+2x2 complex feed-forward equalizer of four 12-tap sub-filters adapted by two
+shared LMS updaters, decides the symbols in two modulo slicers, and estimates
+the post-cursor interference for the far end's Tomlinson-Harashima precoder,
+which a coefficient stream sends it. A serial register ring on its own clock
+controls it. The function is given in the XPIC receiver block specification
+and the ports, ring and registers in the XPIC interface specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0
+   * - outline
+     - 2196.48 by 1466.64 um with a notch of 1098.24 by 733.32 um at the
+       south-west corner for the timing-recovery block; the block is the L
+       of 2,416,084 um2
+   * - contents
+     - 39,247 logic cells at synthesis, 49,356 placed cells besides the fillers, 6,786 flops
+       on eight scan chains, six two-port 256x32 SRAMs
+   * - clocks
+     - ``clk`` at 7.5 ns and ``ring_clk`` at 50 ns, asynchronous to each other
+   * - modes
+     - ``func``, and ``shift`` with both clocks at 40 ns and ``test_mode`` high
+   * - supply
+     - ``VDD`` and ``VSS`` on TopMetal1 straps; nothing of the block on TopMetal2
+   * - views
+     - filled GDS, LEF, timing models at the slow, typical and fast corners,
+       routed netlist, SPEF, the SDC of both modes, power reports at full
+       load, idle and co-polar-only, and a STIL scan view; views/ holds the
+       small ones and a manifest of all
+
+Figures against the specification
+=================================
+
+All figures are from run 17 unless another run is named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - release 1.0
+   * - sign-off
+     - SIGNOFF PASS
+     - SIGNOFF FAIL with ``--release``: 30 checks pass, ``drc`` fails only on the three density rows of signoff/pending
+   * - setup, slow corner
+     - not negative, 0.225 ns uncertainty, 5% derates
+     - +0.464 ns
+   * - hold, fast and slow corners
+     - not negative, 0.05 ns uncertainty
+     - +0.089 ns, +0.235 ns
+   * - throughput, latency
+     - 12 cycles a symbol, 19 cycles at most
+     - 12.000 cycles a symbol, 9 cycles
+   * - logic cells
+     - about 32,000, at most 64,000
+     - 39,247
+   * - die area
+     - 3,221,446 um2 at most
+     - 3,221,445 um2
+   * - flops behind clock gates
+     - 90% at least
+     - 97.7%
+   * - idle and co-polar-only power
+     - 15% and 65% at most
+     - 10.1% and 61.7%
+   * - full-load power
+     - reported
+     - 84.46 mW, of which the SRAMs 32.23 mW
+   * - static IR drop
+     - 3% a rail
+     - 0.12% (1.44 mV)
+   * - DRC, LVS, antennas
+     - clean
+     - no marker but the density rows of signoff/pending; LVS matched; no antenna or router violation
+   * - coverage, mutants
+     - 90%; 85% and 70% caught
+     - 99.8% lines, 99.7% branches; 93.3%, 85.0% in control
+
+Known limitations
+=================
+
+- The kit's density deck marks the 800 um windows that the L clips at the
+  notch, although its own figures put each inside the limit; the project's
+  ``make density-windows`` judges them by those figures. TopMetal2 holds
+  nothing of the block, so the chip must bring its density to 25%.
+- Fill is not seen by extraction. Taken as grounded metal, the upper bound,
+  it adds 12% of wire capacitance and takes the worst setup slack at the slow
+  corner from +0.464 to +0.307 ns (``make fill-rc`` on run 17's layout), under
+  5% of the period.
+- The SPEF and the timing models rest on the kit's one nominal set of
+  extraction rules; sign-off spreads the wires by its own factors at the slow
+  and fast corners.
+- IR drop is static, at the full-load power of the typical corner.
+- The clock tree of ``clk`` is 28 levels deep, about 0.6 ns later than that of
+  the layout before the corner blockage, which the chip's tree must match.
+- The ring's ``settling`` flop without a reset survives as a mutant that only
+  a frame outside the interface rules would show, and one dividend bit is
+  proved equivalent.
+- The STIL scan view has been read only by the project's scan shift check, not
+  by an ATPG tool, and no test patterns come with the release.
+- The kit's extra DRC rules are left out of a release run of this size. A
+  ``--only drc,lvs`` run with them on run 15's layout and the same fill stage
+  found no marker outside the density rules.
+- In mode ``shift`` the resets reach the registers straight from the pins; the
+  crossing check takes that on its written reason and does not verify it.
+
+Changes since the RTL freeze
+============================
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - commit
+     - reason
+   * - a ring reset in mid-frame discards the frame
+     - 213614f
+     - failing resets test (design review finding 13)
+   * - every pin's outer edge on the outline; notch obstructions a spacing
+       short of its edges
+     - acb8c5a
+     - the chip's wires had to reach 0.3 um into the block
+   * - clock and reset pins below the notch's inner corner and a partial
+       placement blockage there
+     - acb8c5a
+     - global-route overflow at the corner
+   * - ``scan_en`` timed in mode ``shift``, the flow's multicycle on it
+       removed, and repair in both modes
+     - 6fc04c5, 5bb40bd, fafaaea
+     - the scan-enable tree was timed in no mode
+   * - SRAM inputs repaired to twice the hold margin
+     - 9487c03
+     - SRAM input hold of +0.057 ns at the fast corner in run 15
+   * - fill and the L as prBoundary, density rules on
+     - 284c971, af00c7c, deab2a7
+     - the block's density windows and a GDS the chip's fill run may treat as
+       closed
+   * - IR drop fed at the chip's TopMetal2 crossings
+     - a468074
+     - the figure assumed every TopMetal1 strap fed along its whole length
+   * - committed views, STIL scan view, unit testbenches
+     - 32f0cc0, 29068d3, 0f4b763
+     - hand-off and the reachable mutant survivors
