@@ -178,9 +178,8 @@ assumed to cross the block's. The assumed TopMetal2 straps run level every
 200 um from y = 100 um, with a via on every TopMetal1 strap of their own net
 that they cross, which gives 147 feed points for ``VDD`` and 143 for ``VSS``
 (signoff/xpic_supply.toml, written by scripts/supply_sources.py from the routed
-DEF). On run 15's layout this gave a worst drop of 0.12% (1.40 mV) at full load,
-against the specification's 3% a rail. The figure of the release run is given
-in the README. The block's figure holds only if the chip brings TopMetal2 straps
+DEF). On run 17's layout this gave a worst drop of 0.12% (1.44 mV, on ``VSS``)
+at full load, against the specification's 3% a rail. The block's figure holds only if the chip brings TopMetal2 straps
 of each net at a pitch of 200 um or closer, with at least one TopVia2 at every
 crossing.
 
@@ -577,7 +576,7 @@ and the fill stage refuses a GDS that has any. The prBoundary layer holds the
 L, so the kit's density deck counts the block's own 2,416,084 um2.
 
 The fill counts come from the fill stage of run 17's layout, and the densities
-over the L from sign-off's density deck on run 15's layout.
+over the L from the release run's density deck.
 
 .. list-table::
    :header-rows: 1
@@ -585,42 +584,42 @@ over the L from sign-off's density deck on run 15's layout.
    * - layer
      - fill shapes
      - fill area (um2)
-     - density over the L, run 15's layout
+     - density over the L
      - kit's limits
    * - Activ
      - 7,399
      - 85,532
-     - 36.41%
+     - 36.74%
      - 35 to 55%
    * - GatPoly
      - 7,399
      - 51,793
-     - 22.91%
+     - 22.73%
      - 15% at least
    * - Metal1
      - 44,877
      - 438,290
-     - 45.41%
+     - 45.37%
      - 35 to 60%
    * - Metal2
      - 55,220
      - 616,870
-     - 41.82%
+     - 41.32%
      - 35 to 60%
    * - Metal3
      - 45,677
      - 587,311
-     - 42.76%
+     - 42.87%
      - 35 to 60%
    * - Metal4
      - 52,263
      - 740,405
-     - 48.60%
+     - 47.56%
      - 35 to 60%
    * - Metal5
      - 43,362
      - 629,010
-     - 42.26%
+     - 41.29%
      - 35 to 60%
    * - TopMetal1
      - 10,121
@@ -633,11 +632,11 @@ over the L from sign-off's density deck on run 15's layout.
      - 0.00%
      - 25 to 70%
 
-On run 15's layout every global density rule of the block's own layers passed,
+On run 17's layout every global density rule of the block's own layers passed,
 and so did every 800 um window inside the L. The deck also marks the windows
 that the L clips at the notch (rules AFil.g2 and M1Fil.h to M5Fil.h), although
-its own figures for each clipped window are inside the limit: 34.5 to 36.8% of
-Activ and 30.8 to 50.5% of Metal1 to Metal5, against 25%. Sign-off lists those
+its own figures for each clipped window are inside the limit: 36.1 to 37.4% of
+Activ and 33.3 to 51.7% of Metal1 to Metal5 on run 17's layout, against 25%. Sign-off lists those
 marks as open, and ``make density-windows`` stands in for them, failing on any
 marked window that the deck's figures put short of its limit. TopMetal2 is the
 chip's, so its density over the block is 0% against the kit's 25% minimum
