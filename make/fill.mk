@@ -44,3 +44,9 @@ fill-rc: $(BUILD)/final/xpic_filled.gds
 	    awk -v run=$$run '/^\*D_NET/ { total += $$3 } END { printf "%s: wire capacitance %.1f pF (nominal)\n", run, total }' $$out.raw; \
 	    grep -H '^worst' $$out.log; \
 	done && ) true
+
+# each layer's density over the L, and its least and greatest share in the kit's 800 um windows, each
+# window counted over its part of the L
+.PHONY: fill-densities
+fill-densities: $(BUILD)/final/xpic_filled.gds
+	python3 scripts/fill.py $< --check --densities $(FILL_ARGS) | tee $(BUILD)/fill/densities.txt

@@ -13,9 +13,7 @@ synth = "$build/synth/xpic.v"
 def = "$build/final/xpic.def"
 gds = "$build/final/xpic_filled.gds"
 
-# the kit's density rules, on the filled GDS whose prBoundary is the L
-[decks]
-density = true
+# No [decks] density: the kit's density rules judge chip area, so they are the chip's (integration notes, Density).
 
 [[mode]]
 name = "func"
