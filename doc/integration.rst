@@ -576,7 +576,7 @@ and the fill stage refuses a GDS that has any. The prBoundary layer holds the
 L, so the kit's density deck counts the block's own 2,416,084 um2.
 
 The fill counts come from the fill stage of run 17's layout, and the densities
-over the L from the release run's density deck.
+over the L from ``make fill-densities`` on its filled GDS.
 
 .. list-table::
    :header-rows: 1
@@ -632,15 +632,60 @@ over the L from the release run's density deck.
      - 0.00%
      - 25 to 70%
 
-On run 17's layout every global density rule of the block's own layers passed,
-and so did every 800 um window inside the L. The deck also marks the windows
-that the L clips at the notch (rules AFil.g2 and M1Fil.h to M5Fil.h), although
-its own figures for each clipped window are inside the limit: 36.1 to 37.4% of
-Activ and 33.3 to 51.7% of Metal1 to Metal5 on run 17's layout, against 25%. Sign-off lists those
-marks as open, and ``make density-windows`` stands in for them, failing on any
-marked window that the deck's figures put short of its limit. TopMetal2 is the
-chip's, so its density over the block is 0% against the kit's 25% minimum
-(TM2.c), and the chip's TopMetal2 straps and fill must bring it up.
+The kit's density rules judge chip area, so they are the chip's and the
+block's sign-off leaves them out. Three things follow for the chip.
+
+The block's own density over the L is in the table above. On run 17's release
+run the kit's density deck passed every global rule of the block's own layers
+and every 800 um window that lies wholly inside the L. ``make fill-densities``
+gives the same figures over the L, with the least and greatest window counted
+over its part of the L (Activ 36.1 to 37.9%, Metal1 to Metal5 32.6 to 52.3%).
+
+Windows that straddle the notch are judged over their whole area. The deck
+counts the part of a window outside prBoundary as empty, so the notch enters
+such a window with no material, and the ratio that its marker text gives is
+taken over the part inside the L only. No fill of the L can bring these windows
+to 25%, since the window from (0, 0) to (800, 800) has only 8.3% of its area in
+the L. Run 17's release run marked 19 of them. The table gives, for the
+block's own windows, the share of the window inside the L, its density over
+the whole window, and the density that the notch's occupant must bring to its
+part of the window for the window to reach 25%. The chip's windows will fall
+on its own grid, so these figures show the scale only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - window (um)
+     - inside the L
+     - rules marked (density over the whole window)
+     - needed in the notch's part
+   * - (0, 0) to (800, 800)
+     - 8.3%
+     - AFil.g2 (3.1%), M1Fil.h to M5Fil.h (2.8 to 4.3%)
+     - 22.6 to 24.2%
+   * - (400, 0) to (1200, 800)
+     - 20.0%
+     - AFil.g2 (7.4%), M1Fil.h to M5Fil.h (8.4 to 10.3%)
+     - 18.3 to 21.9%
+   * - (0, 400) to (800, 1200)
+     - 58.3%
+     - AFil.g2 (21.1%), M5Fil.h (23.2%)
+     - 4.4 to 9.4%
+   * - (400, 400) to (1200, 1200)
+     - 63.6%
+     - AFil.g2 (23.8%), M2Fil.h, M3Fil.h, M5Fil.h (22.4 to 24.0%)
+     - 2.8 to 7.1%
+   * - (800, 0) to (1600, 800)
+     - 65.8%
+     - AFil.g2 (24.3%)
+     - 1.9%
+
+A notch whose density in each of these parts is 25% or more on every layer
+therefore brings each of these windows over its limit.
+
+TopMetal2 carries nothing of the block, so its density over the block is 0%
+(the kit's global minimum, TM2.c, is 25%). It comes from the chip's TopMetal2
+straps and fill over the block.
 
 The fill adds capacitance that the SPEF, the models and sign-off's timing do
 not count. ``make fill-rc`` extracts the routed block without and with its

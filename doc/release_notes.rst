@@ -94,10 +94,10 @@ All figures are from run 17 unless another run is named.
 Known limitations
 =================
 
-- The kit's density deck marks the 800 um windows that the L clips at the
-  notch, although its own figures put each inside the limit; the project's
-  ``make density-windows`` judges them by those figures. TopMetal2 holds
-  nothing of the block, so the chip must bring its density to 25%.
+- The kit's density deck marks the 800 um windows that straddle the notch,
+  because it counts the notch as empty, and TopMetal2 holds nothing of the
+  block. Both rules judge chip area. Release 1.0 took them into the block's
+  sign-off and failed on them; release 1.0.1 leaves them to the chip.
 - Fill is not seen by extraction. Taken as grounded metal, the upper bound,
   it adds 12% of wire capacitance and takes the worst setup slack at the slow
   corner from +0.464 to +0.307 ns (``make fill-rc`` on run 17's layout), under

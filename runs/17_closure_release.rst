@@ -46,6 +46,13 @@ at a time, each judged first on its own build.
     Thin classes: none
     own checks: 14 passed, 2 failed      (make signoff; path-classes and density-windows had no run to read)
 
+The cause given for the density marks at the time was wrong. The deck counts
+the part of a window outside prBoundary as empty, so the notch enters each
+window that straddles it with no material, and the ratio in the marker text is
+taken over the part inside the L only. No tool fault is involved, and the
+'tool:' reason of two rows was a mistake. The density rules judge chip area
+and were later taken out of the block's sign-off.
+
 The release bars allow no open item, so the three density rows of
 signoff/pending fail the release: every item that failed is one of them. The
 project's own checks all passed on the same build: 16 of 18 in ``make
