@@ -1,0 +1,26 @@
+# Clock trees of a routed layout at the slow and fast corners, on the parasitics of its sign-off run and
+# with the clock's share of its power runs:
+#   make clock-report BUILD=... SIGNOFF_OUT=... POWER_RUNS=... [CLOCK_COMMIT=... CLOCK_FILE=NAME CLOCK_LABEL=...]
+# CLOCK_COMMIT names the commit whose SDC that sign-off run read. CLOCK_FILE=NAME writes runs/clock_NAME.txt.
+
+SIGNOFF_OUT ?= build/signoff/xpic
+CLOCK_COMMIT = $(shell git rev-parse --short HEAD)
+CLOCK_FILE =
+CLOCK_LABEL = $(BUILD)
+CLOCK_WORK = $(BUILD)/clock_report
+# a reason here leaves the power part out
+CLOCK_NO_POWER =
+
+.PHONY: clock-report test-clock-report
+clock-report:
+	python3 scripts/clock_report.py --def $(BUILD)/final/xpic.def --signoff-out $(SIGNOFF_OUT) --work $(CLOCK_WORK) \
+	    $(if $(CLOCK_NO_POWER),--no-power "$(CLOCK_NO_POWER)",--power-runs $(POWER_RUNS)) \
+	    --commit $(CLOCK_COMMIT) --label "$(CLOCK_LABEL)" $(if $(CLOCK_FILE),--output runs/clock_$(CLOCK_FILE).txt) \
+	    --command "make clock-report BUILD=$(BUILD) SIGNOFF_OUT=$(SIGNOFF_OUT) \
+	    $(if $(CLOCK_NO_POWER),,POWER_RUNS=$(POWER_RUNS) )CLOCK_COMMIT=$(CLOCK_COMMIT)$(if $(CLOCK_FILE), CLOCK_FILE=$(CLOCK_FILE))"
+
+# Each case is a folder of saved session reports of the fast corner, placeholder inputs and power runs, one
+# of them spoiled.
+test-clock-report:
+	$(call EXPECT_FAILURES,$(patsubst %/,%,$(wildcard tests/cases/clock_report/*/)),\
+	    python3 scripts/clock_report.py --corners fast_1p32V_m40C --reports)
