@@ -218,54 +218,19 @@ def summary(sinks):
 
 
 def read_power(folder, name, layout):
-    """Clock group and total of one power run, in W, and the group's size."""
+    """Clock group and total of one power run, in mW, from its sign-off report."""
     run = Path(folder) / name
     report = read_json(run / "report.json")
     if layout_hash(report, run) != layout:
         raise ReportError(f"{run} read another layout (DEF sha256 {layout_hash(report, run)[:12]}, "
                           f"this one {layout[:12]})")
-    log = need(run / "power/power.log").read_text().splitlines()
-    if "SCRIPT FINISHED" not in log or not any(re.match(r"^PINS \d+$", line) for line in log):
-        raise ReportError(f"{run}/power/power.log: the power session did not finish")
-
-    groups = need(run / "power/clocks.log")
-    members = set()
-    for number, line in enumerate(groups.read_text().splitlines(), 1):
-        match = re.match(r"^GROUP (\w+) (\S+)$", line)
-        if match:
-            if match.group(1) == "clock":
-                members.add(match.group(2))
-        elif not (re.match(r"^CLOCK \S+ \S+ \d+$", line) or line == "SCRIPT FINISHED"):
-            raise ReportError(f"{groups}:{number}: unparsed line: {line}")
-    if not members:
-        raise ReportError(f"{groups}: no clock group in the power run {name}")
-
-    table = need(run / "power/instances.tsv")
-    total = 0.0
-    clock = 0.0
-    seen = set()
-    with open(table) as handle:
-        header = handle.readline().rstrip("\n")
-        if header != "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w":
-            raise ReportError(f"{table}:1: unparsed header: {header}")
-        for number, line in enumerate(handle, 2):
-            fields = line.rstrip("\n").split("\t")
-            try:
-                if len(fields) != 6:
-                    raise ValueError
-                power = float(fields[5])
-            except ValueError:
-                raise ReportError(f"{table}:{number}: unparsed line: {line.strip()}")
-            total += power
-            if fields[0] in members:
-                clock += power
-                seen.add(fields[0])
-    if seen != members:
-        missing = sorted(members - seen)
-        raise ReportError(f"{table}: {len(missing)} instances of the clock group have no power, {missing[0]} first")
-    if total <= 0:
-        raise ReportError(f"{table}: no power")
-    return clock, total, len(members)
+    figures = report.get("figures", {})
+    if "clock_power_mw" not in figures:
+        raise ReportError(f"{run}/report.json: the power report has no clock group (clock_power_mw)")
+    values = [figures.get("clock_power_mw"), figures.get("power_mw")]
+    if not all(isinstance(value, (int, float)) for value in values) or values[1] <= 0:
+        raise ReportError(f"{run}/report.json: unparsed power figures: clock {values[0]!r}, total {values[1]!r}")
+    return values
 
 
 def run_session(args, corner, work, sdc):
@@ -343,8 +308,8 @@ def main():
     parser.add_argument("--no-power", metavar="REASON", help="leave the power part out, for this reason")
     parser.add_argument("--work", help="folder for the sessions' reports and logs")
     parser.add_argument("--reports", metavar="FOLDER",
-                        help="read saved session reports, start no session; FOLDER also holds xpic.def, "
-                             "signoff/ and the power runs unless given")
+                        help="read saved session reports, start no session; FOLDER also holds signoff/report.json "
+                             "and the power runs unless given")
     parser.add_argument("--corners", default=",".join(CORNERS), help="corners, comma separated")
     parser.add_argument("--commit", default="HEAD", help="the commit whose SDC sign-off read")
     parser.add_argument("--label", default="", help="the layout's run, for the header")
@@ -355,11 +320,10 @@ def main():
 
     if args.reports:
         folder = Path(args.reports)
-        args.def_file = args.def_file or str(folder / "xpic.def")
         args.signoff_out = args.signoff_out or str(folder / "signoff")
         args.power_runs = args.power_runs or str(folder)
         args.work = str(folder)
-    if not (args.def_file and args.signoff_out and args.work):
+    elif not (args.def_file and args.signoff_out and args.work):
         sys.exit("clock_report: give --def, --signoff-out and --work, or --reports")
     if not args.power_runs and not args.no_power:
         sys.exit("clock_report: give --power-runs, or --no-power with the reason")
@@ -370,15 +334,17 @@ def main():
     started = time.time()
     try:
         # inputs
-        need(args.def_file)
-        for corner in corners:
-            need(Path(args.signoff_out) / f"parasitics/{corner}.spef")
         signoff = read_json(Path(args.signoff_out) / "report.json")
-        layout = sha256(args.def_file)
-        if layout_hash(signoff, args.signoff_out) != layout:
-            raise ReportError(f"{args.signoff_out} was made from another layout (DEF sha256 "
-                              f"{layout_hash(signoff, args.signoff_out)[:12]}, {args.def_file} {layout[:12]})")
+        layout = layout_hash(signoff, args.signoff_out)
+        # Saved reports stand for sessions that read the layout and its parasitics.
         if not args.reports:
+            need(args.def_file)
+            for corner in corners:
+                need(Path(args.signoff_out) / f"parasitics/{corner}.spef")
+            read = sha256(args.def_file)
+            if read != layout:
+                raise ReportError(f"{args.signoff_out} was made from another layout (DEF sha256 {layout[:12]}, "
+                                  f"{args.def_file} {read[:12]})")
             sdc_text = git("show", f"{args.commit}:{SDC}")
             read = signoff.get("inputs", {}).get(SDC)
             if hashlib.sha256(sdc_text.encode()).hexdigest() != read:
@@ -442,7 +408,7 @@ def main():
     if args.command:
         text.append(f"# Command: {shown(args.command)}")
     text += [
-        f"# Layout: {args.label or args.def_file}; DEF sha256 {layout[:12]}; "
+        f"# Layout: {args.label or args.def_file or args.reports}; DEF sha256 {layout[:12]}; "
         f"SDC of commit {args.commit}",
         "# Arrivals are in ns after the clock's rising edge at its port, with clocks propagated. The SDC's timing",
         "# derates are reset after it is read, and 'derated' gives the latest arrival with them left in place.",
@@ -504,11 +470,10 @@ def main():
     if args.no_power:
         text.append(f"Clock power: not measured, {args.no_power}")
     else:
-        text.append("Clock power at the typical corner, from sign-off's power runs of this DEF. The clock group is the one")
-        text.append("in each run's power/clocks.log, and its instances' power is summed from power/instances.tsv.")
-        for title, clock, total, members in power:
-            text.append(f"  {title:14s} {clock * 1e3:7.3f} mW of {total * 1e3:7.3f} mW, {100 * clock / total:5.1f}% "
-                        f"({members} instances)")
+        text.append("Clock power at the typical corner, the clock group of sign-off's power runs of this DEF (its clock tree")
+        text.append("cells and clock gates)")
+        for title, clock, total in power:
+            text.append(f"  {title:14s} {clock:7.3f} mW of {total:7.3f} mW, {100 * clock / total:5.1f}%")
     output = "\n".join(text) + "\n"
     if args.output:
         Path(args.output).write_text(output)

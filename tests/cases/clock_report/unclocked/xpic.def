@@ -1,1 +1,0 @@
-# placeholder for the routed DEF: with --reports the check reads only its sha256
