@@ -44,15 +44,14 @@ foreach name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
     odb::dbObstruction_create $block $layer 0 0 $east $north
 }
 
-# Room at the notch's inner corner. Every wire between the arm and the west of the leg turns there,
-# over the gcells that the notch cuts and the strap columns, and the ring node and register logic
-# gathered on the same spot, so that their wires had no column to turn in but the first few. A partial
-# blockage holds the cells to 30% from 60 um west to 160 um east of the corner and from 240 um below
-# it to 40 um above, which moves those ends apart.
+# Keep-out at the notch's inner corner, for placement only. Some 300 nets join the arm west of the
+# corner to the leg, and placement drew their ends against the notch's edges, so that all of them
+# turned the corner in its first few gcells. place_finish.tcl lifts the keep-out after detailed
+# placement, so that the clock tree and the repairs see no blockage and find the corner empty.
 set corner_x [expr {$notch_x / double($dbu)}]
 set corner_y [expr {$notch_y / double($dbu)}]
 create_blockage -region [list [expr {$corner_x - 60}] [expr {$corner_y - 240}] [expr {$corner_x + 160}] \
-    [expr {$corner_y + 40}]] -max_density 30
+    [expr {$corner_y + 40}]]
 
 # Scan flops. Each plain flop becomes its scan twin under the same name, with SCE on scan_en and SCD
 # left open until the chains are stitched after global placement. This must come before the power

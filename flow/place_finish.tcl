@@ -1,6 +1,16 @@
 # End of placement: setup repair on placement parasitics, checks, report and the placed DEF
 source $::env(XPIC_FLOW)/checks.tcl
 
+# Lift the corner keep-out of floorplan.tcl. The notch's own blockage stays, and the macros' halos are
+# soft.
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && ([$box xMin] > 0 || [$box yMin] > 0)} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 # Long wires of placement are repaired here; hold waits for the tree.
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -verbose
