@@ -3,11 +3,16 @@
 # make picture. CONGESTION_DEF, CONGESTION_REPORT and CONGESTION_PNG can point it at another run.
 CONGESTION_DEF = $(BUILD)/grt/xpic.def
 CONGESTION_REPORT = $(REAL_BUILD)/orfs/reports/ihp-sg13g2/xpic/base/congestion.rpt
+CONGESTION_LOG = $(subst /reports/,/logs/,$(dir $(CONGESTION_REPORT)))5_1_grt.log
 CONGESTION_PNG = $(BUILD)/grt/congestion.png
 
 .PHONY: congestion
+# The router writes the report only when its first route ends over capacity, and an earlier run's report
+# stays, so the run's log tells whether the report is its own.
 congestion: $(CONGESTION_DEF) scripts/congestion.tcl
-	XPIC_DEF=$(CONGESTION_DEF) XPIC_CONGESTION=$(CONGESTION_REPORT) XPIC_PNG=$(REAL_BUILD)/grt/congestion_raw.png \
+	test -f $(CONGESTION_LOG)
+	report=$$(grep -q '^wrote $(CONGESTION_REPORT) ' $(CONGESTION_LOG) && echo $(CONGESTION_REPORT)); \
+	XPIC_DEF=$(CONGESTION_DEF) XPIC_CONGESTION=$$report XPIC_PNG=$(REAL_BUILD)/grt/congestion_raw.png \
 	    openroad -gui scripts/congestion.tcl > $(BUILD)/grt/congestion.log 2>&1
 	grep '^congestion.tcl' $(BUILD)/grt/congestion.log
 	convert $(BUILD)/grt/congestion_raw.png -colors 48 -define png:compression-level=9 \

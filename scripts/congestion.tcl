@@ -6,9 +6,13 @@ read_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x
 read_def $::env(XPIC_DEF)
 
 # gcell edges over their adjusted capacity, from the router's congestion report
-set category [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] "Global route" $::env(XPIC_CONGESTION)]
-puts "congestion.tcl: [$category getMarkerCount] gcells with edges over their adjusted capacity"
-gui::select_marker_category $category
+if {$::env(XPIC_CONGESTION) eq ""} {
+    puts "congestion.tcl: 0 gcells with edges over their adjusted capacity (the route wrote no report)"
+} else {
+    set category [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] "Global route" $::env(XPIC_CONGESTION)]
+    puts "congestion.tcl: [$category getMarkerCount] gcells with edges over their adjusted capacity"
+    gui::select_marker_category $category
+}
 
 # cells, SRAM outlines, blockages and pins, no wiring
 gui::set_display_controls "Layers/*" visible false
