@@ -94,10 +94,18 @@ SRAM has a halo of 20 um with no rows, and its constant pins (BIST inputs, the u
 and mask, ``A_DLY`` and ``B_DLY``) share tie cells in the first row beyond the halo, eight pins to a
 cell. That takes about 200 tie cells in place of the 1,550 that one cell per pin would need.
 
-The notch's inner corner is where every wire between the arm and the west of the leg turns, over
-the gcells that the notch cuts, and the ring node and register logic would otherwise gather on the
-same spot. A partial placement blockage holds the cells there to 30%, from 60 um west to 160 um east of
-the corner and from 240 um below it to 40 um above, which spreads the ends of those wires.
+The notch's inner corner is where the nets between the arm west of it and the leg turn, some 300 of
+them: the products and terms of the cross lanes, the samples of lane HV, the shared updaters' tap
+words and the register read-back. Placement draws their ends against the notch's two edges, and then
+all of them turn in the first few gcell columns and rows beside the corner. While the cells are
+placed, a keep-out holds them from 60 um west to 160 um east of the corner and from 240 um below it
+to 40 um above, which spreads those ends. The keep-out is lifted once detailed placement is done, so
+that the clock tree, whose root and trunk stand at the corner, and the repairs after it find the
+corner almost empty and see no blockage.
+
+Note that the detailed placer treats every placement blockage as hard, a partial one too. The 30%
+blockage of run 17 over the same area left it without a single cell, through the clock tree and
+global routing.
 
 An SRAM's read data arrive 5.6 ns after the clock at the slow corner, so each register that takes a
 DOUT pin is set in line with its pin in the first row beyond the halo once global placement is
@@ -176,13 +184,46 @@ Metal5.
 Routing
 =======
 
-On run 17's layout the first global route ends with one gcell edge one track over its adjusted
-capacity, on Metal3 at the south-west corner of ``tap_hv``, by its pin edge (x 1476.0 to 1483.2 um,
-y 554.4 to 561.6 um), with real tracks free. The reroutes of the repair steps that follow clear it,
-so no gcell edge is over capacity after repair, and detailed routing is clean. Before the pins reached the outline and the corner blockage was added,
-9 edges stayed over by 10 tracks, at the notch's inner corner and at the same corner of ``tap_hv``.
-``make congestion`` draws both spots before and after that change (runs/17_congestion_before.png
-and runs/17_congestion_after.png).
+The global router's gcells are 7.2 um square from the origin, so the notch's north and east edges
+run through gcell row 101 and column 152, which keep 1.08 um of the arm and 3.36 um of the leg. The
+router rates the east and north edges of the corner gcell by the notch's share, 2 and 9 tracks,
+although neither crosses the notch, and it routed nets along the cut row into the corner gcell. With
+no keep-out at the corner, that gcell ended two tracks over on both edges in every placement we
+tried, whatever the density or the layer adjustments. Metal3 and Metal5 of the cut row are therefore
+left out of the global route. The pins on the notch's north edge are on Metal4 and keep their way out.
+
+On run 18's layout neither the first global route nor the routes after the repairs leave a gcell
+edge over its adjusted capacity, and detailed routing is clean. By the router's own estimate the
+first route's tightest area is in the hub at (1584, 1037) um, at 105% of what detailed routing can
+fill (run 17: 99%). Whenever cells stood at the corner, the tightest area was just east of it, at 107
+to 113%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - edges over after the first global route
+     - after repair
+   * - run 17, 30% blockage at the corner, empty in effect
+     - 1, at the pin corner of ``tap_hv``
+     - 0
+   * - no keep-out
+     - 5, four on the corner gcell and one at the pin corner of ``tap_hv``
+     - 5
+   * - keep-outs clear of the 40 um around the corner and of the clock trunk's strips, cut row left
+       out
+     - 2, at the pin corner of ``tap_hv`` and just east of the corner
+     - 1
+   * - run 18, keep-out lifted after placement, cut row left out
+     - 0
+     - 0
+
+The pin corner of ``tap_hv`` (x 1476.0 to 1483.2 um, y 554.4 to 576.0 um) carries lane HV's traffic.
+Its 64 read-data and tap registers stand in line with their pins, and their wires run west to the H
+column's multipliers and the read-back. Its address and write registers stand west of the macro and
+wire east to their pins, and the hub's wires into the V band pass round the same corner of
+``tap_hv`` and ``hist_v``. ``make congestion`` draws the gcells that the first global route leaves
+over capacity, and none when the route writes no report.
 
 Clocking and scan
 =================
