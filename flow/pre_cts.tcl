@@ -78,10 +78,16 @@ foreach iterm [$clk_net getITerms] {
     dict lappend regions $region [list $iterm $x $y $weight]
 }
 
+# Trunk buffers in the first sites of the leg beside the pin, and for the two trunks that go north in
+# the first row of the arm above it, so that no trunk wire has to climb past the notch's corner gcell.
 set trunk_cell sg13g2_buf_16
+set core [$block getCoreArea]
 set pin_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
-set root_x [expr {([$pin_box xMax] + 8 * $dbu) / double($dbu)}]
-set root_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+set trunk_x [expr {($notch_x + [$core xMin]) / double($dbu) + 2}]
+set trunk_y [dict create \
+    v_column [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}] \
+    h_column [expr {($notch_y + [$core yMin]) / double($dbu) + 2}] \
+    hub [expr {($notch_y + [$core yMin]) / double($dbu) + 2}]]
 create_ndr -name clk_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
 set ::clk_tap_nets {}
 dict for {region sinks} $regions {
@@ -106,14 +112,15 @@ dict for {region sinks} $regions {
     lappend ::clk_tap_nets [$tap_net getName]
 
     set driver [insert_buffer -buffer_cell $trunk_cell -load_pins [get_pins [sta_pin_name [$tap_inst getName] A]] \
-        -location [list $root_x $root_y] -buffer_name clk_trunk_$region -net_name clk_trunk_$region]
+        -location [list $trunk_x [dict get $trunk_y $region]] -buffer_name clk_trunk_$region -net_name clk_trunk_$region]
     set trunk_net [[$tap_inst findITerm A] getNet]
     set_net_routing -layers Metal4-Metal5 [get_nets [$trunk_net getName]]
     assign_ndr -ndr clk_trunk -net [$trunk_net getName]
     set_dont_touch [list $tap $driver]
     set_dont_touch [get_nets [$trunk_net getName]]
     puts [format "pre_cts.tcl: %-8s %5d clk pins, %5d registers, tap at (%.1f, %.1f), trunk %.0f um" $region \
-        [llength $sinks] $registers $tap_x $tap_y [expr {abs($tap_x - $root_x) + abs($tap_y - $root_y)}]]
+        [llength $sinks] $registers $tap_x $tap_y \
+        [expr {abs($tap_x - $trunk_x) + abs($tap_y - [dict get $trunk_y $region])}]]
 }
 
 # The builder would buffer the trunk again and hang one region on the port, so the port's net and the
