@@ -53,13 +53,15 @@ export POST_DETAIL_PLACE_TCL = $(XPIC_FLOW)/place_finish.tcl
 # buffer distance are given again here. Unbounded, the tree spent 0.84 ns of skew on setup.
 # The tree's upper levels run on Metal4 and Metal5, where a buf_8 (about 0.54 kohm at the slow corner,
 # 8 fF in) is best repeated every 290 um and 380 um. At the builder's least distance of 151 um (40
-# rows) the tree of run 17 was 28 levels deep. buf_1 and buf_2 are left out, because their delay swings
-# with the wire load: with them and a skew limit of 0.3 ns the routed tree had 0.46 ns of register
-# skew at the slow corner, and 0.22 ns without them and with 0.15 ns.
+# rows) the tree of run 17 was 28 levels deep. Cells of drive 1 and 2 are left out, because their delay
+# swings with the wire load: with them and a skew limit of 0.3 ns the routed tree had 0.46 ns of
+# register skew at the slow corner, and 0.22 ns without them and with 0.15 ns. Inverters stay in the
+# list, since an inverter draws half a buffer's internal power: a tree of buffers alone took the clock
+# from 10.25 to 10.46 mW at full load, and with inverters it draws 9.54 mW.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 350
 export CTS_MAX_SKEW = 0.15
-export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_BUF_LIST = sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
     -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew $(CTS_MAX_SKEW) -buf_list {$(CTS_BUF_LIST)}
 export PRE_CTS_TCL = $(XPIC_FLOW)/pre_cts.tcl
