@@ -5,16 +5,16 @@ xpic,bench_idle_start_ns,46455
 xpic,bench_latency_cycles,9
 xpic,bench_stream_end_ns,179115
 xpic,bench_stream_start_ns,15315
-xpic,cell_area_um2,836262
+xpic,cell_area_um2,833356
 xpic,core_area_um2,3.14252e+06
 xpic,die_area_um2,3.22145e+06
 xpic,excepted_endpoints,23862
 xpic,exceptions,19
-xpic,hold_slack_ns,0.089121
+xpic,hold_slack_ns,0.071654
 xpic,max_delays_ns,97.5
 xpic,period_ns,7.5
-xpic,power_mw,84.4611
-xpic,setup_slack_ns,0.464279
+xpic,power_mw,83.8338
+xpic,setup_slack_ns,0.519231
 xpic,synth_cells,40610
 xpic,timed_endpoints,37710
-xpic,wire_length_um,3.03697e+06
+xpic,wire_length_um,3.093e+06
