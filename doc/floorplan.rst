@@ -192,11 +192,15 @@ no keep-out at the corner, that gcell ended two tracks over on both edges in eve
 tried, whatever the density or the layer adjustments. Metal3 and Metal5 of the cut row are therefore
 left out of the global route. The pins on the notch's north edge are on Metal4 and keep their way out.
 
-On run 18's layout neither the first global route nor the routes after the repairs leave a gcell
-edge over its adjusted capacity, and detailed routing is clean. By the router's own estimate the
-first route's tightest area is in the hub at (1584, 1037) um, at 105% of what detailed routing can
-fill (run 17: 99%). Whenever cells stood at the corner, the tightest area was just east of it, at 107
-to 113%.
+With the old clock tree, the keep-out lifted after placement and the cut row left out, neither the
+first global route nor the routes after the repairs left a gcell edge over its adjusted capacity.
+The new clock tree's trunk buffers first stood beside the ``clk`` pin, so the port's net and two
+trunks climbed through the gcell column east of the corner, which ended one track over. With the
+trunk buffers moved off the corner gcell, the corner is clear. On run 19's layout the first global
+route still leaves two gcell edges one track over each, with real tracks free: at the pin corner of
+``tap_hv`` (x 1476.0 to 1483.2 um, y 576.0 to 583.2 um) and at the east end of its pin edge. The
+routes after the repairs leave none, and detailed routing is clean. The spot is one track over or
+clear depending on small changes of the placement, so the first pass's target is not met.
 
 .. list-table::
    :header-rows: 1
@@ -214,9 +218,26 @@ to 113%.
        out
      - 2, at the pin corner of ``tap_hv`` and just east of the corner
      - 1
-   * - run 18, keep-out lifted after placement, cut row left out
+   * - keep-out lifted after placement, cut row left out, old clock tree
      - 0
      - 0
+   * - the same with the new tree, trunk buffers beside the pin
+     - 1, on the gcell column east of the corner
+     - 0
+   * - run 19b, trunk buffers off the corner gcell
+     - 1, in the row cut by ``tap_hv``'s pin edge
+     - 0
+   * - run 19b, the rows cut by the SRAMs' pin edges left out on Metal3 and Metal5
+     - 2, in the rows below ``tap_hv``'s halo
+     - 2
+   * - run 19b, the SRAM halos given the upper layers' adjustment on Metal2 and Metal3
+     - 11, 26 tracks, most in the halo of ``tap_hv``
+     - 12, 25 tracks
+   * - run 19, inverters in the tree
+     - 2, at the pin corner of ``tap_hv`` and at the east end of its pin edge
+     - 0
+
+The two middle rows of run 19b were tried and dropped.
 
 The pin corner of ``tap_hv`` (x 1476.0 to 1483.2 um, y 554.4 to 576.0 um) carries lane HV's traffic.
 Its 64 read-data and tap registers stand in line with their pins, and their wires run west to the H
@@ -228,10 +249,62 @@ over capacity, and none when the route writes no report.
 Clocking and scan
 =================
 
-``clk`` enters at the notch's inner corner, the middle of the L, so that its tree reaches both
-columns and the hub over similar distances. ``ring_clk`` enters on the leg's south edge next to the
-ring node. Every register bank sits behind an instantiated clock gate, and the SRAM clocks are gated
-by their port enables.
+``clk`` enters just below the notch's inner corner, which lies about as far from the middle of
+the H column, of the hub and of the V column (700 to 900 um). ``ring_clk`` enters on the leg's
+south edge next to the ring node. Every register bank sits behind an instantiated clock gate, and
+the SRAM clocks are gated by their port enables.
+
+The ``clk`` tree is built in two parts. The trunk is placed by the flow's own hook before the tree
+builder runs. Three trunk buffers (``sg13g2_buf_16``) stand at the corner next to the pin, and each
+drives one wire to a tap buffer of the same size at the middle of its region's registers. A
+register behind a clock gate counts at its own place, so a tap sits where its registers are, not
+where placement put the gates. The trunk wires run on Metal4 and Metal5 at twice the width and
+spacing. On those layers a wire of 900 um adds under 60 ps, so the trunk has no repeaters, and the
+builder is told to leave the pin's net and the trunk nets as they are.
+
+The builder then grows each region's tree below its tap, through the clock gates to the registers,
+and balances the three regions and the gated branches against each other. Its options follow from
+the layers and the cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - option
+     - value
+     - reason
+   * - buffer distance
+     - 350 um
+     - The upper levels run on Metal4 and Metal5 (about 70% of the tree's wire). There a
+       ``sg13g2_buf_8`` (about 0.54 kohm at the slow corner, 8 fF in) is best repeated every
+       290 um and 380 um. The builder's least distance of 151 um (40 rows) gave run 17 a tree of
+       28 levels.
+   * - cells
+     - ``sg13g2_inv_4``, ``_8``, ``_16`` and ``sg13g2_buf_4``, ``_8``, ``_16``
+     - The delay of cells of drive 1 and 2 swings with their wire load, so estimates and routes
+       disagree. With them the routed tree had 0.46 ns of register skew, and 0.22 ns without.
+       Inverters draw half a buffer's internal power: a tree of buffers alone drew 10.46 mW, and
+       9.54 mW with inverters.
+   * - sink cluster
+     - 8
+     - the libraries' fanout limit of 8, which sign-off holds on clock nets too
+   * - skew limit
+     - 0.15 ns
+     - half the 0.30 ns allowed at sign-off, which leaves room for routing
+   * - non-default rule
+     - the builder's upper half of the levels
+     - the trunk has its own rule of twice the width and spacing
+
+The SRAM clock gates are taken off the tree while it is built and hung afterwards on the tree net
+whose arrival puts the SRAM clock pins about 0.4 ns ahead of the registers that capture their read
+data. ``make clock-report`` gives the levels, arrivals and skew of each region on the routed and
+extracted layout, and ``make clock-picture`` draws the tree.
+
+.. image:: xpic_clock_tree.png
+   :alt: clk trunk from the notch's inner corner to the three taps, the trees of the H column, hub and V column, and ring_clk
+   :width: 640
+
+The picture shows the trunk in yellow, the H column's tree in green, the hub's in cyan, the V
+column's in magenta, ``ring_clk`` in red and the clock gates in white.
 
 The flops are swapped for their scan twins after the floorplan and stitched by location after a
 first global placement: the flops of ``clk`` are ordered in a serpentine over bands of ten rows and
