@@ -40,8 +40,9 @@ RESET_CORNER = "slow_1p08V_125C"
 
 LOG_SLACK = re.compile(r"^worst slack (max|min) (-?\d+\.\d+)$")
 LOG_PERIOD = re.compile(r"^(\S+) period_min = (\d+\.\d+) fmax = \S+$")
-# the session prints the least period to 10 ps
-LOG_PERIOD_STEP = 0.005
+# The session prints the least period to 10 ps, and its own figure may sit up to one step from the
+# model's (3.016 ns printed as 3.01, 6.955 ns as 6.96).
+LOG_PERIOD_STEP = 0.01
 
 
 class ModelError(Exception):
