@@ -195,8 +195,12 @@ Timing
 
 The clock ports are ``clk`` (7.5 ns in ``func``) and ``ring_clk`` (50 ns,
 asynchronous). Both trees are inside the block, and the models give their
-insertion delay as clock tree paths. The table gives the earliest and the
-latest register, at a clock slew of 0.1 ns, with the constraints' 5% derates.
+insertion delay as clock tree paths. The tables are printed by ``make
+model-arcs`` from the timing models of run 19's layout (release 1.1) and the
+logs of the sessions that wrote them. The first gives the models' clock tree
+paths, the shortest and the longest, at a clock slew of 0.1 ns. They carry no
+derates; the constraints' 5% derates are in the setup and hold arcs, least
+periods and slacks.
 
 .. list-table::
    :header-rows: 1
@@ -206,41 +210,48 @@ latest register, at a clock slew of 0.1 ns, with the constraints' 5% derates.
      - typical
      - fast
    * - ``clk`` insertion delay (ns)
-     - 1.84 to 2.69
-     - 1.17 to 1.70
-     - 0.78 to 1.14
+     - 0.99 to 1.53
+     - 0.65 to 0.99
+     - 0.45 to 0.68
    * - ``ring_clk`` insertion delay (ns)
-     - 1.12 to 1.19
-     - 0.73 to 0.77
-     - 0.50 to 0.53
+     - 0.71 to 0.75
+     - 0.46 to 0.49
+     - 0.32 to 0.34
    * - ``clk`` least period (ns)
-     - 6.97
-     - 4.48
+     - 6.96
+     - 4.46
      - 3.02
    * - ``ring_clk`` least period (ns)
-     - 4.05
-     - 2.60
-     - 1.78
+     - 4.35
+     - 2.82
+     - 1.91
    * - worst setup and hold slack inside (ns)
-     - +0.532, +0.098
-     - +1.864, +0.073
-     - +2.473, +0.045
+     - +0.545, +0.228
+     - +2.163, +0.138
+     - +2.682, +0.073
 
-The clock tree of this layout is deeper than that of run 15's layout (28 levels
-on ``clk`` against 18), so ``clk`` reaches its registers about 0.6 ns later at
-the slow corner, and every port arc on ``clk`` moves with it.
+The ``clk`` tree of release 1.1 runs from the pin to three trunk buffers at
+the notch's inner corner and on to a tap in each region (floorplan document,
+Clocking and scan). Its registers see the clock 1.50 to 1.69 ns after the port
+at the slow corner on sign-off's parasitics, without derates, and 1.78 ns at
+the latest with them, against 2.31 to 2.82 ns in release 1.0
+(runs/clock_run19.txt, runs/clock_run17.txt). The models' paths are shorter,
+because they take nominal wires and their own set of clock pins. The chip's
+tree must bring its own registers in line with the registers' figures.
 
 The least period counts the constraints' setup uncertainty of 0.225 ns. The
 setup and hold arcs of the ports do not, and the chip adds its own. The
 slacks are those of the sessions that wrote the models, with nominal wires.
-Sign-off's own worst slacks, on its wire spread, are +0.464 ns (setup, slow)
-and +0.089 ns (hold, fast).
+Sign-off's own worst slacks, on its wire spread, are +0.519 ns (setup, slow)
+and +0.072 ns (hold, fast).
 
-The port arcs below are taken at a clock and data slew of 0.1 ns with no load on
-the outputs, the worst of each group. Setup and hold count from the edge at
-the clock port. The inputs on ``clk`` reach their first registers over a short
-path while the clock has its whole tree to go, so they need a hold time of most
-of the insertion delay and a setup time near zero or below it.
+The port arcs below are taken at a clock and data slew of 0.1 ns, with each
+output at its own pin capacitance, the worst of each group. Setup and hold
+count from the edge at the clock port. The inputs on ``clk`` reach their first
+registers over a short path while the clock has its whole tree to go, so they
+need a hold time of most of the insertion delay and a setup time near zero.
+With the shallower tree of release 1.1 the sample inputs need 0.93 ns of hold
+at the slow corner, against 1.76 ns in release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -252,57 +263,56 @@ of the insertion delay and a setup time near zero or below it.
      - fast
    * - ``smp_valid``, ``smp_h_*``, ``smp_v_*`` (setup, hold)
      - ``clk``
-     - -0.11, 1.76
-     - -0.10, 1.13
-     - -0.10, 0.76
+     - 0.25, 0.93
+     - 0.13, 0.61
+     - 0.05, 0.41
    * - ``cfx_ready``
      - ``clk``
-     - 0.19, 1.67
-     - 0.10, 1.06
-     - 0.02, 0.72
+     - 0.54, 0.91
+     - 0.33, 0.58
+     - 0.18, 0.41
    * - ``ring_in``, ``ring_frame``
      - ``ring_clk``
-     - 2.46, 0.54
-     - 1.52, 0.36
-     - 0.99, 0.25
+     - 3.32, 0.06
+     - 2.09, 0.05
+     - 1.35, 0.03
    * - ``scan_in[0]`` to ``scan_in[6]``
      - ``clk``
-     - -0.87, 2.00
-     - -0.57, 1.25
-     - -0.41, 0.84
+     - -0.17, 1.04
+     - -0.14, 0.66
+     - -0.13, 0.46
    * - ``scan_in[7]``
      - ``ring_clk``
-     - -0.35, 0.63
-     - -0.23, 0.41
-     - -0.17, 0.28
+     - 0.05, 0.19
+     - 0.02, 0.13
+     - 0.00, 0.09
    * - ``dec_*`` (clock to output, latest, earliest)
      - ``clk``
-     - 3.96, 2.91
-     - 2.49, 1.85
-     - 1.65, 1.24
+     - 2.64, 2.01
+     - 1.69, 1.30
+     - 1.13, 0.89
    * - ``cfx_valid``, ``cfx_last``, ``cfx_data``
      - ``clk``
-     - 3.23, 2.92
-     - 2.05, 1.86
-     - 1.39, 1.26
+     - 2.22, 1.89
+     - 1.42, 1.22
+     - 0.96, 0.83
    * - ``ring_out``
      - ``ring_clk``
-     - 2.18, 2.11
-     - 1.39, 1.34
-     - 0.93, 0.90
+     - 1.79, 1.71
+     - 1.13, 1.07
+     - 0.76, 0.72
    * - ``scan_out[0]`` to ``scan_out[6]``
      - ``clk``
-     - 3.76, 2.67
-     - 2.39, 1.69
-     - 1.59, 1.13
+     - 3.17, 2.42
+     - 2.02, 1.53
+     - 1.35, 1.02
    * - ``scan_out[7]``
      - ``ring_clk``
-     - 3.06, 2.87
-     - 1.94, 1.79
-     - 1.28, 1.20
+     - 2.17, 2.04
+     - 1.37, 1.28
+     - 0.91, 0.86
 
-The resets carry only a setup arc, -1.44 ns for ``rst_n`` and -0.66 ns for
-``ring_rst_n`` at the slow corner. ``scan_en`` and ``test_mode`` carry none,
+The resets carry only a setup arc, -0.20 ns for ``rst_n`` and -0.26 ns for ``ring_rst_n`` at the slow corner. ``scan_en`` and ``test_mode`` carry none,
 since the functional mode holds them low and the models are of that mode.
 ``scan_en`` is timed in mode ``shift`` instead (see "Scan enable" below).
 
@@ -691,10 +701,11 @@ The fill adds capacitance that the SPEF, the models and sign-off's timing do
 not count. ``make fill-rc`` extracts the routed block without and with its
 metal fill and times both sign-off corners on their wire spread. It takes the
 fill as one grounded net, which is the upper bound, since floating fill puts
-its coupling in series and adds less. On run 17's layout its own extraction
-gave 450.2 pF of nominal wire capacitance without the fill and 505.9 pF with it
-(+12%). A typical net of 2.8 fF (the median) gains 0.24 fF or 8.6%, and one
-net in ten gains 26% or more. The worst slacks moved as follows.
+its coupling in series and adds less. On run 19's layout its own extraction
+gave 459.6 pF of nominal wire capacitance without the fill and 516.3 pF with it
+(+12%). On run 17's layout a typical net of 2.8 fF (the median) gained 0.24 fF
+or 8.6%, and one net in ten 26% or more. The worst slacks of run 19 moved as
+follows.
 
 .. list-table::
    :header-rows: 1
@@ -703,22 +714,22 @@ net in ten gains 26% or more. The worst slacks moved as follows.
      - without fill
      - with grounded fill
    * - setup, slow
-     - +0.464
-     - +0.307
+     - +0.519
+     - +0.426
    * - hold, slow
-     - +0.235
-     - +0.194
+     - +0.297
+     - +0.269
    * - setup, fast
-     - +2.398
-     - +2.360
+     - +2.566
+     - +2.510
    * - hold, fast
-     - +0.089
-     - +0.089
+     - +0.072
+     - +0.083
 
 Without the fill, the run gives sign-off's own figures, so the two columns
-compare directly. Even as grounded metal the fill leaves setup positive, but
-with 0.307 ns, under 5% of the period. The real, floating fill lies between
-the two columns.
+compare directly. Even as grounded metal the fill leaves 0.426 ns of setup
+slack, 5.7% of the period (run 17: 0.307 ns). The real, floating fill lies
+between the two columns.
 
 What the GDS and the netlist leave out
 ======================================
