@@ -9,18 +9,18 @@ how it is timed from outside. The function, the ports and the register ring
 are given in the XPIC receiver block specification and the XPIC interface
 specification, and are not repeated here.
 
-Every figure below is that of run 17's layout, the layout of the release. The
+Every figure below is that of run 19's layout, the layout of release 1.1. The
 views come from ``make views`` on its routed database and filled GDS (the GDS's
-SHA-256 starts with ``6c3385d0``), the timing figures of the block itself from
+SHA-256 starts with ``ea9ff016``), the timing figures of the block itself from
 the sign-off timing run of that layout, and the power figures from the
-sign-off power runs on the same routed DEF. A figure that comes from run 15's
-layout says so.
+sign-off power runs on the same routed DEF. A figure that comes from an
+earlier layout names its run.
 
 Views
 =====
 
 ``make views`` writes the views to ``build/xpic/views`` from the routed
-database, after ``make fill`` and ``make power-ratios``. It takes about 50 s
+database, after ``make fill`` and ``make power-ratios``. It takes about 40 s
 and never rebuilds the layout while the stages' stamps are current.
 ``make release-views`` copies every view except the GDS, the netlist and the
 SPEF into views/ of the repository. Those committed copies are what the chip
@@ -35,7 +35,7 @@ just built, so a change of the layout can't leave a stale copy there.
      - size
      - content and origin
    * - ``xpic.gds``
-     - 79.7 MB
+     - 79.1 MB
      - the filled layout, with the six SRAMs' layouts merged in, copied from
        the fill stage
    * - ``xpic.lef``
@@ -47,10 +47,10 @@ just built, so a change of the layout can't leave a stale copy there.
      - 0.5 MB each
      - timing models, one for each sign-off corner
    * - ``xpic.v``
-     - 6.2 MB
+     - 6.1 MB
      - the routed netlist
    * - ``xpic.spef``
-     - 72.5 MB
+     - 71.9 MB
      - parasitics of the routed nets at the nominal corner
    * - ``xpic_func.sdc``, ``xpic_shift.sdc``
      - 5 kB each
@@ -144,11 +144,12 @@ Inside the block, the notch is a hard placement blockage with routing
 obstructions on Metal1 to Metal5 and TopMetal1. The obstructions on Metal3 and
 Metal4 end one minimum spacing (0.21 um) short of the notch's east and north
 edges, where the pins on those layers stand, so each pin is a spacing clear of
-them. Around the inner corner a partial placement blockage holds the cells to
-30% from 60 um west to 160 um east of the corner and from 240 um below it to
-40 um above (x 1038.24 to 1258.24 um, y 493.32 to 773.32 um). It spreads the
-ends of the wires that turn there between the arm and the leg, and asks
-nothing of the chip.
+them. While the cells are placed, a keep-out holds them from 60 um west to
+160 um east of the inner corner and from 240 um below it to 40 um above
+(x 1038.24 to 1258.24 um, y 493.32 to 773.32 um). It spreads the ends of the
+wires that turn there between the arm and the leg. The keep-out is lifted
+after detailed placement, so the clock tree, whose trunk starts at the corner,
+sees no blockage there. It asks nothing of the chip.
 
 Signals are routed on Metal2 to Metal5, and Metal1 holds the cells and their
 rails. TopMetal1 holds only the supply straps and fill, and nothing of the
@@ -178,12 +179,13 @@ assumed to cross the block's. The assumed TopMetal2 straps run level every
 200 um from y = 100 um, with a via on every TopMetal1 strap of their own net
 that they cross, which gives 147 feed points for ``VDD`` and 143 for ``VSS``
 (signoff/xpic_supply.toml, written by scripts/supply_sources.py from the routed
-DEF). On run 17's layout this gave a worst drop of 0.12% (1.44 mV, on ``VSS``)
-at full load, against the specification's 3% a rail. The block's figure holds only if the chip brings TopMetal2 straps
-of each net at a pitch of 200 um or closer, with at least one TopVia2 at every
-crossing.
+DEF). In the release sign-off of run 19's layout this gave a worst drop of
+0.11% at full load (1.33 mV on ``VSS`` and 1.28 mV on ``VDD``), against the
+specification's 3% a rail. The block's figure holds only if the chip brings
+TopMetal2 straps of each net at a pitch of 200 um or closer, with at least one
+TopVia2 at every crossing.
 
-As an example, at full load the block draws 84.46 mW at the typical corner, or
+As an example, at full load the block draws 83.83 mW at the typical corner, or
 about 70 mA a net at 1.2 V, which is about 0.5 mA at each feed point. The
 technology LEF gives TopVia2 a current density of 10 mA per um2, which makes
 about 8 mA for one 0.9 um cut. One cut at each crossing therefore has ample
@@ -362,7 +364,7 @@ Worst path of each class
 
 The path classes (``make path-classes``) split the block's paths by region and
 kind and report the worst of each, timed as sign-off times them. On the
-sign-off timing run of run 17's layout every mode and corner agrees with
+sign-off timing run of run 19's layout every mode and corner agrees with
 sign-off's worst slack, and no class is under its margin. The worst paths are:
 
 .. list-table::
@@ -373,42 +375,45 @@ sign-off's worst slack, and no class is under its margin. The worst paths are:
      - mode, corner
      - worst slack (ns)
      - what limits it
-   * - register to register, V column (setup)
+   * - register to register, hub (setup)
      - ``func``, slow
-     - +0.464
-     - a lane's tap multiplier, ``u_lane_vv.tap[12]`` to ``product_qq[20]``
-       in 33 stages, captured 0.26 ns earlier in the tree than launched
+     - +0.519
+     - a feedback lane's sweep of the taps ahead,
+       ``u_fbm.u_lane_v.ahead_active_q`` to ``fetch_product[16]`` in 34
+       stages, captured 0.28 ns earlier in the tree than launched
    * - ``rst_n`` pin to its synchronizer (recovery)
      - ``func``, typical
-     - +1.718
+     - +1.974
      - the one-period bound on ``rst_n``, of which the input delay takes
        half, so the path inside has 3.75 ns at every corner
    * - register to register, hub (hold)
      - ``func``, fast
-     - +0.089
+     - +0.072
      - a flop feeding the next flop's scan data pin directly
-       (``u_fbm.u_lane_v.fetch_word[20]`` to ``u_cfx.words[15][29]``), with
-       the capture clock 0.14 ns later
+       (``g_lms_shared.u_lms_h.base_a[27]`` to ``u_ring.answer_data[24]``),
+       with the capture clock 0.14 ns later
    * - register to register, hub (hold)
      - ``func``, slow
-     - +0.235
-     - ``u_fbm.u_lane_h.round_delta[18]`` to ``round_word[15]`` through one
-       hold cell, with the capture clock 0.66 ns later
+     - +0.297
+     - again a flop feeding the next flop's scan data pin
+       (``u_cfx.words[14][27]`` to ``u_fbm.u_lane_v.g_ahead[2].word_q[22]``),
+       with the capture clock 0.25 ns later
    * - ``rst_n`` pin (recovery)
      - ``shift``, slow
-     - +11.910
-     - ``rst_n`` straight from the pin with ``test_mode`` high, through 29
-       stages to a divider register of ``u_fbm``, under the 40 ns bound
+     - +11.641
+     - ``rst_n`` straight from the pin with ``test_mode`` high, through 42
+       stages to ``u_fbm.u_lane_v.fetch_valid``, under the 40 ns bound
    * - ``scan_en`` (hold, setup)
      - ``shift``, fast and slow
-     - +0.149, +14.894
-     - the ``scan_en`` tree, to ``u_lane_hv.b_addr_q[1]`` (hold) and to
-       ``u_ring.armed`` under the bound between the clocks (setup)
+     - +0.122, +14.381
+     - the ``scan_en`` tree, to the first stage of the ring's reset
+       synchronizer (hold) and to ``u_lane_hv.product_iq[3]`` under the
+       bound between the clocks (setup)
 
-The worst hold in ``shift`` is the functional one, +0.089 ns fast and +0.235 ns
+The worst hold in ``shift`` is the functional one, +0.072 ns fast and +0.297 ns
 slow on the same paths. SRAM input hold, the one class under its margin on
-run 15's layout, is now +0.139 ns fast and +0.366 ns slow. The excerpts of every
-class, with the largest stages of each path, are in runs/paths_run17.txt.
+run 15's layout, is +0.130 ns fast and +0.398 ns slow. The excerpts of every
+class, with the largest stages of each path, are in runs/paths_run19.txt.
 
 What the models leave out
 -------------------------
@@ -480,7 +485,7 @@ budget, that delay counts from the clock's arrival at a reference register near
 the tree's mean, not from the edge at the clock port.
 
 We turned the slacks into a window at the pins with the sign-off timing run of
-run 17's layout, its libraries and parasitics, and the shift SDC, reporting the
+run 19's layout, its libraries and parasitics, and the shift SDC, reporting the
 worst setup and hold path from ``scan_en`` to the registers and clock gates of
 each clock (``report_checks -from [get_ports scan_en]``) in each corner. Times
 count from a rising edge at the clock port, and a change is the one that the
@@ -489,10 +494,10 @@ driver. Let L be the latency of the reference register. With a setup slack s,
 ``scan_en`` may change up to L + 20 + s after the edge that launches it, that
 is 40 - (L + 20 + s) before the next edge. With a hold slack h at the minimum
 input delay of 0, it may change h ahead of L, that is L - h after the edge.
-For example, at the slow corner on ``clk`` the late L is 2.531 ns and s is
-+15.728 ns, so the latest change is 38.26 ns after an edge, 1.74 ns before the
-next, and the early L is 2.290 ns and h is +0.401 ns, so the earliest is
-1.89 ns after the edge.
+For example, at the slow corner on ``clk`` the late L is 1.669 ns and s is
++14.429 ns, so the latest change is 36.10 ns after an edge, 3.90 ns before the
+next, and the early L is 1.510 ns and h is +0.558 ns, so the earliest is
+0.95 ns after the edge.
 
 .. list-table::
    :header-rows: 1
@@ -504,50 +509,56 @@ next, and the early L is 2.290 ns and h is +0.401 ns, so the earliest is
      - latest change before the next edge (ns)
    * - ``clk``
      - slow
-     - +15.728, +0.401
-     - 1.89
-     - 1.74
+     - +14.429, +0.558
+     - 0.95
+     - 3.90
    * - ``clk``
      - typical
-     - +17.273, +0.268
-     - 1.15
-     - 1.16
+     - +16.530, +0.310
+     - 0.66
+     - 2.40
    * - ``clk``
      - fast
-     - +18.181, +0.149
-     - 0.79
-     - 0.78
+     - +17.724, +0.169
+     - 0.49
+     - 1.54
    * - ``ring_clk``
      - slow
-     - +17.056, +0.794
-     - 0.39
-     - 1.64
+     - +16.505, +0.407
+     - 0.35
+     - 2.66
    * - ``ring_clk``
      - typical
-     - +18.086, +0.463
-     - 0.28
-     - 1.10
+     - +17.731, +0.228
+     - 0.25
+     - 1.74
    * - ``ring_clk``
      - fast
-     - +18.688, +0.271
-     - 0.23
-     - 0.76
+     - +18.457, +0.122
+     - 0.20
+     - 1.19
 
 The slow corner sets every bound. Over the three corners, ``scan_en`` may
-change from 1.89 ns after a ``clk`` edge to 1.74 ns before the next, and from
-0.39 ns after a ``ring_clk`` edge to 1.64 ns before the next. With both clocks
-pulsed together, as in the scan view's shift table (inputs at 0 ns, both clocks
-rising at 20 ns), the ``clk`` window holds for both, and the scan view's change
-20 ns from either edge is well inside it. The bounds between the clocks, which
-keep each flop to its own clock, pass with 14.9 ns or more at the slow corner.
+change from 0.95 ns after a ``clk`` edge to 3.90 ns before the next, and from
+0.35 ns after a ``ring_clk`` edge to 2.66 ns before the next. On ``clk`` the
+latest change comes 2.16 ns earlier than in release 1.0 (1.74 ns before the
+next edge). Its setup path ends at a clock gate (``u_hist_v.u_gate_sample``)
+that sees the clock 0.92 ns after the port, 0.75 ns ahead of the reference
+register. With both clocks pulsed together, as in the scan view's shift table
+(inputs at 0 ns, both clocks rising at 20 ns), the ``clk`` window holds for
+both, and the scan view's change 20 ns from either edge is well inside it. The
+bounds between the clocks, which keep each flop to its own clock, pass with
+14.3 ns or more at the slow corner.
 
 Power
 =====
 
-The reports come from the sign-off power runs at the typical corner in mode
-``func``, with the activity of three testbench runs. Flat synthesis keeps unit
-names on registers only, so most of the logic between them is counted as
-unnamed logic.
+The reports come from the sign-off power runs of run 19's layout at the
+typical corner in mode ``func``, with the activity of three testbench runs.
+Flat synthesis keeps unit names on registers only, so most of the logic between
+them is counted as unnamed logic. The clock tree's share counts the cells that
+the tree builder placed. The six trunk and tap buffers of ``clk`` draw another
+0.21 mW, which the reports count as unnamed logic.
 
 .. list-table::
    :header-rows: 1
@@ -557,21 +568,21 @@ unnamed logic.
      - idle
      - co-polar-only
    * - total (mW)
-     - 84.46
-     - 5.30
-     - 52.10
+     - 83.83
+     - 4.52
+     - 51.37
    * - SRAMs (mW)
-     - 32.23
+     - 32.22
      - 0.00
-     - 16.56
+     - 16.55
    * - standard cells (mW)
-     - 52.23
-     - 5.30
-     - 35.55
+     - 51.61
+     - 4.52
+     - 34.83
    * - largest shares of the cells
-     - unnamed logic 11.77, clock tree 9.58, ``u_fbm`` 9.02
-     - clock tree 4.10
-     - unnamed logic 7.56, ``u_fbm`` 7.45, clock tree 7.44
+     - unnamed logic 11.83, ``u_fbm`` 9.10, clock tree 8.58
+     - clock tree 3.12
+     - unnamed logic 7.67, ``u_fbm`` 7.51, clock tree 6.49
 
 Fill and density
 ================
@@ -585,7 +596,7 @@ the pins on their layers. There is no fill in the notch and none on TopMetal2,
 and the fill stage refuses a GDS that has any. The prBoundary layer holds the
 L, so the kit's density deck counts the block's own 2,416,084 um2.
 
-The fill counts come from the fill stage of run 17's layout, and the densities
+The fill counts come from the fill stage of run 19's layout, and the densities
 over the L from ``make fill-densities`` on its filled GDS.
 
 .. list-table::
@@ -597,70 +608,73 @@ over the L from ``make fill-densities`` on its filled GDS.
      - density over the L
      - kit's limits
    * - Activ
-     - 7,399
-     - 85,532
-     - 36.74%
+     - 5,649
+     - 65,302
+     - 36.4%
      - 35 to 55%
    * - GatPoly
-     - 7,399
-     - 51,793
-     - 22.73%
+     - 5,649
+     - 39,543
+     - 22.9%
      - 15% at least
    * - Metal1
-     - 44,877
-     - 438,290
-     - 45.37%
+     - 45,234
+     - 439,336
+     - 45.4%
      - 35 to 60%
    * - Metal2
-     - 55,220
-     - 616,870
-     - 41.32%
+     - 55,613
+     - 607,425
+     - 41.0%
      - 35 to 60%
    * - Metal3
-     - 45,677
-     - 587,311
-     - 42.87%
+     - 45,374
+     - 577,441
+     - 42.6%
      - 35 to 60%
    * - Metal4
-     - 52,263
-     - 740,405
-     - 47.56%
+     - 51,994
+     - 724,097
+     - 47.1%
      - 35 to 60%
    * - Metal5
-     - 43,362
-     - 629,010
-     - 41.29%
+     - 42,800
+     - 622,136
+     - 41.1%
      - 35 to 60%
    * - TopMetal1
      - 10,121
      - 523,408
-     - 27.38%
+     - 27.4%
      - 25 to 70%
    * - TopMetal2
      - 0
      - 0
-     - 0.00%
+     - 0.0%
      - 25 to 70%
 
 The kit's density rules judge chip area, so they are the chip's and the
 block's sign-off leaves them out. Three things follow for the chip.
 
-The block's own density over the L is in the table above. On run 17's release
-run the kit's density deck passed every global rule of the block's own layers
-and every 800 um window that lies wholly inside the L. ``make fill-densities``
-gives the same figures over the L, with the least and greatest window counted
-over its part of the L (Activ 36.1 to 37.9%, Metal1 to Metal5 32.6 to 52.3%).
+The block's own density over the L is in the table above. ``make
+fill-densities`` also counts each 800 um window over its part of the L, and on
+run 19's layout the least and greatest of these are 33.1 to 37.4% of Activ and
+32.8 to 52.6% of Metal1 to Metal5. On run 17's release run the kit's density
+deck passed every global rule of the block's own layers and every window that
+lies wholly inside the L, and gave the same figures over the L as ``make
+fill-densities``.
 
 Windows that straddle the notch are judged over their whole area. The deck
 counts the part of a window outside prBoundary as empty, so the notch enters
 such a window with no material, and the ratio that its marker text gives is
 taken over the part inside the L only. No fill of the L can bring these windows
 to 25%, since the window from (0, 0) to (800, 800) has only 8.3% of its area in
-the L. Run 17's release run marked 19 of them. The table gives, for the
-block's own windows, the share of the window inside the L, its density over
-the whole window, and the density that the notch's occupant must bring to its
-part of the window for the window to reach 25%. The chip's windows will fall
-on its own grid, so these figures show the scale only.
+the L. Run 17's release run marked 19 of them. The table gives the deck's
+figures for the block's own windows on run 17's layout: the share of the
+window inside the L, its density over the whole window, and the density that
+the notch's occupant must bring to its part of the window for the window to
+reach 25%. The chip's windows will fall on its own grid, so these figures show
+the scale only.
 
 .. list-table::
    :header-rows: 1
@@ -689,6 +703,14 @@ on its own grid, so these figures show the scale only.
      - 65.8%
      - AFil.g2 (24.3%)
      - 1.9%
+
+Run 19's densities over the L (table above) are within half a point of run
+17's. Counted the same way on run 19's filled GDS, the same layers fall short
+in the same windows, and on Metal1 to Metal5 the notch's part needs at most
+0.4 points more than the table gives. The Activ fill of run 19 is a quarter
+smaller than run 17's (65,302 against 85,532 um2), so Activ comes to 6.6, 23.0
+and 23.0% over the windows from (400, 0), (400, 400) and (800, 0), and the
+notch's part needs 23.0, 5.5 and 5.8% of Activ there.
 
 A notch whose density in each of these parts is 25% or more on every layer
 therefore brings each of these windows over its limit.
@@ -734,10 +756,10 @@ between the two columns.
 What the GDS and the netlist leave out
 ======================================
 
-The GDS holds the standard-cell fillers, three antenna diodes, the six SRAMs,
+The GDS holds the standard-cell fillers, two antenna diodes, the six SRAMs,
 the fill above, and pin shapes and labels on Metal1 to Metal4 and TopMetal1.
 It has no fill-exclusion marks, so the chip's fill run must leave the block's
 layers alone over the L, which its prBoundary marks, and fill only the notch
 and TopMetal2. The netlist leaves out the fillers and the antenna diodes, which
 have no logic, and has no supply ports, so a chip LVS has to allow for the
-three diodes of the layout.
+two diodes of the layout.
