@@ -2,6 +2,39 @@
 XPIC release notes
 ===================
 
+Release 1.1
+===========
+
+Release 1.1 is commit d79bf72. The RTL, the outline, the pins and the
+testbench are those of release 1.0.1. What changed is the clock tree of
+``clk`` and the placement at the notch's inner corner, and with them the
+views and every figure of the layout (run 19, runs/19_clock_tree.rst).
+
+- A trunk runs from the ``clk`` pin to three buffers at the notch's inner
+  corner, and from each over one Metal4/Metal5 wire of double width and
+  spacing to a tap at the middle of the H column's, the hub's or the V
+  column's registers. Below the taps the tree is repeated every 350 um with
+  inverters and buffers of drive 4 to 16.
+- The tree has 10 to 14 levels (release 1.0: 23 to 28). At the slow corner the
+  registers see the clock 1.50 to 1.69 ns after the port (2.31 to 2.82), with
+  0.19 ns of skew (0.52). The clock draws 9.54 mW at full load (10.25).
+- Worst setup at the slow corner is +0.519 ns (+0.464), and +0.426 ns with the
+  fill taken as grounded (+0.307). Worst hold is +0.072 ns at the fast corner
+  (+0.089).
+- The sample inputs need 0.93 ns of hold at the slow corner (1.76), and every
+  port arc moved with the tree: the integration notes give the new tables.
+- The corner keep-out holds cells away during placement only, and the router
+  leaves the sliver of the gcell row that the notch cuts.
+- Known limitation: global routing's first pass still ends with two gcell
+  edges one track over at ``tap_hv``'s pin edge, which the repairs' reroutes
+  clear.
+
+The release run, ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout
+of d79bf72 with an empty build folder, ended ``SIGNOFF PASS xpic: 31
+passed``, and all 22 of the project's own checks passed in the same command
+(runs/19_clock_tree.rst). The recorded figures and the committed views, which
+a run of their own had written, held.
+
 Release 1.0.1
 =============
 

@@ -163,9 +163,39 @@ x = 1480 um within 50 um of ``tap_hv``'s pin edge, and the spot is one track
 over or clear depending on small changes of the placement. The target of no
 first-pass overflow is missed.
 
+The release run
+===============
+
+Run 19's layout was rebuilt by ``make signoff SIGNOFF_ARGS=--release`` from a
+clean checkout of commit d79bf72 with an empty build folder, after its views
+and figures had been recorded in a run of their own (commit 0f98990). The
+routed DEF came out byte for byte as in the build that was recorded (SHA-256
+3e85252b2788), and the command took about 55 minutes on 15 cores, beside other
+work.
+
+::
+
+    PASS  rebuilt      11 of 11 items passed
+    PASS  crossings    10 of 10 items passed
+    PASS  slack        39 of 39 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          10 of 10 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  faults       2 of 2 items passed
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS xpic: 31 passed; not applicable: lock, frozen, levels
+    figures: setup_slack_ns=0.51923 hold_slack_ns=0.071654 power_mw=83.834 synth_cells=40610
+    power_idle_pct 8.8
+    power_copolar_pct 61.3
+    Thin classes: none
+    own checks: 2 passed, 0 failed      (power-ratios, views; before sign-off)
+    own checks: 20 passed, 0 failed     (the rest, after it, clock-report and model-arcs among them)
+
 What was not run
 ================
 
 The trial builds ran only sign-off's slack, clocks and electrical checks, and
-``make clock-report``; the full checks ran on run 19 in the release run. The
+``make clock-report``; build 19b also ran ``drc`` with the kit's extra rules
+and ``lvs``, which passed. The full checks ran on run 19 in the release run. The
 fill is still unseen by extraction and judged by ``make fill-rc``.
