@@ -33,7 +33,8 @@ The release run, ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout
 of d79bf72 with an empty build folder, ended ``SIGNOFF PASS xpic: 31
 passed``, and all 22 of the project's own checks passed in the same command
 (runs/19_clock_tree.rst). The recorded figures and the committed views, which
-a run of their own had written, held.
+a run of their own had written, held. The kit's extra DRC rules ran beside it
+on the same filled GDS and found no marker.
 
 Release 1.0.1
 =============

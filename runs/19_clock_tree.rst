@@ -192,6 +192,16 @@ work.
     own checks: 2 passed, 0 failed      (power-ratios, views; before sign-off)
     own checks: 20 passed, 0 failed     (the rest, after it, clock-report and model-arcs among them)
 
+The kit's extra DRC rules, which a release of this size leaves out, ran beside
+the release run on the same filled GDS (``signoff run signoff/xpic.toml --only
+drc -j 4`` into a folder of its own):
+
+::
+
+    PASS  drc          3 of 3 items passed, 2953 s
+            note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
 What was not run
 ================
 
