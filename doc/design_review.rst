@@ -174,3 +174,116 @@ through the handshake and the frame and gave findings 12 and 13.
      - ``resets``: ring resets after 3, 20, 34 and 37 bits of a register
        write, and one in traffic, each followed by reads showing that no
        register changed. Four of the five failed before the change.
+
+Error monitor ECO
+=================
+
+The plan of the error monitor (release 1.2: the block specification's Error
+monitor, the interface specification's registers 0x06 to 0x08 and the ECO plan
+in doc/eco_monitor.rst) was reviewed in the same way before the patches and
+the ECO script were written, from the requirements and the plan alone. The
+review worked the window arithmetic, every collision of a write or a read with
+a window end, the two-cycle pipeline against a clear, reset and
+initialization, clock gating in idle, scan, the cell estimate and the ECO
+flow's order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 30 28
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - 14
+     - high
+     - The ring answer register counts as changed, so copying its whole input
+       cone rebuilds the entire read multiplexer (about 25 inputs a bit) and
+       leaves the old one dead: hundreds of cells added and removed for three
+       new addresses.
+     - The comparison stops every copy at nets that already exist in the
+       layout, and first tries one OR, AND or multiplexer gate that turns a
+       changed register's old input into its new one, copying only what that
+       gate needs.
+     - The comparison's bad and good cases (``make test-eco-compare``); the
+       cells added and removed in run 20 against the plan's estimate.
+   * - 15
+     - medium
+     - Clock gates are not registers, so a copy of register data cones alone
+       never creates the monitor's gates or their enable logic.
+     - The comparison treats clock gates as registers, with their enable and
+       test inputs and their clock source compared.
+     - ``new_register_gate`` case of the comparison; sign-off's ``equiv`` and
+       ``clocks`` on run 20.
+   * - 16
+     - medium
+     - A counted decision one edge before a ``MONITOR`` write or a disable has
+       its square in flight; it is added to the new window, which then ends
+       one symbol early.
+     - A clear discards every decision not yet added: it drops the squaring
+       stage's valid and wins over the add and the window end at the same
+       edge. The specification states it.
+     - ``monitor`` run: writes of ``MONITOR`` and ``CTRL`` at each edge around
+       a decision, in mid-window and at a window's last decision.
+   * - 17
+     - medium
+     - A sample accepted three cycles before a write of ``init`` with enable
+       kept decides during initialization and would start the next window.
+     - Decisions count only while the equalizer runs (``STATUS.running``), so
+       none made during initialization counts.
+     - ``monitor`` run: initialization in traffic with enable kept.
+   * - 18
+     - medium
+     - The squarers load the slicers' error nets, which fan out to the four
+       updaters; locked start cells are never repaired, so the update loop's
+       paths could lose slack.
+     - New loads join the nearest net of the error registers' buffer trees
+       with room under the fanout limit, and the paths are timed after the
+       ECO.
+     - Run 20: sign-off slack of the error and transport paths against run 19.
+   * - 19
+     - medium
+     - No run reaches the widest sum (2^26 at ``k`` = 15 with saturated
+       errors) or the wrap of the window count.
+     - The results load the accumulator plus the last square, so the 26-bit
+       accumulator never overflows; the plan states it.
+     - ``monitor`` run (count past 255 where the run's length allows; see
+       tb/README.rst for what it reaches).
+   * - 20
+     - medium
+     - Disable and enable again in mid-window, FFE freeze, a ring reset alone
+       and an access in the first cycle after each reset have no test.
+     - Added to the window-edge run.
+     - ``monitor`` run.
+   * - 21
+     - low
+     - "``smp_valid`` low: gates closed" fails in ordinary traffic, where
+       ``smp_valid`` is low 11 cycles of 12 while the monitor works.
+     - Idle is defined as no accepted sample for 12 cycles and no register
+       write; the gates' own clock pins still toggle.
+     - ``idle`` run and ``make power-ratios``; ``make gated-flops``.
+   * - 22
+     - low
+     - On a ring of four nodes the four reads of count, sums and count again
+       outlast a window of 256 symbols, so software never sees two equal
+       counts.
+     - Bits 31 to 27 of both sum registers repeat the low five bits of the
+       window count, so each sum names its window.
+     - ``monitor`` run; every sum read checks bits 31 to 27.
+   * - 23
+     - low
+     - The squaring stage adds 25 flops to the request's "about 140".
+     - Kept: without it the accumulator path read about 5 ns in synthesis and
+       would pass the error registers' arrival straight into a 26-bit carry
+       chain. The ECO's estimate is taken from the patched synthesis.
+     - Patched synthesis and run 20: flops, cells and the slack of the
+       accumulator path.
+   * - 24
+     - low
+     - Hanging a gate at a leaf with its registers' arrival makes its flops
+       late by the gate and buffer delays.
+     - The ECO script tries the nearest hub nets and keeps the one that puts
+       the new flops' clock pins nearest the mean arrival of the registers
+       around the monitor.
+     - Run 20: the ECO log's arrivals, and ``make clock-report``.

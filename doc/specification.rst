@@ -323,6 +323,75 @@ In precoding mode the estimator correlates the error with past extended
 decisions and does not subtract its estimate. In training mode the modulo
 count is zero, so the extended decision equals the decision.
 
+Error monitor
+=============
+
+From release 1.2 the block measures the link's mean squared error on each
+polarization for the modem's adaptive-modulation controller. The monitor
+(``u_mon``, next to the slicers in the hub) adds ``eI*eI + eQ*eQ`` of each
+counted symbol's 6-bit error ``e`` (the error that the updaters use, LSB
+2^-8) to an accumulator for H and one for V. One symbol adds at most 2,048,
+and at most 512 in precoding mode.
+
+A symbol is counted when its decision leaves the slicers (``dec_valid``) while
+the equalizer runs (``STATUS.running`` reads 1). A window is ``2**k`` counted
+symbols, with ``k`` from 8 to 15 in ``MONITOR`` (12 after reset: 4,096
+symbols, 0.37 ms at 11.11 Msym/s). At the last symbol of a window both sums,
+that symbol included, are copied to ``ERROR_H`` and ``ERROR_V`` (27 bits
+each), the window count in ``MONITOR`` steps by one (modulo 256), and the
+next window starts empty with the next counted symbol. The accumulators hold
+at most ``(2**15 - 1) * 2048``, so they need 26 bits, and a copied sum reaches
+``2**26`` at most. The mean squared error of the last window is
+``ERROR_p[26:0] / 2**k`` in units of 2^-16. Bits 31 to 27 of both sum
+registers repeat the low five bits of the window count, so software that reads
+``ERROR_H`` and ``ERROR_V`` can tell whether both sums come from one window.
+
+Each decision is added two edges after the edge at which it leaves the
+slicers: the first edge registers its squares, the second adds them and, at
+the window's last symbol, loads the sums and the count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - monitor
+   * - core reset
+     - ``k`` = 12, count 0, both sums 0, window empty; the sums read 0 until
+       the first window ends
+   * - write of ``CTRL`` that clears enable, or a write of ``init``
+     - the window in progress is discarded, and so is a decision that has left
+       the slicers but has not been added yet; the sums and the count are kept.
+       Decisions that leave after the write has taken effect are not counted
+       until the equalizer runs again, so the next window starts with the
+       first decision after enable is set again or after initialization
+   * - write of ``MONITOR``
+     - ``k`` takes the written value (a value below 8 is stored as 8), and
+       the window in progress is discarded as above; the next window starts
+       with the first decision that leaves the slicers at or after the edge
+       at which the write takes effect, and has the new length
+   * - ``ring_rst_n``
+     - no effect: the monitor is in the core's domain
+   * - FFE freeze, feedback freeze, mode, co-polar-only
+     - no effect: both slicers decide in every mode, and their errors count
+   * - no sample accepted for 12 cycles and no register write
+     - state held, and the monitor's clock gates stay closed; only the
+       gates' own clock pins toggle
+   * - one of the writes above taking effect at one of the two edges after
+       a window's last decision leaves the slicers
+     - the write wins and the window is discarded, with no step of the
+       count; seen from the ring the order of the two is free, so the window
+       either completes or is discarded
+   * - read of ``MONITOR``, ``ERROR_H`` or ``ERROR_V`` at the edge at which
+       a window ends
+     - the read returns the values from before that edge; seen from the ring
+       the order is free, and the answer holds one window's sum, never a mix
+
+A window lasts at least 256 symbols (23 us). A ring read of both sums takes two
+frames, so on a long ring software should choose ``k`` large enough that a
+window outlasts them, and check that bits 31 to 27 of the two answers agree.
+The monitor runs in the ``clk`` domain under the core reset, and its registers
+are on the scan chains like all others.
+
 Initialization and resets
 =========================
 
