@@ -8,18 +8,24 @@ CHECK_CORES = 4
 .PHONY: scan-shift xstate gated-flops power-ratios own-checks \
     test-scan-shift test-xstate test-gated-flops test-power-ratios
 
+# the ECO's checks name its own layout, file list, power runs and configuration
+SCAN_SHIFT_DEF =
+XSTATE_FILE_LIST = rtl/files.f
+POWER_CONFIG = signoff/xpic.toml
+POWER_RUNS ?= build/signoff
+
 scan-shift:
-	tools/scan_shift.sh
+	tools/scan_shift.sh $(SCAN_SHIFT_DEF)
 
 xstate:
-	tools/xstate.sh
+	XSTATE_FILE_LIST=$(XSTATE_FILE_LIST) tools/xstate.sh
 
 # the build's netlists as they stand: these targets start no synthesis or layout
 gated-flops:
 	python3 scripts/gated_flops.py $(BUILD)/synth/xpic.v
 
 power-ratios:
-	python3 scripts/power_ratios.py --cores $(CHECK_CORES)
+	python3 scripts/power_ratios.py --cores $(CHECK_CORES) --config $(POWER_CONFIG) --runs $(POWER_RUNS)
 
 # Every case must make its check fail with the message in the case's .expect file.
 define EXPECT_FAILURES
@@ -45,7 +51,7 @@ test-power-ratios:
 # views follows power-ratios, whose runs give its power reports, and reads its LEF back against the netlist
 OWN_CHECKS = scan-shift xstate gated-flops power-ratios views check-scan-view check-floorplan \
     test-scan-shift test-xstate test-gated-flops test-power-ratios test-check-floorplan test-views-lef test-scan-view path-classes test-path-classes test-fill \
-    clock-report test-clock-report test-clock-picture model-arcs test-model-arcs
+    clock-report test-clock-report test-clock-picture model-arcs test-model-arcs eco-check test-eco-compare
 
 # OWN_CHECK_LIST picks a part of them, in the order given
 OWN_CHECK_LIST = $(OWN_CHECKS)
