@@ -55,8 +55,17 @@ the accumulators' carry paths, so the new paths need about 3 ns of the
 
 That is about 158 flops, every one behind a gate, and 500 to 800 cells with
 the squares, the adders, the window-end compare and the wider read
-multiplexer. The patched synthesis gives the estimate that the ECO is held to
-(see Targets), before the ECO script first runs. The gated clocks are idle
+multiplexer. The patched synthesis has 157 flops more than release 1.1 and
+716 cells more, and ``xpic_mon`` synthesized alone has 718 cells.
+
+The ECO adds more than that difference, because the comparison copies 18 bits
+of the read multiplexer as whole cones where no single gate can turn the old
+bit into the new one, and the old gates of those cones are removed. The
+comparison of the patched synthesis with release 1.1's netlist asks for 1,295
+cells (161 registers and clock gates, 1,120 other cells and 14 rectifying
+gates) and leaves about 461 old gates dead. Ties, the clock and reset buffers
+and repair add about 15%, so the estimate that the ECO is held to is 1,500
+cells added and about 460 removed. The gated clocks are idle
 whenever no decision is counted, so with ``smp_valid`` low the monitor draws
 only its leakage.
 
@@ -84,10 +93,10 @@ starts from the one before and can be rerun alone.
    patches in eco/ applied to the copy.
 #. **Patched synthesis.** The copy is synthesized with the unchanged
    synthesis script and constraints.
-#. **Register comparison.** The two netlists are compared register by
-   register. A register is new if release 1.1 lacks it, and changed if the
-   logic of its D input differs, as a function of the registers, ports and
-   memory outputs that feed it.
+#. **Register comparison.** Release 1.1's routed netlist and the patched
+   synthesis are compared register by register. A register is new if
+   release 1.1 lacks it, and changed if the logic of its D input differs, as
+   a function of the registers, ports and memory outputs that feed it.
 #. **Logic copy.** In release 1.1's database, fill cells are removed, every
    existing cell is locked, and the fan-in cones of the new and changed
    registers are copied from the patched netlist, with the new registers as
@@ -149,7 +158,7 @@ Targets
    * - start cells removed
      - only dead gates of the changed cones, each listed with its reason
    * - cells added
-     - within 25% of the patched synthesis's estimate
+     - within 25% of the estimate of 1,500 (1,125 to 1,875)
    * - nets rerouted
      - at most 2,000
    * - setup, slow corner

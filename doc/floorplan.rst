@@ -324,3 +324,48 @@ chain ends on it. ``scan_en`` is buffered as a tree by the placement's repair.
    * - 7
      - ``ring_clk``
      - 90
+
+Functional ECOs
+===============
+
+A change after hand-off is made on the final database of the released layout, so that everything
+already signed off stays where it is. The error monitor of release 1.2 was made this way
+(make/eco.mk, flow/eco.tcl). The released sources are never edited. The change is a set of patches
+in eco/, applied to a copy, and the copy is synthesized by the same script as the release.
+
+The steps run in this order, each for a reason:
+
+#. Release 1.1's routed netlist, in its functional form (scan flops as plain flops, scan outputs
+   tied low), is compared with the patched synthesis register by register (scripts/eco_compare.py).
+   The routed netlist is the one compared, because the flow has buffered and renamed its nets: in
+   release 1.1, ``_12322_`` carries ``u_ring.cmd_wdata[3]`` itself, where the synthesized netlist's
+   ``_12322_`` is its complement. Leaves are matched by register, port and macro pin, every net
+   gets a signature from weighted random patterns, and small cones are proved over every input
+   combination. A register is new, changed or equal. For a changed register the comparison first looks for one gate (an OR, AND or
+   multiplexer) that turns its old input into the new one, and copies only the logic that this gate
+   needs. Otherwise it copies the whole new cone, but stops at every net that already exists in the
+   layout. This keeps the copy small and leaves most of the old logic in place.
+#. The fill cells come out and the global router opens an incremental session before the first
+   edit, so that it knows the routes of the start.
+#. The cells are created, the new flops as scan flops, and the changed registers move to their new
+   inputs. Loads of an existing net join the nearest net of its buffer tree that has room under the
+   fanout limit. A source with more than eight new loads, such as the core reset or ``scan_en``,
+   gets a small buffer tree of its own, joined at the shallowest net of its tree with room. Only
+   then are the gates that drive nothing any more removed, because some of their nets are reused.
+#. The new cells are placed with every start cell locked. A global placement spreads them around
+   their logic, since the hub has few free sites, and the legalizer puts them on sites.
+#. Scan and clock need the placed flops. The new flops form seven groups by place, and each group
+   goes into one ``clk`` chain next to the chain's nearest flop, so the chains grow alike. Each new
+   clock gate hangs on a net of the hub's region of the tree near it with room for one more load,
+   the one that clocks its flops closest to the mean arrival of the registers around the monitor.
+   Each gate drives its flops through its own buffers, at most eight loads each.
+#. Repair comes last before routing, because the new clocks and wires set the timing of the new
+   paths. Slew, capacitance, fanout and setup are repaired with every start cell locked and kept
+   from the resizer, and hold only at the new endpoints and the spliced scan links, by delay cells.
+#. The wires of every net whose connections changed are removed, the global route is finished
+   around them, and the detailed router, the antenna repair and the fill cells follow. The flow's
+   own finishing steps then write the final database, the GDS and the views as for the release.
+
+The script stops if any start cell has moved. The [frozen] table of signoff/xpic_monitor.toml then
+holds the result to the start: ports, pins, pin order, outline, placement and clock tree, with the
+cells that the ECO had to add to the tree or remove listed.

@@ -7,8 +7,6 @@ import os
 import subprocess
 import sys
 
-CONFIG = "signoff/xpic.toml"
-
 # testbench run of each mode, given as power_run
 MODES = {"full": "workload", "idle": "idle", "copolar": "copolar"}
 
@@ -18,8 +16,8 @@ COPOLAR_LIMIT_PCT = 65.0
 RUN_TIMEOUT_S = 4 * 3600
 
 
-def run(mode, folder, cores):
-    command = ["signoff", "run", CONFIG, "--only", "power", "-D", f"power_run={MODES[mode]}",
+def run(config, mode, folder, cores):
+    command = ["signoff", "run", config, "--only", "power", "-D", f"power_run={MODES[mode]}",
                "--out", folder, "-j", str(cores)]
     print("running:", " ".join(command), flush=True)
     try:
@@ -64,14 +62,16 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--reports", help="read DIR/power_MODE/report.json and run nothing")
     parser.add_argument("--cores", type=int, default=4)
+    parser.add_argument("--config", default="signoff/xpic.toml", help="sign-off configuration of the layout")
+    parser.add_argument("--runs", default="build/signoff", help="folder of the three power runs")
     arguments = parser.parse_args()
 
-    base = arguments.reports or "build/signoff"
+    base = arguments.reports or arguments.runs
     failures = []
     failed_runs = set()
     if not arguments.reports:
         for mode in MODES:
-            error = run(mode, os.path.join(base, f"power_{mode}"), arguments.cores)
+            error = run(arguments.config, mode, os.path.join(base, f"power_{mode}"), arguments.cores)
             if error:
                 failures.append(f"{mode}: the power run failed, {error}")
                 failed_runs.add(mode)

@@ -21,9 +21,14 @@ SRAM_PREFIX = "RM_IHPSG13_"
 # a report must add up to the run's own total within this share
 SUM_TOLERANCE = 0.001
 
-# cells at the top level, by name
+# cells at the top level, by name; the clk trunk and its taps are placed before the tree is built
 TOP_GROUPS = [
     ("clkbuf", "clock tree buffers"),
+    ("clk_trunk_", "clock tree buffers"),
+    ("clk_tap_", "clock tree buffers"),
+    ("eco_clkbuf_", "clock tree buffers"),
+    ("eco_tree_", "repair buffers"),
+    ("eco_hold_", "hold buffers"),
     ("rebuffer", "repair buffers"),
     ("fanout", "repair buffers"),
     ("max_cap", "repair buffers"),
