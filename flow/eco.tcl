@@ -715,6 +715,21 @@ puts "eco.tcl: [expr {[llength [$block getInsts]] - $cells_before_repair}] cells
 set cells_before_repair [llength [$block getInsts]]
 repair_timing -setup -setup_margin 0.43
 puts "eco.tcl: [expr {[llength [$block getInsts]] - $cells_before_repair}] cells added by repair_timing"
+
+# A second pass works on the new logic alone, start nets kept from it as well, with a margin of
+# 0.55 ns: after the first the accumulators' carry paths signed off at +0.463 ns, 6 ps under the
+# target, and read only 0.03 ns worse in this estimate than at sign-off.
+set kept_nets {}
+foreach net [$block getNets] {
+    if {[dict exists $start_nets [$net getName]] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend kept_nets $net
+    }
+}
+set cells_before_repair [llength [$block getInsts]]
+repair_timing -setup -setup_margin 0.55
+puts "eco.tcl: [expr {[llength [$block getInsts]] - $cells_before_repair}] cells added by repair_timing on the new logic"
+foreach net $kept_nets { $net setDoNotTouch 0 }
 foreach inst $held {
     $inst setDoNotTouch 0
     $inst setPlacementStatus PLACED
