@@ -8,7 +8,8 @@ CHECK_CORES = 4
 .PHONY: scan-shift xstate gated-flops power-ratios own-checks \
     test-scan-shift test-xstate test-gated-flops test-power-ratios
 
-# the ECO's checks name its own layout, file list, power runs and configuration
+# The ECO's checks name its own layout, file list, power runs and configuration. The bad cases of the
+# X-state run spoil files of rtl/, so they keep its file list.
 SCAN_SHIFT_DEF =
 XSTATE_FILE_LIST = rtl/files.f
 POWER_CONFIG = signoff/xpic.toml
@@ -39,7 +40,7 @@ test-scan-shift:
 	$(call EXPECT_FAILURES,tests/cases/scan_shift/*.sed,tools/scan_shift.sh --spoil)
 
 test-xstate:
-	$(call EXPECT_FAILURES,tests/cases/xstate/*.sed,tools/xstate.sh --spoil)
+	$(call EXPECT_FAILURES,tests/cases/xstate/*.sed,env XSTATE_FILE_LIST=rtl/files.f tools/xstate.sh --spoil)
 
 test-gated-flops:
 	$(call EXPECT_FAILURES,tests/cases/gated_flops/*.v,python3 scripts/gated_flops.py)
