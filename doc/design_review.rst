@@ -241,15 +241,16 @@ flow's order.
      - New loads join the nearest net of the error registers' buffer trees
        with room under the fanout limit, and the paths are timed after the
        ECO.
-     - Run 20: sign-off slack of the error and transport paths against run 19.
+     - Run 20: sign-off's slack check over every path; the worst setup path
+       is the monitor's own accumulator, not an error or transport path.
    * - 19
      - medium
      - No run reaches the widest sum (2^26 at ``k`` = 15 with saturated
        errors) or the wrap of the window count.
      - The results load the accumulator plus the last square, so the 26-bit
        accumulator never overflows; the plan states it.
-     - ``monitor`` run (count past 255 where the run's length allows; see
-       tb/README.rst for what it reaches).
+     - ``monitor`` run: a window of 2^15 symbols whose sums reach exactly
+       2^26, and the count read as 0xFF and then 0x00.
    * - 20
      - medium
      - Disable and enable again in mid-window, FFE freeze, a ring reset alone

@@ -2,6 +2,38 @@
 XPIC release notes
 ===================
 
+Release 1.2
+===========
+
+Release 1.2 adds an error monitor for each polarization, made after hand-off
+as a functional ECO on release 1.1's final database (run 20,
+runs/20_error_monitor_eco.rst). It is not signed off: the ECO's target of at
+most 2,000 rerouted nets was missed by three attempts (3,482 nets), and
+sign-off's ``equiv`` left 28 registers undecided; both stand in
+signoff/pending. Setup is +0.527 ns at the slow corner (release 1.1: +0.519
+ns), hold +0.056 ns at the fast corner (+0.072 ns).
+
+- Three registers: ``MONITOR`` at 0x06 (window length ``k`` from 8 to 15,
+  reset 12, and an 8-bit count of completed windows), ``ERROR_H`` and
+  ``ERROR_V`` at 0x07 and 0x08 (the sum of ``eI*eI + eQ*eQ`` over the last
+  window, 27 bits, with the low five bits of the count in bits 31 to 27).
+  The interface specification gives the outcome of every event that meets a
+  window. Address 0x06 read zero in release 1.1 and now reads 0x0000000C
+  after reset.
+- Outline, pins, pin order, LEF, placement of every release 1.1 cell and the
+  clock tree above the monitor's own gates are unchanged, which sign-off's
+  ``[frozen]`` check holds. 157 flops and four clock gates are new; 449
+  gates of the old read multiplexer's cones were removed as dead.
+- The seven ``clk`` scan chains hold 976 to 980 flops each (release 1.1: 956
+  or 957); the STIL view is rebuilt.
+- Full-load power is 84.14 mW (83.83 mW); idle 8.8% and co-polar-only 61.4%
+  of full load.
+- The timing models, the STIL view and the power reports in views/ are the
+  ECO'd block's.
+- The power reports count the ``clk`` tree's trunk and tap buffers as clock
+  tree buffers. Release 1.1's reports put their 0.21 mW under unnamed logic:
+  its clock tree buffers drew 8.790 mW at full load, not 8.585 mW.
+
 Release 1.1
 ===========
 
