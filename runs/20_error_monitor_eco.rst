@@ -200,5 +200,9 @@ check, the STIL view cell by cell, the timing tables, ``eco-check``, the power
 ratios, the views, the fill with the grounded bound, and every bad-input case
 passed. ``test-xstate`` first passed a bad input when it took the patched file
 list, which does not list the case's file; it now keeps rtl/'s and fails on the
-case as it must. ``path-classes`` and ``clock-report`` were not run on run
-20.
+case as it must. ``clock-report`` (runs/clock_run20.txt) gives 0.274 ns of
+``clk`` skew at the slow corner (run 19: 0.190 ns) and the latest register at
+1.781 ns (1.692 ns), a monitor accumulator behind its gate and two levels of
+buffers; it first refused the run, because a sign-off run with a [frozen] table
+names two DEFs, and now takes the one it is given. ``path-classes`` was not
+run on run 20.

@@ -66,9 +66,16 @@ def read_json(path):
         raise ReportError(f"{path}: not JSON: {error}")
 
 
+# the routed DEF under report; a sign-off run with a [frozen] table also names its start DEF
+LAYOUT_DEF = None
+
+
 def layout_hash(report, where):
     """The DEF that a sign-off run read, by its sha256 in report.json."""
-    hashes = [value for name, value in report.get("inputs", {}).items() if name.endswith(".def")]
+    inputs = report.get("inputs", {})
+    if LAYOUT_DEF in inputs:
+        return inputs[LAYOUT_DEF]
+    hashes = [value for name, value in inputs.items() if name.endswith(".def")]
     if len(hashes) != 1:
         raise ReportError(f"{where}: report.json names {len(hashes)} DEF inputs, not one")
     return hashes[0]
@@ -331,6 +338,8 @@ def main():
     if any(corner not in CORNERS for corner in corners):
         sys.exit(f"clock_report: unknown corner in {args.corners}")
 
+    global LAYOUT_DEF
+    LAYOUT_DEF = args.def_file
     started = time.time()
     try:
         # inputs
