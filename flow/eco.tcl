@@ -74,6 +74,24 @@ foreach inst [$block getInsts] {
     dict set start_cells [$inst getName] [list [$inst getPlacementStatus] [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# Hold at the start's register inputs, by the same placement-based estimate as the repair below. A path
+# that the ECO slows without touching it, such as one clocked from a net that now also drives a new
+# clock gate, is brought back to this figure or to the margin, whichever is lower. In run 20 such a
+# scan link, from g_lms_shared.u_lms_h.base_a[29] to u_lane_hh.b_done_q, signed off at +0.056 ns
+# against release 1.1's +0.072 ns.
+estimate_parasitics -placement
+set start_hold {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} continue
+    foreach pin {D SCD} {
+        if {[$inst findITerm $pin] eq "NULL"} continue
+        set sta_pin [sta_pin [$inst getName] $pin]
+        set slack [get_property $sta_pin slack_min]
+        if {$slack ne "" && $slack < 0.2} { dict set start_hold [get_full_name $sta_pin] $slack }
+    }
+}
+puts "eco.tcl: [dict size $start_hold] register inputs of the start with a hold slack under 0.2 ns"
+
 proc moved_start_cells {step} {
     set moved {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -753,6 +771,18 @@ foreach index {0 1 2 3 4 5 6} {
     }
 }
 set hold_margin $::env(HOLD_SLACK_MARGIN)
+# Each endpoint's aim: the margin on the new paths and the spliced links; on the start's other inputs
+# their start figure where that was lower, and a delay cell only where they lost more than 3 ps.
+set hold_aim {}
+foreach pin $endpoints { dict set hold_aim [get_full_name $pin] [list $hold_margin $hold_margin] }
+dict for {name slack} $start_hold {
+    if {[dict exists $hold_aim $name]} continue
+    lassign [split $name /] instance pin
+    if {[$block findInst $instance] eq "NULL"} continue
+    lappend endpoints [sta_pin $instance $pin]
+    set aim [expr {min($hold_margin, $slack)}]
+    dict set hold_aim $name [list $aim [expr {$aim - 0.003}]]
+}
 set delay_cells 0
 foreach round {1 2 3 4} {
     set short {}
@@ -760,7 +790,10 @@ foreach round {1 2 3 4} {
         set_mode $mode
         foreach pin $endpoints {
             set slack [get_property $pin slack_min]
-            if {$slack ne "" && $slack < $hold_margin} { dict set short [get_full_name $pin] $slack }
+            set name [get_full_name $pin]
+            if {$slack ne "" && $slack < [lindex [dict get $hold_aim $name] 1]} {
+                if {![dict exists $short $name] || $slack < [dict get $short $name]} { dict set short $name $slack }
+            }
         }
     }
     set_mode func
@@ -769,7 +802,7 @@ foreach round {1 2 3 4} {
     # twice its fast-corner delay and still keep 0.2 ns, and the smaller cell where it is enough.
     dict for {name slack} $short {
         lassign [split $name /] instance pin
-        set need [expr {$hold_margin - $slack}]
+        set need [expr {[lindex [dict get $hold_aim $name] 0] - $slack}]
         set setup [get_property [sta_pin $instance $pin] slack_max]
         set cell [expr {$need <= 0.08 ? "sg13g2_dlygate4sd1_1" : "sg13g2_dlygate4sd3_1"}]
         set cost [expr {$need <= 0.08 ? 0.35 : 0.75}]
@@ -785,7 +818,7 @@ foreach round {1 2 3 4} {
             -buffer_name eco_hold_$delay_cells -net_name eco_hold_net_$delay_cells
         incr delay_cells
     }
-    puts "eco.tcl: hold round $round, [dict size $short] endpoints under [format %.2f $hold_margin] ns"
+    puts "eco.tcl: hold round $round, [dict size $short] endpoints under their aim"
     legalize
     moved_start_cells "hold round $round"
     estimate_parasitics -placement
