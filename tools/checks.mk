@@ -48,11 +48,24 @@ test-gated-flops:
 test-power-ratios:
 	$(call EXPECT_FAILURES,$(patsubst %/,%,$(wildcard tests/cases/power_ratios/*/)),python3 scripts/power_ratios.py --reports)
 
+# eqcheck of the routed netlist, in its functional form, against the RTL of the build's file list
+# (tools/final_equivalence.sh). Sign-off's equiv compares the routed netlist with the synthesized one,
+# and leaves undecided the points whose logic the two build differently; this proof ties the routed
+# netlist to the RTL directly. Its bad case turns one gate of the netlist into another.
+FINAL_EQUIVALENCE = BUILD=$(BUILD) FILE_LIST=$(FILE_LIST) SLOW_LIBS="$(SLOW_LIBS)" tools/final_equivalence.sh
+.PHONY: final-equivalence test-final-equivalence
+final-equivalence:
+	$(FINAL_EQUIVALENCE)
+
+test-final-equivalence:
+	$(call EXPECT_FAILURES,tests/cases/final_equivalence/*.sed,env $(FINAL_EQUIVALENCE) --spoil)
+
 # all of them, each run even when an earlier one fails
 # views follows power-ratios, whose runs give its power reports, and reads its LEF back against the netlist
 OWN_CHECKS = scan-shift xstate gated-flops power-ratios views check-scan-view check-floorplan \
     test-scan-shift test-xstate test-gated-flops test-power-ratios test-check-floorplan test-views-lef test-scan-view path-classes test-path-classes test-fill \
-    clock-report test-clock-report test-clock-picture model-arcs test-model-arcs eco-check test-eco-compare test-eco-layout-netlist
+    clock-report test-clock-report test-clock-picture model-arcs test-model-arcs eco-check test-eco-compare test-eco-layout-netlist \
+    final-equivalence test-final-equivalence
 
 # OWN_CHECK_LIST picks a part of them, in the order given
 OWN_CHECK_LIST = $(OWN_CHECKS)
