@@ -130,7 +130,9 @@ lists under ``except`` each cell that the ECO had to add or remove, with its
 reason. The hand-off views in views/ are the ECO'd block's, and this
 configuration compares them with its build. ``make signoff`` builds release
 1.1, applies the ECO and runs both configurations and every own check on the
-ECO'd layout.
+ECO'd layout. Among those, ``make final-equivalence`` proves the routed netlist, in
+its functional form, equal to the patched RTL, beside sign-off's ``equiv``
+against the patched synthesis and ``rtl`` against the patched RTL.
 
 Verification
 ============

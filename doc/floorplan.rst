@@ -361,7 +361,10 @@ The steps run in this order, each for a reason:
    Each gate drives its flops through its own buffers, at most eight loads each.
 #. Repair comes last before routing, because the new clocks and wires set the timing of the new
    paths. Slew, capacitance, fanout and setup are repaired with every start cell locked and kept
-   from the resizer, and hold only at the new endpoints and the spliced scan links, by delay cells.
+   from the resizer, and hold by delay cells: at the new endpoints and the spliced scan links up to
+   the 0.1 ns margin, and at every other register input that lost more than 3 ps against the start
+   (its clock net now also drives a new clock gate, say) back to its start figure or the margin,
+   whichever is lower. The start's hold figures are estimated before the first edit, the same way.
 #. The wires of every net whose connections changed are removed, the global route is finished
    around them, and the detailed router, the antenna repair and the fill cells follow. The flow's
    own finishing steps then write the final database, the GDS and the views as for the release.
@@ -369,3 +372,8 @@ The steps run in this order, each for a reason:
 The script stops if any start cell has moved. The [frozen] table of signoff/xpic_monitor.toml then
 holds the result to the start: ports, pins, pin order, outline, placement and clock tree, with the
 cells that the ECO had to add to the tree or remove listed.
+
+Sign-off's ``equiv`` proves the ECO'd netlist against the patched synthesis. Where the start keeps
+logic that the patched synthesis built in another form, as the lane multipliers of release 1.1, that
+proof can stay undecided. ``make final-equivalence`` proves the routed netlist, in its functional
+form, against the patched RTL directly (tools/README.rst).
