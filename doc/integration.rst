@@ -20,15 +20,19 @@ Release 1.2
 ===========
 
 Release 1.2 is release 1.1 with the error monitor added by a functional ECO
-(run 20). For the chip nothing at the outline changed: the die, the pins, their
-order and the LEF are those of release 1.1, and so are the places of every
-release 1.1 cell and the clock tree above the monitor's four new clock gates.
-The views in views/ are the ECO'd block's: the timing models, the STIL view
-(seven ``clk`` chains of 976 to 980 flops and the ``ring_clk`` chain of 91) and
-the power reports (84.14 mW at full load). The figures in the rest of these
-notes are run 19's unless they name run 20. The port tables and the ``scan_en``
-window below were worked out on run 19's layout and not again on run 20's; the
-timing models in views/ give run 20's arcs.
+(run 21, the release run of the ECO; run 20 was its first build). For the chip
+nothing at the outline changed: the die, the pins, their order and the LEF are
+those of release 1.1, and so are the places of every release 1.1 cell and the
+clock tree above the monitor's four new clock gates. The views in views/ are
+the ECO'd block's, from run 21: the timing models, the STIL view (seven ``clk``
+chains of 976 to 980 flops and the ``ring_clk`` chain of 91) and the power
+reports (84.15 mW at full load). Against run 20's models, ``ring_in``'s pin
+capacitance rose by about 3 fF and the ``ring_frame`` and ``ring_in``
+constraint arcs moved by up to 7 ps at the slow corner, with run 21's ten
+further hold delay cells and rerouted wires; the models hold the new values. The figures in the rest of these notes are run 19's unless they name
+run 21. The port tables and the ``scan_en`` window below were worked out on run
+19's layout and not again on run 21's; the timing models in views/ give run
+21's arcs.
 
 The three new registers are read over the ring like the others. Software that
 reads both sums checks that bits 31 to 27 of the two answers agree, which shows
