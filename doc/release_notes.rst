@@ -6,12 +6,15 @@ Release 1.2
 ===========
 
 Release 1.2 adds an error monitor for each polarization, made after hand-off
-as a functional ECO on release 1.1's final database (run 20,
-runs/20_error_monitor_eco.rst). It is not signed off: the ECO's target of at
-most 2,000 rerouted nets was missed by three attempts (3,482 nets), and
-sign-off's ``equiv`` left 28 registers undecided; both stand in
-signoff/pending. Setup is +0.527 ns at the slow corner (release 1.1: +0.519
-ns), hold +0.056 ns at the fast corner (+0.072 ns).
+as a functional ECO on release 1.1's final database (runs 20 and 21,
+runs/20_error_monitor_eco.rst and runs/21_monitor_release.rst). It is not
+signed off: the ECO's target of at most 2,000 rerouted nets was missed by three
+attempts (3,513 nets), and sign-off's ``equiv`` leaves 28 registers of a lane
+multiplier undecided; both stand in signoff/pending. The project's own proof
+(``make final-equivalence``) shows the routed netlist equal to the patched RTL.
+Setup is +0.522 ns at the slow corner (release 1.1: +0.519 ns), hold +0.087 ns
+at the fast corner (+0.072 ns). The ``clk`` skew is 0.282 ns at the slow corner
+(0.190 ns), the monitor's accumulators being the latest registers.
 
 - Three registers: ``MONITOR`` at 0x06 (window length ``k`` from 8 to 15,
   reset 12, and an 8-bit count of completed windows), ``ERROR_H`` and
@@ -22,11 +25,12 @@ ns), hold +0.056 ns at the fast corner (+0.072 ns).
   after reset.
 - Outline, pins, pin order, LEF, placement of every release 1.1 cell and the
   clock tree above the monitor's own gates are unchanged, which sign-off's
-  ``[frozen]`` check holds. 157 flops and four clock gates are new; 449
-  gates of the old read multiplexer's cones were removed as dead.
+  ``[frozen]`` check holds. 157 flops and four clock gates are new, 1,627
+  cells in all; 449 gates of the old read multiplexer's cones were removed as
+  dead.
 - The seven ``clk`` scan chains hold 976 to 980 flops each (release 1.1: 956
   or 957); the STIL view is rebuilt.
-- Full-load power is 84.14 mW (83.83 mW); idle 8.8% and co-polar-only 61.4%
+- Full-load power is 84.15 mW (83.83 mW); idle 8.8% and co-polar-only 61.4%
   of full load.
 - The timing models, the STIL view and the power reports in views/ are the
   ECO'd block's.

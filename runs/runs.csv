@@ -19,3 +19,4 @@ run,id,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,grt_overfl
 18,release-1.0.1,3d682bf,signoff,0.464,0.000,0.089,,0,1413862,49356,0
 19,clock-tree-release-1.1,d79bf72,signoff,0.519,0.000,0.072,,0,1410955,48835,2
 20,error-monitor-eco,de31feb,signoff,0.527,0.000,0.056,,0,1430555,50002,2
+21,monitor-release-1.2,059b9ad,signoff,0.522,0.000,0.087,,0,1430700,50012,2
