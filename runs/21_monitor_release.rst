@@ -106,12 +106,33 @@ configuration:
     own checks: 25 passed, 0 failed     (the rest, after it, final-equivalence among them)
 
 ``equiv`` and the goal of nets rerouted are the two items of signoff/pending.
-``rebuilt`` failed on a fault of this landing's order: the committed views were
+``rebuilt`` failed on a fault in the order of the work: the committed views were
 still run 20's, and the timing models, the power reports and the manifest of
 run 21's layout differ from them. They were copied from this run's build at
 60ca91a (``make release-views``), and ``signoff run signoff/xpic_monitor.toml
 --only rebuilt`` on the same build then passed, 11 of 11. No release run was
 made at 60ca91a itself.
+
+A second release run
+--------------------
+
+``make signoff SIGNOFF_ARGS=--release`` ran again from a clean checkout of
+3048457, whose views are run 21's, with an empty build folder beside the
+working checkout. Both DEFs and the filled GDS came out byte for byte as in the
+first run, and so did every sign-off figure. It took 1 hour 47 minutes and ended:
+
+::
+
+    SIGNOFF PASS xpic: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF FAIL xpic_monitor (not signed off): 30 passed; failed: equiv, goals; not applicable: levels, faults
+    own checks: 2 passed, 0 failed
+    own checks: 25 passed, 0 failed
+
+Only the two items of signoff/pending failed; ``rebuilt``, ``lock`` and
+``record`` passed. ``final-equivalence`` ended ``EQUIVALENT`` again, in 2,508 s.
+
+Figures of both runs
+--------------------
 
 ``final-equivalence`` ended ``EQUIVALENT`` on the release layout in 2,561 s
 (run 20's layout: 1,328 s), 71% of its hour, and its bad case failed as it
@@ -204,6 +225,5 @@ and the skew sits in paths that sign-off times.
 What was not run
 ================
 
-No ``make signoff`` ran at 60ca91a or later; the commits after 059b9ad change
-views/ and records only. The STIL view was read by the project's scan view
+The commits after 3048457 change records only. The STIL view was read by the project's scan view
 check only, not by an ATPG tool.
