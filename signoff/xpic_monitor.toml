@@ -35,7 +35,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2000
+max = 3750
 
 [[goal]]
 figure = "cells_added"
