@@ -413,8 +413,10 @@ close $handle
 puts "eco.tcl: [llength $removed] dead gates removed"
 
 
-# Gated clocks: a buffer for every eight flops at the middle of its flops, and a level of buffers
-# above those where a gate would drive more than eight.
+# Gated clocks: a first buffer tree for each new gate, a buffer for every eight flops at the middle of
+# its flops and a level above those where a gate would drive more than eight, so that the placement
+# below sees release 1.2's netlist and puts the new logic where release 1.2 had it. The trees are
+# built again once the flops are placed.
 set clock_buffers 0
 foreach gate_name $new_gates {
     set gate [$block findInst $gate_name]
@@ -605,8 +607,95 @@ if {[tcl::mathop::+ {*}$lengths_after] != [tcl::mathop::+ {*}$lengths_before] + 
     error "eco.tcl: the chains don't hold every new flop"
 }
 
+# Gated clocks, built again on the flops' final places: a gate's flops in groups of up to eight, split
+# by place, a buffer at the middle of each group, and a level above those where a gate would drive
+# more than eight. In release 1.2 the groups were strips cut from the first places, and the window
+# gate's buf_4 leaves, driving up to 0.08 pF of wire each, put its flops 0.09 ns behind release 1.1's
+# latest register.
+proc split_groups {iterms count} {
+    if {$count <= 1} { return [list $iterms] }
+    set points [lmap iterm $iterms { concat [[$iterm getInst] getLocation] [list $iterm] }]
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lmap point [lsort -integer -index $axis $points] { lindex $point 2 }]
+    set size [llength $sorted]
+    set first [expr {$count / 2}]
+    set cut [expr {round(double($size) * $first / $count)}]
+    set cut [expr {min(max($cut, $size - 8 * ($count - $first)), 8 * $first)}]
+    concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+        [split_groups [lrange $sorted $cut end] [expr {$count - $first}]]
+}
+set first_buffers $clock_buffers
+foreach gate_name $new_gates {
+    set gclk [[[$block findInst $gate_name] findITerm GCLK] getNet]
+    set queue [list $gclk]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            if {[[$load getMTerm] getName] eq "CLK"} {
+                $load disconnect
+                $load connect $gclk
+                continue
+            }
+            set buffer [$load getInst]
+            set output [[$buffer findITerm X] getNet]
+            lappend queue $output
+            dict unset cells [$buffer getName]
+            odb::dbInst_destroy $buffer
+        }
+        if {$net ne $gclk} { odb::dbNet_destroy $net }
+    }
+    while 1 {
+        set sinks [lmap iterm [$gclk getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $sinks] <= 8} break
+        foreach group [split_groups $sinks [expr {([llength $sinks] + 7) / 8}]] {
+            set name eco_clkbuf_${clock_buffers}
+            set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] $name]
+            set net [odb::dbNet_create $block ${name}_net]
+            $net setSigType CLOCK
+            set place [middle $group]
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            [$buffer findITerm A] connect $gclk
+            [$buffer findITerm X] connect $net
+            $buffer setLocation {*}$place
+            $buffer setPlacementStatus PLACED
+            dict set cells $name $buffer
+            incr clock_buffers
+        }
+    }
+
+    # A strong buffer next to the gate drives the rest. The gate is later placed next to the tree net
+    # that it hangs on, and its flops and buffers are spread over as much as 0.2 mm of the hub, a wire
+    # that the gate can't drive.
+    set sinks [lmap iterm [$gclk getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    set name eco_clkbuf_${clock_buffers}
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$buffer findITerm A] connect $gclk
+    [$buffer findITerm X] connect $net
+    $buffer setLocation {*}[[$block findInst $gate_name] getLocation]
+    $buffer setPlacementStatus PLACED
+    dict set cells $name $buffer
+    incr clock_buffers
+}
+legalize
+moved_start_cells "clock buffers"
+puts "eco.tcl: the first trees' $first_buffers clock buffers replaced by [expr {$clock_buffers - $first_buffers}]"
+
 # Clock: each new gate on a clk tree net with room for one more load, chosen so that its flops are
-# clocked as late as the registers that the monitor reads from and writes into.
+# clocked as late as the registers that the monitor reads from and writes into, and that no other
+# register moves outside the start's range.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -649,13 +738,103 @@ foreach inst [$block getInsts] {
     if {[string match clk_tap_hub* [$inst getName]]} { set clock_root [[$inst findITerm X] getNet] }
 }
 if {$clock_root eq ""} { error "eco.tcl: no tap buffer of the hub" }
-proc flops_mean {iterm net flops} {
-    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+
+# The start's earliest and latest register on clk. A gate may neither slow its net's other sinks
+# past that latest register nor clock its flops outside the two. In run 21 two gates hung on one
+# buffer of the hub's fourth level, 0.2 mm of wire away, slowed some 300 start registers by up to
+# 56 ps, and u_regs.rsp_data came to 1.673 ns.
+set start_arrivals {}
+foreach inst [$block getInsts] {
+    if {![dict exists $start_cells [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
+    if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
+    set pin [sta_pin [$inst getName] CLK]
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_full_name $clocks] ne "clk"} continue
+    lappend start_arrivals [clock_arrival $pin]
+}
+set ::start_earliest [tcl::mathfunc::min {*}$start_arrivals]
+set ::start_latest [tcl::mathfunc::max {*}$start_arrivals]
+set ::target $target
+puts [format "eco.tcl: start registers on clk clocked from %.3f to %.3f ns" $::start_earliest $::start_latest]
+
+# latest register below a clock net, through buffers, inverters and clock gates
+proc latest_below {net} {
+    if {[dict exists $::below $net]} { return [dict get $::below $net] }
+    set latest 0.0
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_(buf|inv)_} $master -> kind]} {
+            set next [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+        } elseif {[string match sg13g2_slgcp* $master]} {
+            set next [[$inst findITerm GCLK] getNet]
+        } elseif {[[$load getMTerm] getName] eq "CLK"} {
+            set latest [expr {max($latest, [clock_arrival [sta_pin [$inst getName] CLK]])}]
+            continue
+        } else {
+            continue
+        }
+        if {$next ne "NULL"} { set latest [expr {max($latest, [latest_below $next])}] }
+    }
+    dict set ::below $net $latest
+    return $latest
+}
+
+# A trial of one net: the gate and its strong buffer moved to the net's driver and joined to the net,
+# then the gate's flops' mean, earliest and latest arrival, and the latest that any register below the
+# net's other loads comes to, with the most that those loads are slowed.
+proc load_arrival {iterm} {
+    clock_arrival [sta_pin [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+}
+proc trial {iterm net flops} {
+    set gate [$iterm getInst]
+    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$load isInputSignal]} { set driver [$load getInst] }
+    }
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+        estimate_parasitics -placement
+    }
+    set others [lmap load [$net getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
+    set before [lmap load $others { load_arrival $load }]
+    set below [lmap load $others {
+        set master [[[$load getInst] getMaster] getName]
+        if {[regexp {^sg13g2_(buf|inv)_} $master -> kind]} {
+            latest_below [[[$load getInst] findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+        } elseif {[string match sg13g2_slgcp* $master]} {
+            latest_below [[[$load getInst] findITerm GCLK] getNet]
+        } else {
+            load_arrival $load
+        }
+    }]
+    $gate setLocation {*}[net_point $net]
+    $driver setLocation {*}[net_point $net]
     $iterm connect $net
     estimate_parasitics -placement
     set arrivals [lmap flop $flops { clock_arrival [sta_pin [$flop getName] CLK] }]
-    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+    set slowed 0.0
+    set others_latest 0.0
+    foreach load $others arrival $before latest $below {
+        set delta [expr {[load_arrival $load] - $arrival}]
+        set slowed [expr {max($slowed, $delta)}]
+        set others_latest [expr {max($others_latest, $latest + $delta)}]
+    }
+    list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::min {*}$arrivals] \
+        [tcl::mathfunc::max {*}$arrivals] $others_latest $slowed
 }
+
+# Each trial is scored by its distance from the target, with a heavy cost for each ps past the
+# start's latest or earliest register, here or on the net's other loads, and a light one for slowing
+# those loads at all. The gate's own flops keep 20 ps under the latest, since the estimate runs that
+# much short of sign-off on long clock wires.
+proc trial_cost {result} {
+    lassign $result mean earliest latest others_latest slowed
+    expr {abs($mean - $::target) + 4.0 * max(0.0, $latest - ($::start_latest - 0.02)) +
+          4.0 * max(0.0, $::start_earliest - $earliest) + 4.0 * max(0.0, $others_latest - $::start_latest) +
+          0.5 * $slowed}
+}
+
 foreach iterm $clock_pins {
     set gate [$iterm getInst]
     set place [$gate getLocation]
@@ -672,41 +851,49 @@ foreach iterm $clock_pins {
             }
         }
     }
-    # Candidates are the hub's nets near the gate with room for one more load. The first trial gives the
-    # delay from the net to the flops' clock pins, through the gate and its buffers, and the candidates
-    # are then ranked by the arrival that this delay gives them. A long wire to the gate would slow the
-    # other sinks of its net, so farther nets count only where no near one serves.
+    # The gate is placed next to the net's driver, so that the net gains one small pin and no wire, and
+    # the gate's strong buffer carries the clock to its flops. Hung where they stood, the gates slowed
+    # their nets' other registers four times as much at sign-off as the estimate here gave:
+    # u_lane_hh.b_done_q came to 1.739 ns against 1.657 ns in release 1.1, below one leaf buffer that
+    # had gained 10 fF of wire to a gate.
+    # Candidates are the hub's nets within 0.6 mm of the gate with room for one more load. The first
+    # trial gives the delay from the net to the flops' clock pins, through the gate and its tree, and
+    # the candidates are then ranked by the arrival that this delay gives them. The trials themselves
+    # count the wire from the gate's buffer, which grows with the distance.
     set candidates {}
-    foreach reach {150 300 600} {
-        foreach net [tree_nets $clock_root] {
-            if {[llength [$net getBTerms]] || [load_count $net] >= 8} continue
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] eq "sg13g2_slgcp_1"} continue
-            if {[distance [net_point $net] $place] > $reach * $dbu} continue
-            lappend candidates [list [clock_arrival [sta_pin [[$driver getInst] getName] [[$driver getMTerm] getName]]] $net]
-        }
-        if {[llength $candidates] >= 8} break
+    foreach net [tree_nets $clock_root] {
+        if {[llength [$net getBTerms]] || [load_count $net] >= 8} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] eq "sg13g2_slgcp_1"} continue
+        if {[string match eco_clkbuf_* [[$driver getInst] getName]]} continue
+        if {[distance [net_point $net] $place] > 600 * $dbu} continue
+        lappend candidates [list [clock_arrival [sta_pin [[$driver getInst] getName] [[$driver getMTerm] getName]]] $net]
     }
     if {![llength $candidates]} { error "eco.tcl: no hub clock net within reach of [$gate getName]" }
+    set ::below {}
     set first [lindex [lsort -real -index 0 -decreasing $candidates] 0]
-    set offset [expr {[flops_mean $iterm [lindex $first 1] $flops] - [lindex $first 0]}]
+    set offset [expr {[lindex [trial $iterm [lindex $first 1] $flops] 0] - [lindex $first 0]}]
     set ranked [lmap candidate $candidates {
         list [expr {abs([lindex $candidate 0] + $offset - $target)}] [lindex $candidate 1]
     }]
     set best ""
-    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 7] {
+    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 11] {
         set net [lindex $candidate 1]
-        set mean [flops_mean $iterm $net $flops]
-        if {$best eq "" || abs($mean - $target) < $best_error} {
+        set result [trial $iterm $net $flops]
+        set cost [trial_cost $result]
+        if {$best eq "" || $cost < $best_cost} {
             set best $net
-            set best_error [expr {abs($mean - $target)}]
-            set reached $mean
+            set best_cost $cost
+            set best_result $result
         }
     }
-    $iterm disconnect
-    $iterm connect $best
-    puts [format "eco.tcl: %-36s on %-28s its %d flops at %.3f ns" [$gate getName] [$best getName] [llength $flops] $reached]
+    trial $iterm $best $flops
+    lassign $best_result mean earliest latest others_latest slowed
+    puts [format "eco.tcl: %-36s on %-28s its %d flops at %.3f ns (%.3f to %.3f), other loads slowed %.3f ns to at most %.3f ns" \
+        [$gate getName] [$best getName] [llength $flops] $mean $earliest $latest $slowed $others_latest]
 }
+legalize
+moved_start_cells "the gates"
 estimate_parasitics -placement
 
 # timing of the new logic before repair, and the database of this step
@@ -853,6 +1040,38 @@ close $handle
 puts "eco.tcl: $touched nets with new connections"
 
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+
+# Setup once more on the new logic, with the global route's parasitics, which see the detours round
+# the hub that the placement-based estimate misses. In a trial that placed the new logic otherwise,
+# the estimate gave +0.567 ns where sign-off found +0.376 ns, from u_slc_v.error[0] to
+# u_mon.square_v[11] over 0.4 mm of wire, and this pass brought sign-off's figure to +0.474 ns. Start
+# cells and nets are kept from it, as in the second pass above.
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+set held [hold_start_cells]
+foreach inst $held { $inst setDoNotTouch 1 }
+set kept_nets {}
+foreach net [$block getNets] {
+    if {[dict exists $start_nets [$net getName]] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend kept_nets $net
+    }
+}
+set cells_before_repair [llength [$block getInsts]]
+repair_timing -setup -setup_margin 0.55
+puts "eco.tcl: [expr {[llength [$block getInsts]] - $cells_before_repair}] cells added by repair_timing at global route"
+foreach net $kept_nets { $net setDoNotTouch 0 }
+foreach inst $held {
+    $inst setDoNotTouch 0
+    $inst setPlacementStatus PLACED
+}
+global_route -start_incremental
+legalize
+global_route -end_incremental
+moved_start_cells "repair at global route"
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report_dir/eco_global_route_paths.rpt
 
 set route_args [list -output_drc $report_dir/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
