@@ -42,11 +42,11 @@ for lib in $SLOW_LIBS; do
 done
 gatesyn ref --top xpic "${libs[@]}" -o "$dir/in/ref.v" --findings "$dir/in/findings.txt" -f "$FILE_LIST" \
     > "$dir/ref.log" 2>&1 || { tail -n 20 "$dir/ref.log"; exit 1; }
-# The job of the synthesized netlist's proof, with two hours' budget. The longest proof of a routed
-# netlist took 2,561 s, and a time-out would fail a correct layout on a slower machine.
-sed -e "s|@SLOW_LIBS@|${yaml_libs%,}|" -e 's|^budget_wall_s: .*|budget_wall_s: 7200|' \
+# The job of the synthesized netlist's proof, with three hours' budget. The longest proof of a routed
+# netlist took 5,280 s, and a time-out would fail a correct layout on a slower machine.
+sed -e "s|@SLOW_LIBS@|${yaml_libs%,}|" -e 's|^budget_wall_s: .*|budget_wall_s: 10800|' \
     tools/xpic.eqcheck.yaml > "$dir/job.yaml"
-grep -q '^budget_wall_s: 7200$' "$dir/job.yaml" || { echo "final_equivalence: no budget line in the job"; exit 1; }
+grep -q '^budget_wall_s: 10800$' "$dir/job.yaml" || { echo "final_equivalence: no budget line in the job"; exit 1; }
 
 cd "$dir"
 status=0
