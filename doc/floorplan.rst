@@ -355,19 +355,32 @@ The steps run in this order, each for a reason:
 #. The new cells are placed with every start cell locked. A global placement spreads them around
    their logic, since the hub has few free sites, and the legalizer puts them on sites.
 #. Scan and clock need the placed flops. The new flops form seven groups by place, and each group
-   goes into one ``clk`` chain next to the chain's nearest flop, so the chains grow alike. Each new
-   clock gate hangs on a net of the hub's region of the tree near it with room for one more load,
-   the one that clocks its flops closest to the mean arrival of the registers around the monitor.
-   Each gate drives its flops through its own buffers, at most eight loads each.
+   goes into one ``clk`` chain next to the chain's nearest flop, so the chains grow alike. The new
+   clock gates need the placed flops too. Before placement each gate gets a first buffer tree, a
+   buffer for every eight flops, which the placement sees as release 1.2 did, so that the new
+   logic stands where it stood in release 1.2. Once the flops are placed, each gate's tree is built
+   again: its flops are split by place into compact groups of at most eight, a buffer drives each
+   group from its middle, a level of buffers sits above those where the gate would drive more than
+   eight, and a strong buffer next to the gate drives the rest, because the monitor's flops spread
+   over some 0.2 mm of the hub. Each gate then moves next to the driver of a net of the hub's region
+   of the tree with room for one more load, so that the net gains one small pin and no wire. Each
+   candidate net is tried, and the one chosen clocks the gate's flops closest to the mean arrival
+   of the registers around the monitor, keeps them between the start's earliest and latest
+   register, and slows no other register. In release 1.2 the gates stood among their flops, their
+   trees had weak buffers cut in strips, and they were hung by arrival alone. The window gate's
+   flops then came 0.09 ns after the start's latest register, and two gates on one long fourth-level
+   net slowed some 300 start registers by up to 56 ps (runs/22_release_1_2_1.rst).
 #. Repair comes last before routing, because the new clocks and wires set the timing of the new
    paths. Slew, capacitance, fanout and setup are repaired with every start cell locked and kept
    from the resizer, and hold by delay cells: at the new endpoints and the spliced scan links up to
    the 0.1 ns margin, and at every other register input that lost more than 3 ps against the start
    (its clock net now also drives a new clock gate, say) back to its start figure or the margin,
    whichever is lower. The start's hold figures are estimated before the first edit, the same way.
-#. The wires of every net whose connections changed are removed, the global route is finished
-   around them, and the detailed router, the antenna repair and the fill cells follow. The flow's
-   own finishing steps then write the final database, the GDS and the views as for the release.
+#. The wires of every net whose connections changed are removed and the global route is finished
+   around them. Setup on the new logic is repaired once more with the global route's parasitics,
+   which see detours that the placement-based estimate misses. The detailed router, the antenna
+   repair and the fill cells follow. The flow's own finishing steps then write the final
+   database, the GDS and the views as for the release.
 
 The script stops if any start cell has moved. The [frozen] table of signoff/xpic_monitor.toml then
 holds the result to the start: ports, pins, pin order, outline, placement and clock tree, with the
@@ -377,3 +390,14 @@ Sign-off's ``equiv`` proves the ECO'd netlist against the patched synthesis. Whe
 logic that the patched synthesis built in another form, as the lane multipliers of release 1.1, that
 proof can stay undecided. ``make final-equivalence`` proves the routed netlist, in its functional
 form, against the patched RTL directly (tools/README.rst).
+
+The cause is the flat synthesis. It rebuilds every operator from the RTL on each run, and an
+unchanged multiplier can come out in another form once the logic around it has changed, so the
+resynthesized RTL and the gates that the ECO keeps no longer match net for net. In release 1.2 the
+28 product bits of ``u_fbm.u_lane_v.fetch_product`` stayed undecided this way. A later full build
+can keep the datapath lanes' structure stable across an ECO. The lanes and the estimator's
+multipliers would be synthesized as modules of their own and kept as hierarchy, each with its own
+netlist, so that a patch resynthesizes only the modules that it changes and reuses the others'
+netlists as they were released. The proof then meets the same gates on both sides and stays
+structural. That is a change of the flow for the next full build only; release 1.1's flow stays
+frozen, so that it rebuilds its layout.

@@ -34,6 +34,15 @@ run 21. The port tables and the ``scan_en`` window below were worked out on run
 19's layout and not again on run 21's; the timing models in views/ give run
 21's arcs.
 
+Release 1.2.1 keeps that outline, those pins and those cells, and builds the
+monitor's four clock gates new trees (run 22). The views in views/ are run
+22's. Against run 21's models at the slow corner, ``cfx_data[8]``'s
+clock-to-output is 89 ps shorter, within 1 ps of release 1.1's, the longest
+clock tree path is 75 ps shorter, ``scan_out[1]``'s arc is 86 ps longer (a
+scan output, timed in shift mode), and ``ring_in``'s pin capacitance is 3.0 fF
+lower. Every other arc moved by less than 35 ps. The power reports give
+84.18 mW at full load.
+
 The three new registers are read over the ring like the others. Software that
 reads both sums checks that bits 31 to 27 of the two answers agree, which shows
 that both come from one window.

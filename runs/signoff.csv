@@ -24,16 +24,16 @@ xpic_monitor,bench_idle_start_ns,46455
 xpic_monitor,bench_latency_cycles,9
 xpic_monitor,bench_stream_end_ns,181612
 xpic_monitor,bench_stream_start_ns,17812.5
-xpic_monitor,cell_area_um2,853100
+xpic_monitor,cell_area_um2,853314
 xpic_monitor,core_area_um2,3.14252e+06
 xpic_monitor,die_area_um2,3.22145e+06
 xpic_monitor,excepted_endpoints,24746
 xpic_monitor,exceptions,19
-xpic_monitor,hold_slack_ns,0.086532
+xpic_monitor,hold_slack_ns,0.070864
 xpic_monitor,max_delays_ns,97.5
 xpic_monitor,period_ns,7.5
-xpic_monitor,power_mw,84.1385
-xpic_monitor,setup_slack_ns,0.521797
+xpic_monitor,power_mw,84.1753
+xpic_monitor,setup_slack_ns,0.500081
 xpic_monitor,synth_cells,41208
 xpic_monitor,timed_endpoints,38773
-xpic_monitor,wire_length_um,3.18333e+06
+xpic_monitor,wire_length_um,3.18423e+06
