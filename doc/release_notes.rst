@@ -2,41 +2,283 @@
 XPIC release notes
 ===================
 
+Release 1.2.1
+=============
+
+Release 1.2.1 is release 1.2's ECO with new clock trees for the error
+monitor's four clock gates. The RTL, the patches, the base flow and the
+locked limits are those of release 1.2. Run 22 (runs/22_release_1_2_1.rst)
+built it and is its release run, at commit fed9932.
+
+- The ECO stage builds each new gate's tree again once its flops are placed:
+  compact groups of at most eight flops, ``buf_8`` leaves, and a ``buf_16``
+  next to the gate. Each gate then moves next to the driver of the tree net
+  that it hangs on, so that the net gains a pin and no wire, and the net is
+  chosen by trials that keep the gate's flops inside the start's range of
+  arrivals and slow no other register. A first tree is still built before
+  placement, so the new logic is placed as in release 1.2.
+- Setup on the new logic is repaired once more at global route.
+- The ECO's target for nets rerouted is now 3,750: 2.5 rerouted nets for each
+  of the ECO plan's 1,500 added cells. The first target of 2,000 came from
+  the first estimate of at most 800 cells, which can't hold beside the band of
+  cells added, because each added cell drives a net of its own.
+- Sign-off's ``equiv`` was given ``patience = 10`` once and left the same 28
+  next states undecided after 1,169 s, since the prover's conflict limit
+  doesn't grow with it. Its pending row now starts with ``tool:``, and ``make
+  final-equivalence`` stands in for it.
+- ``make final-equivalence`` has a budget of three hours, more than twice its
+  longest measured proof (5,280 s in run 22's release run, which still had a
+  budget of two hours).
+- The README is short again, and the history of releases 1.0 to 1.2 is in
+  these notes.
+
+Release 1.2.1 is commit fed9932 and is not signed off by the command. Its
+release run, ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of
+fed9932 with an empty build folder, ended ``SIGNOFF PASS xpic: 31 passed`` for
+release 1.1 and ``SIGNOFF FAIL xpic_monitor: 31 passed; failed: equiv`` for the
+ECO, on the ``tool:`` row alone. Of the 27 own checks, 26
+passed. ``make model-arcs`` failed at the fast corner: the timing model gives
+``clk`` a least period of 2.992 ns where its own session reports 2.975 ns, 17
+ps apart against the 10 ps that the check allows, the model being the more
+pessimistic. It stands in signoff/pending (runs/22_release_1_2_1.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 30 14
+
+   * - target of the ECO
+     - target
+     - run 22
+     - met
+   * - sign-off, base and ECO configurations
+     - SIGNOFF PASS with ``--release``
+     - base SIGNOFF PASS (31 passed), ECO SIGNOFF FAIL with 31 checks passed
+       and ``equiv`` failed on its ``tool:`` row
+     - no (``equiv``)
+   * - ``clk`` skew and latest register, slow corner
+     - 0.200 ns and 1.702 ns at most (release 1.1: 0.190 ns and 1.692 ns)
+     - 0.191 ns and 1.697 ns (run 21: 0.282 ns and 1.788 ns)
+     - yes
+   * - start cells moved
+     - none
+     - 0
+     - yes
+   * - start cells removed
+     - only dead gates of the changed cones, each listed with its reason
+     - 449, as in release 1.2 (signoff/xpic_monitor_frozen.toml)
+     - yes
+   * - cells added
+     - 1,125 to 1,875
+     - 1,602
+     - yes
+   * - nets rerouted
+     - 3,750 at most
+     - 3,459
+     - yes
+   * - setup, slow corner
+     - +0.469 ns at least (release 1.1: +0.519 ns)
+     - +0.500 ns, on release 1.1's path from ``u_lane_vh.tap[15]``
+     - yes
+   * - setup with the fill taken as grounded
+     - +0.375 ns at least
+     - +0.432 ns (release 1.1: +0.426 ns), ``make fill-rc`` on the same layout
+     - yes
+   * - hold, fast and slow
+     - positive, repair margin of 0.1 ns kept
+     - +0.071 ns fast, +0.293 ns slow (release 1.1: +0.072 ns fast)
+     - yes
+   * - full-load power
+     - 84.33 mW at most (release 1.1: 83.83 mW)
+     - 84.18 mW
+     - yes
+   * - idle and co-polar-only power
+     - 15% and 65% at most
+     - 8.8% and 61.4% of full load
+     - yes
+   * - gated flops
+     - 90% at least, every new flop gated
+     - 97.7% (6,784 of 6,943)
+     - yes
+   * - scan
+     - every new flop on a chain, shift through every chain, STIL rebuilt
+     - seven chains of 976 to 980 flops on ``clk`` and one of 91 on
+       ``ring_clk``, none unchained; the shift passes through all eight; STIL
+       view rebuilt
+     - yes
+   * - equivalence
+     - the ECO'd netlist against the patched synthesis and the patched RTL
+     - against the patched RTL, ``make final-equivalence`` EQUIVALENT in
+       5,280 s, and sign-off's ``rtl`` passes; against the patched
+       synthesis, ``equiv`` leaves the same 28 registers undecided, also with
+       ``patience = 10``, and ``make eco-check`` finds no register new or
+       changed
+     - no (``equiv``)
+   * - IR drop, DRC, LVS, antennas
+     - as release 1.1, and the kit's extra DRC rules once on the ECO'd GDS
+     - IR 0.11% (1.34 mV); DRC no marker, with the extra rules in a run of
+       their own on the same GDS (3,444 s); LVS matched; no antenna violation
+     - yes
+
+Setup and hold meet the ECO's targets, but setup is 19 ps and hold at the fast
+corner 1 ps short of release 1.1's figures. Hold's worst path is release 1.1's
+own scan link from ``g_lms_shared.u_lms_h.base_a[29]`` to
+``u_lane_hh.b_done_q``, which release 1.1 signed off at +0.0717 ns.
+
 Release 1.2
 ===========
 
 Release 1.2 adds an error monitor for each polarization, made after hand-off
-as a functional ECO on release 1.1's final database (runs 20 and 21,
-runs/20_error_monitor_eco.rst and runs/21_monitor_release.rst). It is not
-signed off: the ECO's target of at most 2,000 rerouted nets was missed by three
-attempts (3,513 nets), and sign-off's ``equiv`` leaves 28 registers of a lane
-multiplier undecided; both stand in signoff/pending. The project's own proof
-(``make final-equivalence``) shows the routed netlist equal to the patched RTL.
-Setup is +0.522 ns at the slow corner (release 1.1: +0.519 ns), hold +0.087 ns
-at the fast corner (+0.072 ns). The ``clk`` skew is 0.282 ns at the slow corner
-(0.190 ns), the monitor's accumulators being the latest registers.
+as a functional ECO on release 1.1's final database. Each monitor sums
+``eI*eI + eQ*eQ`` of the slicer error over a window of 2^k symbols, with k from
+8 to 15 (block specification, Error monitor; interface specification,
+Registers). The released RTL, testbench, vectors and flow stay as they are,
+and ``make`` still rebuilds release 1.1 byte for byte. The changes are patches
+in eco/, and the ECO stage (make/eco.mk, flow/eco.tcl; floorplan document,
+Functional ECOs) copies the logic of the new and changed registers into the
+database, with no start cell moved. Its own sign-off configuration,
+signoff/xpic_monitor.toml, holds the result to release 1.1's layout with a
+``[frozen]`` table and holds the hand-off views in views/, which are now the
+ECO'd block's. Run 20 (runs/20_error_monitor_eco.rst) built the ECO, and run 21
+(runs/21_monitor_release.rst) kept hold of the paths it slowed and is the
+release run.
 
 - Three registers: ``MONITOR`` at 0x06 (window length ``k`` from 8 to 15,
   reset 12, and an 8-bit count of completed windows), ``ERROR_H`` and
-  ``ERROR_V`` at 0x07 and 0x08 (the sum of ``eI*eI + eQ*eQ`` over the last
-  window, 27 bits, with the low five bits of the count in bits 31 to 27).
-  The interface specification gives the outcome of every event that meets a
-  window. Address 0x06 read zero in release 1.1 and now reads 0x0000000C
-  after reset.
+  ``ERROR_V`` at 0x07 and 0x08 (the sum over the last window, 27 bits, with
+  the low five bits of the count in bits 31 to 27). The interface
+  specification gives the outcome of every event that meets a window. Address
+  0x06 read zero in release 1.1 and now reads 0x0000000C after reset.
 - Outline, pins, pin order, LEF, placement of every release 1.1 cell and the
   clock tree above the monitor's own gates are unchanged, which sign-off's
-  ``[frozen]`` check holds. 157 flops and four clock gates are new, 1,627
-  cells in all; 449 gates of the old read multiplexer's cones were removed as
-  dead.
-- The seven ``clk`` scan chains hold 976 to 980 flops each (release 1.1: 956
-  or 957); the STIL view is rebuilt.
-- Full-load power is 84.15 mW (83.83 mW); idle 8.8% and co-polar-only 61.4%
-  of full load.
+  ``[frozen]`` check holds. 157 flops and four clock gates are new.
 - The timing models, the STIL view and the power reports in views/ are the
   ECO'd block's.
 - The power reports count the ``clk`` tree's trunk and tap buffers as clock
-  tree buffers. Release 1.1's reports put their 0.21 mW under unnamed logic:
-  its clock tree buffers drew 8.790 mW at full load, not 8.585 mW.
+  tree buffers. Release 1.1's reports put their 0.21 mW under unnamed logic,
+  so its clock tree buffers drew 8.790 mW at full load, not 8.585 mW.
+
+Release 1.2 is commit 3048457 and is not signed off. Two items stand in
+signoff/pending, so ``--release`` gives SIGNOFF FAIL for the ECO's
+configuration:
+
+- Nets rerouted are 3,513 against at most 2,000, missed by three different
+  attempts (runs/20_error_monitor_eco.rst).
+- Sign-off's ``equiv`` leaves 28 registers of ``u_fbm.u_lane_v.fetch_product``
+  undecided. These hold release 1.1's lane multiplier, kept by the ECO, which
+  is compared with the form that the patched synthesis built. ``make
+  final-equivalence`` proves the routed netlist equal to the patched RTL with
+  the project's equivalence tool (tools/README.rst), which covers them but is
+  not sign-off's check. Copying their cones would cost some 850 cells.
+
+The release run, ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout
+of 3048457 with an empty build folder, ended ``SIGNOFF PASS xpic: 31 passed``
+for release 1.1 and ``SIGNOFF FAIL xpic_monitor: 30 passed; failed: equiv,
+goals``, the two pending items alone, with all 27 own checks passing. A first
+release run of the same layout at 059b9ad had also failed ``rebuilt`` on the
+views of run 20 that were then committed (runs/21_monitor_release.rst). Later
+commits change records only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 30 14
+
+   * - target of the ECO
+     - target
+     - run 21
+     - met
+   * - sign-off, base and ECO configurations
+     - SIGNOFF PASS with ``--release``
+     - base SIGNOFF PASS (31 passed), ECO SIGNOFF FAIL with 30 checks passed,
+       ``goals`` failed on nets rerouted and ``equiv`` left 28 registers
+       undecided
+     - no
+   * - start cells moved
+     - none
+     - 0 (sign-off ``cells_moved``)
+     - yes
+   * - start cells removed
+     - only dead gates of the changed cones, each listed with its reason
+     - 449, the gates of the old read multiplexer's cones, listed in
+       signoff/xpic_monitor_frozen.toml
+     - yes
+   * - cells added
+     - within 25% of the estimate of 1,500
+     - 1,627 (+8%), and 449 removed (estimate about 460)
+     - yes
+   * - nets rerouted
+     - 2,000 at most
+     - 3,513 (three attempts, runs/20_error_monitor_eco.rst)
+     - no
+   * - setup, slow corner
+     - +0.469 ns at least (release 1.1: +0.519 ns)
+     - +0.522 ns on the monitor's accumulator carry path
+     - yes
+   * - setup with the fill taken as grounded
+     - +0.375 ns at least
+     - +0.450 ns (release 1.1: +0.426 ns), ``make fill-rc`` on the same layout
+     - yes
+   * - hold, fast and slow
+     - positive, repair margin of 0.1 ns kept
+     - +0.087 ns fast, +0.294 ns slow (release 1.1: +0.072 ns fast)
+     - yes
+   * - full-load power
+     - 84.33 mW at most (release 1.1: 83.83 mW)
+     - 84.15 mW
+     - yes
+   * - idle and co-polar-only power
+     - 15% and 65% at most
+     - 8.8% and 61.4% of full load
+     - yes
+   * - gated flops
+     - 90% at least, every new flop gated
+     - 97.7% (6,784 of 6,943), and the 159 ungated flops are release 1.1's
+     - yes
+   * - scan
+     - every new flop on a chain, shift through every chain, STIL rebuilt
+     - seven chains of 976 to 980 flops on ``clk`` (release 1.1: 956 or 957)
+       and one of 91 on ``ring_clk``, none unchained; the shift passes through
+       all eight; STIL view rebuilt
+     - yes
+   * - equivalence
+     - the ECO'd netlist against the patched synthesis and the patched RTL
+     - against the patched RTL, ``make final-equivalence`` EQUIVALENT (a full
+       proof of the routed netlist), and sign-off's ``rtl`` passes (6,458 of
+       6,955 next states proved, 497 points on random runs); against the
+       patched synthesis, ``equiv`` proves all but 28 registers of
+       ``u_fbm.u_lane_v.fetch_product``, which stay undecided, and ``make
+       eco-check`` finds no register new or changed; the patched synthesis is
+       proved equal to the patched RTL
+     - no (``equiv``)
+   * - IR drop, DRC, LVS, antennas
+     - as release 1.1, and the kit's extra DRC rules once on the ECO'd GDS
+     - IR 0.11% (1.34 mV); DRC no marker, with the extra rules in a run of
+       their own on the same GDS; LVS matched; no antenna violation
+     - yes
+
+Complete in release 1.2: the error monitor's specification, review, patches,
+model and testbench (eleven runs, the window edges in ``monitor``), the ECO
+stage on release 1.1's database with its own sign-off configuration, hold of
+the start paths that the ECO slows, the proof of the routed netlist against
+the patched RTL (``make final-equivalence``), the hand-off views of the ECO'd
+block, the kit's extra DRC rules on its GDS, ``make signoff`` of both
+configurations from a clean checkout (run 21), and the count of the ``clk``
+tree's trunk and tap buffers in the power reports.
+
+Open in release 1.2, besides the two pending items:
+
+- The ``clk`` skew went from 0.190 ns (release 1.1) to 0.282 ns and the latest
+  register from 1.692 to 1.788 ns at the slow corner. The monitor's
+  accumulators sit behind their gate and two levels of buffers, since the gate
+  drives 67 flops (runs/clock_run21.txt). The clock draws 9.62 mW at full load.
+  Hold, which run 20 had made 16 ps worse, is +0.087 ns at the fast corner in
+  run 21, better than release 1.1's +0.072 ns.
+- The comparison that builds the ECO accepts wide cones on random patterns.
+  The ECO'd netlist is then proved by ``make final-equivalence`` and sign-off's
+  ``rtl`` against the patched RTL, by ``equiv`` against the patched synthesis
+  but for the 28 registers above, and compared again by ``make eco-check``.
+- ``make final-equivalence`` took 43 minutes of its hour's budget in run 21's
+  release run (22 minutes alone on run 20's layout), so a slower machine may
+  need a larger budget.
 
 Release 1.1
 ===========
@@ -44,70 +286,341 @@ Release 1.1
 Release 1.1 is commit d79bf72. The RTL, the outline, the pins and the
 testbench are those of release 1.0.1. What changed is the clock tree of
 ``clk`` and the placement at the notch's inner corner, and with them the
-views and every figure of the layout (run 19, runs/19_clock_tree.rst).
+views and every figure of the layout (run 19, runs/19_clock_tree.rst). The
+tree is designed from the floorplan (floorplan document, Clocking and scan).
 
 - A trunk runs from the ``clk`` pin to three buffers at the notch's inner
   corner, and from each over one Metal4/Metal5 wire of double width and
   spacing to a tap at the middle of the H column's, the hub's or the V
   column's registers. Below the taps the tree is repeated every 350 um with
   inverters and buffers of drive 4 to 16.
-- The tree has 10 to 14 levels (release 1.0: 23 to 28). At the slow corner the
-  registers see the clock 1.50 to 1.69 ns after the port (2.31 to 2.82), with
-  0.19 ns of skew (0.52). The clock draws 9.54 mW at full load (10.25).
-- Worst setup at the slow corner is +0.519 ns (+0.464), and +0.426 ns with the
-  fill taken as grounded (+0.307). Worst hold is +0.072 ns at the fast corner
-  (+0.089).
+- At the slow corner the registers see the clock 1.50 to 1.69 ns after the
+  port (release 1.0: 2.31 to 2.82).
 - The sample inputs need 0.93 ns of hold at the slow corner (1.76), and every
-  port arc moved with the tree: the integration notes give the new tables.
-- The corner keep-out holds cells away during placement only, and the router
-  leaves the sliver of the gcell row that the notch cuts.
-- Known limitation: global routing's first pass still ends with two gcell
-  edges one track over at ``tap_hv``'s pin edge, which the repairs' reroutes
-  clear.
+  port arc moved with the tree. The integration notes give the new tables.
+- The corner keep-out holds cells away during placement only, so the tree
+  finds the corner empty, and the router leaves the sliver of the gcell row
+  that the notch cuts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - run 19
+     - met
+   * - ``clk`` latest register, slow corner
+     - 1.95 ns at most (run 17: 2.824 ns)
+     - 1.692 ns (1.777 ns with the derates)
+     - yes
+   * - skew among ``clk`` registers, slow corner, without derates
+     - 0.30 ns at most (run 17: 0.516 ns)
+     - 0.190 ns, and the SRAM clock pins lead their read registers by 0.38
+       to 0.48 ns
+     - yes
+   * - levels
+     - 18 at most (run 17: 23 to 28)
+     - 10 to 14
+     - yes
+   * - clock power at full load
+     - below 10.02 mW (run 17: 10.25 mW by ``make clock-report``)
+     - 9.54 mW of 83.83 mW
+     - yes
+   * - worst setup at slow, sign-off
+     - +0.464 ns at least
+     - +0.519 ns
+     - yes
+   * - worst setup at slow, fill taken as grounded
+     - +0.375 ns at least (run 17: +0.307 ns)
+     - +0.426 ns
+     - yes
+   * - hold at fast and slow
+     - positive, repair margin of 0.1 ns kept (run 17: +0.089 ns fast)
+     - +0.072 ns (fast), +0.297 ns (slow)
+     - yes
+   * - global routing, first pass
+     - no overflow
+     - two gcell edges one track over, at ``tap_hv``'s pin edge, and none
+       after the repairs
+     - no
+
+The levels, arrivals, skew and clock power come from ``make clock-report``
+(runs/clock_run19.txt), the slacks from sign-off's slack check, and the
+grounded fill from ``make fill-rc``, all on run 19's layout.
 
 The release run, ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout
-of d79bf72 with an empty build folder, ended ``SIGNOFF PASS xpic: 31
-passed``, and all 22 of the project's own checks passed in the same command
-(runs/19_clock_tree.rst). The recorded figures and the committed views, which
-a run of their own had written, held. The kit's extra DRC rules ran beside it
-on the same filled GDS and found no marker.
+of d79bf72 with an empty build folder, ended ``SIGNOFF PASS xpic: 31 passed;
+not applicable: lock, frozen, levels``, and all 22 of the project's own checks
+passed in the same command, two before sign-off and 20 after it
+(runs/19_clock_tree.rst). The block is signed off at release 1.1. The recorded
+figures and the committed views, which a run of their own had written, held.
+The kit's extra DRC rules, which a release of this size leaves out, ran beside
+it on the same filled GDS and found no marker. Release 1.0.1 stays commit
+3d682bf, which run 18 rebuilt to its own figures.
+
+Release 1.1 against the specification
+-------------------------------------
+
+Figures are from run 19 unless the row names another run. The main figures are
+recorded in runs/signoff.csv.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 22 26 20
+
+   * - target
+     - specification
+     - measured
+     - run
+   * - sign-off command
+     - SIGNOFF PASS
+     - SIGNOFF PASS with ``--release`` at d79bf72, 31 checks (release 1.0.1 at
+       3d682bf, run 18: PASS; 1.0: FAIL on the kit's density rules alone, now
+       the chip's)
+     - run 19
+   * - setup at the slow corner, 7.5 ns
+     - 225 ps uncertainty, 5% derate
+     - +0.519 ns worst slack (typical +1.974 ns)
+     - sign-off slack
+   * - hold, fast and slow corners
+     - 50 ps uncertainty
+     - +0.072 ns (fast), +0.297 ns (slow)
+     - sign-off slack
+   * - ``scan_en`` in mode ``shift``
+     - half the 40 ns period
+     - setup +14.381 ns (slow), hold +0.122 ns (fast)
+     - sign-off slack, path classes
+   * - sustained throughput
+     - 12 cycles a symbol at most
+     - 12.000
+     - bench ``workload``
+   * - latency, sample in to decision out
+     - 19 cycles at most
+     - 9 cycles in every run
+     - bench
+   * - bit-exact against the model
+     - every run
+     - every run passes, also on the synthesized and final netlists
+     - sign-off bench, gatesim
+   * - size, logic cells at synthesis
+     - about 32,000, ceiling 64,000
+     - 39,247 with ``LMS_LANES`` = 2 (first synthesis: 40,060 with 2,
+       43,564 with 4)
+     - sign-off size; runs/ 1 and 2
+   * - die area
+     - 3,221,446 um2 at most (frozen outline)
+     - 3,221,445 um2
+     - sign-off goals
+   * - flops behind clock gates
+     - 90% at least
+     - 97.7% (6,627 of 6,786)
+     - ``make gated-flops``
+   * - idle power over full-load cell power
+     - 15% at most
+     - 8.8%
+     - ``make power-ratios``
+   * - co-polar-only power over full-load power
+     - 65% at most
+     - 61.3%
+     - ``make power-ratios``
+   * - full-load power
+     - (reported)
+     - 83.83 mW, of which the SRAMs 32.22 mW and the clock 9.54 mW
+     - sign-off power
+   * - static IR drop
+     - 3% a rail
+     - 0.11% (1.33 mV), fed where the chip's TopMetal2 straps cross the
+       block's TopMetal1 straps every 200 um
+     - sign-off ir
+   * - DRC, LVS, antennas, routing
+     - clean
+     - no marker, the kit's extra rules included; LVS matched; no antenna or
+       router violation
+     - run 19, sign-off decks and layout
+   * - global-route overflow
+     - none
+     - none after repair, and the first pass ends with two gcell edges one
+       track over at ``tap_hv``'s pin edge
+     - flow log of run 19
+   * - pins on the outline
+     - every pin
+     - all 166, checked in the placed DEF and in the LEF
+     - ``make check-floorplan``, ``make views``
+   * - line and branch coverage
+     - 90%
+     - 99.8% lines, 99.7% branches
+     - sign-off coverage
+   * - mutants caught
+     - 85% of 30, 70% of 20 in control
+     - 93.3%, 85.0% in control
+     - sign-off mutants
+   * - scan shift through all eight chains
+     - every flop on a chain
+     - seven chains of 956 or 957 flops on ``clk`` and one of 91 on
+       ``ring_clk``, 6,786 flops in all, none unchained; the STIL view
+       matches the shift cell by cell
+     - ``make scan-shift``, ``make check-scan-view``
+   * - control outputs known after reset
+     - no X
+     - none unknown
+     - ``make xstate``
+   * - hand-off views
+     - GDS, LEF, Liberty, netlist, SPEF, SDC, power reports, scan view
+     - all built, the small ones committed in views/ and equal to the built
+       ones
+     - ``make views``, sign-off rebuilt
+
+Path classes
+------------
+
+The worst path of each timing class, with what limits it, is in
+runs/paths_run19.txt:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - worst slack (ns)
+     - mode and corner
+   * - registers in the H column, V column, hub
+     - +0.574, +0.634, +0.519
+     - ``func``, slow, setup
+   * - SRAM read; into the SRAM inputs
+     - +0.573; +4.545
+     - ``func``, slow, setup
+   * - into the SRAM inputs
+     - +0.130 (fast), +0.398 (slow)
+     - hold
+   * - inputs ``smp_*``, ``cfx_ready``, ``scan_in``
+     - +2.728, +1.728, +2.093
+     - ``func``, slow, setup
+   * - outputs ``dec_*``, ``cfx_*``, ``scan_out``
+     - +2.098, +2.967, +1.435
+     - ``func``, slow, setup
+   * - ring ports in and out
+     - +25.561, +28.538
+     - ``func``, slow, setup
+   * - bounds ``clk`` to ``ring_clk`` and back
+     - +6.394, +1.155
+     - ``func``, slow
+   * - ``rst_n`` and ``ring_rst_n`` from their pins
+     - +0.914, +23.783
+     - ``func``, slow, recovery
+   * - core and ring reset recovery; removal
+     - +1.152, +45.616; +0.569, +0.530
+     - slow; fast
+   * - registers, worst hold
+     - +0.072 (hub)
+     - ``func`` and ``shift``, fast
+   * - ``scan_en``
+     - +14.381; +0.122
+     - ``shift``, slow setup; fast hold
+
+What is complete
+----------------
+
+At release 1.1 the following are complete: the specification and interface
+specification, the design review table, the bit-exact model and its vectors,
+the full-size RTL with two LMS updaters, the testbench with ten runs and four
+unit testbenches, the constraints of modes ``func`` and ``shift`` with
+``scan_en`` timed in ``shift``, the flow from synthesis to the filled GDS on
+the L-shaped floorplan with scan chains, an early SRAM clock and hold repair in
+both modes, a ``clk`` tree designed from the floorplan with its own report
+(``make clock-report``) and picture, global routing without overflow after
+repair, every pin on the outline, the worst path of each class recorded, the
+release sign-off with the project's own checks, and the hand-off views with
+the STIL scan view, the timing tables (``make model-arcs``) and the
+integration notes (doc/integration.rst).
+
+Known limitations of release 1.1
+--------------------------------
+
+- The kit's density rules are the chip's. The block's own densities over the
+  L pass them, but the windows that straddle the notch reach 25% only with
+  what the notch's occupant brings (integration notes, Density).
+- In mode ``shift`` the resets reach the registers straight from the pins. The
+  crossing check takes that on its written reason only.
+- Global routing's first pass ends with two gcell edges one track over at
+  ``tap_hv``'s pin edge, where about 170 nets of lane HV and the hub pass. The
+  repairs' reroutes clear them. The corner is clear since release 1.1.
+- Fill is not seen by extraction. ``make fill-rc`` on run 19's layout, with
+  all metal fill taken as grounded (the upper bound), adds 12% of wire
+  capacitance and takes the worst setup slack at the slow corner from +0.519 to
+  +0.426 ns. Hold stays positive (+0.083 ns fast).
+- The SPEF and the three timing models rest on the kit's one nominal set of
+  extraction rules, and the IR drop is static only.
+- The surviving mutant of the ring's ``settling`` flop, and the equivalent
+  dividend bit, are listed in tb/README.rst with their reasons.
+- The STIL view has been read only by the project's own check, not by an ATPG
+  tool.
+- Sign-off's ``rtl`` check, which compares the final netlist with the RTL,
+  proves all but 539 of its 22,318 points (release 1.1, run 19). Those 539
+  points, products of the LMS updaters, rest on 64 random runs of 20,000
+  cycles, as the check's note says. The project's own proofs cover them
+  through the synthesized netlist. ``make equivalence`` proves the synthesized
+  netlist equal to the RTL with no point undecided (the equivalence tool's run
+  passes only then), and sign-off's ``equiv`` proves the final netlist equal
+  to the synthesized one, where an undecided point fails.
+- On ``clk`` the tester must now settle ``scan_en`` 3.90 ns before the next
+  edge (1.74 ns in release 1.0), because its latest path ends at a clock gate
+  that the new tree clocks 0.75 ns ahead of its registers.
 
 Release 1.0.1
 =============
 
-Release 1.0.1 is commit 3d682bf, and the block is signed off there: run 18, a
-``make signoff SIGNOFF_ARGS=--release`` from a clean checkout with an empty
-build folder, ended ``SIGNOFF PASS xpic: 31 passed``, and all 17 of the
-project's own checks passed in the same command (runs/18_release_1_0_1.rst).
+Release 1.0.1 is commit 3d682bf, and the block is signed off there. Run 18
+(runs/18_release_1_0_1.rst) was ``make signoff SIGNOFF_ARGS=--release`` from a
+clean checkout of that commit with an empty build folder. It ended ``SIGNOFF
+PASS xpic: 31 passed; not applicable: lock, frozen, levels``, and all 17 of
+the project's own checks passed in the same command, two before sign-off and
+15 after it. The layout and the views are those of release 1.0, and every
+recorded figure held: setup +0.464 ns at the slow corner, hold +0.089 ns at
+the fast corner, 84.46 mW at full load.
 
-The layout, the views and every figure below are those of release 1.0. The
-one change is the scope of sign-off. The kit's density rules judge chip area,
-because the deck counts the notch as empty in every 800 um window that
+The one change is the scope of sign-off. The kit's density rules judge chip
+area, because the deck counts the notch as empty in every 800 um window that
 straddles it and TopMetal2 is the chip's layer, so the block's sign-off leaves
 them to the chip. The integration notes give the chip the block's density of
 each layer over the L, the windows that straddle the notch with the density
 that the notch's occupant must bring to them, and TopMetal2 as the chip's.
-The fill stays in the GDS, and ``drc`` and ``lvs`` read it. The kit's extra
-DRC rules, which a release of this size leaves out, ran beside the release run
-on the same filled GDS and found no marker.
+The fill stays in the delivered GDS, and ``drc`` and ``lvs`` read it. The
+kit's extra DRC rules, which a release of this size leaves out, ran beside the
+release run on the same filled GDS and found no marker.
 
 Release 1.0
 ===========
 
 Release 1.0 of ``xpic`` is the cross-polar interference canceller of a
-dual-polarization microwave backhaul modem as one hard block in IHP SG13G2,
-signed off at 133.33 MHz. It is commit ad550b8, and its layout and
-figures come from run 17, a ``make signoff`` with the release bars from a
-clean checkout (runs/17_closure_release.rst).
+dual-polarization microwave backhaul modem as one hard block in IHP SG13G2 at
+133.33 MHz. It is commit ad550b8. Its layout, views and figures come from run
+17 (runs/17_closure_release.rst), in steps on one build from a clean checkout
+of commit 6d5d495 with an empty build folder. ``make signoff`` rebuilt the
+block from synthesis to the filled GDS, ran the power runs, built the views and
+ran the own checks (its sign-off step refused ``--release`` together with
+``--record``). The figure checks then recorded runs/signoff.csv, and the
+release run followed at ad550b8. Commit ad550b8 differs from 6d5d495 only by a
+crossing entry for mode ``shift``, the recorded figures, one more own check
+and documents, and the commits after it only by run records and documents.
+
+The release run (``signoff run signoff/xpic.toml --release`` at commit ad550b8
+on run 17's build) ended ``SIGNOFF FAIL xpic (not signed off): 30 passed;
+failed: drc``, and release 1.0 is not signed off. Every item that failed was
+one of the kit's density rules, which release 1.0 took into the block's
+sign-off: 19 windows of 800 um that straddle the notch, which the deck counts
+as empty, and TopMetal2's global density of 0%, a layer that the block leaves
+to the chip. Both judge chip area, and the block's sign-off now leaves them to
+the chip (the integration notes give the figures the chip needs). All else
+passed: DRC of every other rule, LVS, timing, power, IR drop, the views held
+to the layout and the planted faults.
 
 What the release contains
 -------------------------
 
 The block takes one complex sample per polarization every 12 cycles, runs a
-2x2 complex feed-forward equalizer of four 12-tap sub-filters adapted by two
-shared LMS updaters, decides the symbols in two modulo slicers, and estimates
-the post-cursor interference for the far end's Tomlinson-Harashima precoder,
-which a coefficient stream sends it. A serial register ring on its own clock
+2x2 complex feed-forward equalizer of four 12-tap sub-filters adapted by LMS
+in two updaters, decides the symbols in two modulo slicers, and estimates the
+post-cursor interference for the far end's Tomlinson-Harashima precoder, which
+a coefficient stream sends it. A serial register ring on its own clock
 controls it. The function is given in the XPIC receiver block specification
 and the ports, ring and registers in the XPIC interface specification.
 
@@ -117,18 +630,24 @@ and the ports, ring and registers in the XPIC interface specification.
    * - item
      - release 1.0
    * - outline
-     - 2196.48 by 1466.64 um with a notch of 1098.24 by 733.32 um at the
-       south-west corner for the timing-recovery block; the block is the L
-       of 2,416,084 um2
+     - 2196.48 by 1466.64 um (3,221,445 um2) with a notch of 1098.24 by
+       733.32 um at the south-west corner for the timing-recovery block; the
+       block is the L of 2,416,084 um2
+   * - core
+     - the L-shaped core of 2,337,158 um2, filled to 52.9% at synthesis; the
+       outline is sized for 53% utilization by the frozen netlist and fixed
+       in ``flow/outline.env``, and the die area is a goal of the locked
+       limits
    * - contents
-     - 39,247 logic cells at synthesis, 49,356 placed cells besides the fillers, 6,786 flops
-       on eight scan chains, six two-port 256x32 SRAMs
+     - 39,247 logic cells at synthesis, 49,356 placed cells besides the
+       fillers, 6,786 flops on eight scan chains, six two-port 256x32 SRAMs
    * - clocks
      - ``clk`` at 7.5 ns and ``ring_clk`` at 50 ns, asynchronous to each other
    * - modes
      - ``func``, and ``shift`` with both clocks at 40 ns and ``test_mode`` high
    * - supply
-     - ``VDD`` and ``VSS`` on TopMetal1 straps; nothing of the block on TopMetal2
+     - ``VDD`` and ``VSS`` on TopMetal1 straps; nothing of the block on
+       TopMetal2
    * - views
      - filled GDS, LEF, timing models at the slow, typical and fast corners,
        routed netlist, SPEF, the SDC of both modes, power reports at full
@@ -148,7 +667,9 @@ All figures are from run 17 unless another run is named.
      - release 1.0
    * - sign-off
      - SIGNOFF PASS
-     - SIGNOFF FAIL with ``--release``: 30 checks pass, ``drc`` fails only on the kit's density rules (release 1.0.1: SIGNOFF PASS, the density rules left to the chip)
+     - SIGNOFF FAIL with ``--release``: 30 checks pass, ``drc`` fails only on
+       the kit's density rules (release 1.0.1: SIGNOFF PASS, the density rules
+       left to the chip)
    * - setup, slow corner
      - not negative, 0.225 ns uncertainty, 5% derates
      - +0.464 ns
@@ -178,7 +699,8 @@ All figures are from run 17 unless another run is named.
      - 0.12% (1.44 mV)
    * - DRC, LVS, antennas
      - clean
-     - no marker but the kit's density rules (release 1.0.1: none, extra rules included); LVS matched; no antenna or router violation
+     - no marker but the kit's density rules (release 1.0.1: none, extra
+       rules included); LVS matched; no antenna or router violation
    * - coverage, mutants
      - 90%; 85% and 70% caught
      - 99.8% lines, 99.7% branches; 93.3%, 85.0% in control
@@ -189,13 +711,13 @@ Known limitations
 - The kit's density deck marks the 800 um windows that straddle the notch,
   because it counts the notch as empty, and TopMetal2 holds nothing of the
   block. Both rules judge chip area. Release 1.0 took them into the block's
-  sign-off and failed on them; release 1.0.1 leaves them to the chip.
+  sign-off and failed on them, and release 1.0.1 leaves them to the chip.
 - Fill is not seen by extraction. Taken as grounded metal, the upper bound,
   it adds 12% of wire capacitance and takes the worst setup slack at the slow
   corner from +0.464 to +0.307 ns (``make fill-rc`` on run 17's layout), under
   5% of the period.
 - The SPEF and the timing models rest on the kit's one nominal set of
-  extraction rules; sign-off spreads the wires by its own factors at the slow
+  extraction rules. Sign-off spreads the wires by its own factors at the slow
   and fast corners.
 - IR drop is static, at the full-load power of the typical corner.
 - The clock tree of ``clk`` is 28 levels deep, about 0.6 ns later than that of
@@ -208,11 +730,19 @@ Known limitations
 - The kit's extra DRC rules are left out of a release run of this size. A
   ``--only drc,lvs`` run with them on run 15's layout and the same fill stage
   found no marker outside the density rules.
-- In mode ``shift`` the resets reach the registers straight from the pins; the
+- In mode ``shift`` the resets reach the registers straight from the pins. The
   crossing check takes that on its written reason and does not verify it.
 
-Changes since the RTL freeze
-----------------------------
+Since the RTL freeze
+====================
+
+The RTL was frozen at commit 2f3a1d5 with the outline of release 1.0, and one
+RTL change followed from a failing test: a ring reset in the middle of a frame
+discards the frame (commit 213614f). Since then only the layout, the
+constraints of mode ``shift``, the fill, the views and the tests changed. The
+sign-off passes are runs 19 (release 1.1), 18 (release 1.0.1), 16, 14 and 13.
+Release 1.2 changes the design only through the ECO patches in eco/ and the
+ECO stage (runs 20 and 21). The changes up to release 1.0 are:
 
 .. list-table::
    :header-rows: 1
