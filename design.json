@@ -17,6 +17,7 @@
     "rtl/xpic_fbm_lane.sv",
     "rtl/xpic_fbm.sv",
     "rtl/xpic_regs.sv",
+    "rtl/xpic_mon.sv",
     "rtl/xpic.sv"
   ],
   "inc": [],
@@ -64,7 +65,8 @@
       "+test=resets",
       "+test=ring",
       "+test=export",
-      "+test=extremes"
+      "+test=extremes",
+      "+test=monitor"
     ]
   },
   "spec": "doc/specification.rst",

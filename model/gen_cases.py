@@ -11,11 +11,13 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from cases import (SNAPSHOT_DELAY, ANSWERED, BANKS, CHECK_EITHER, CHECK_MASKED, CHECK_ONE_OF,
-                   CHECK_TAPS, COPOLAR, CTRL, EARLY, ENABLE, ERROR_VALUE, EXPORT, FB_FREEZE,
-                   FFE_FREEZE, ID, ID_VALUE, INIT, INIT_CYCLES, IN_RESET, PRECODE, REFUSED,
-                   S_SAMPLE, STATUS, STEP, SYMBOLS, WRITE_EFFECT, Run, ffe_address)
+                   CHECK_TAPS, COPOLAR, CTRL, DECISION_DELAY, EARLY, EDGE_WRITE, ENABLE,
+                   ERROR_VALUE, EXPORT, FB_FREEZE, FFE_FREEZE, ID, ID_VALUE, INIT, INIT_CYCLES,
+                   IN_RESET, PRECODE, REFUSED, S_SAMPLE, STATUS, STEP, SYMBOLS, TAKE,
+                   WRITE_EFFECT, Run, ffe_address)
 from stimulus import DELAY, MAIN_TAP_WORD, Transmitter
 from timeline import RING, SHIFTS, clk_edge, first_clk_after, first_ring_after, ring_edge
+from xpic_model import ERROR_H, ERROR_V, MONITOR
 
 ROOT = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 
@@ -33,6 +35,11 @@ POWER_EXPORT = 64
 POWER_SEED = 11
 FIRST_TAP_READ = 400
 
+# The runs that read the monitor shorten its window to 256 symbols, so that a
+# few windows end in their traffic.
+SHORT_WINDOW = 8
+MONITOR_REGISTERS = (MONITOR, ERROR_H, ERROR_V)
+
 
 def start(run):
     """Both resets from time zero, then the core's own initialization."""
@@ -47,7 +54,7 @@ def preload(run):
     run.write(ffe_address("vv", 5), MAIN_TAP_WORD)
 
 
-def setup(run, ctrl, step=0x0509, export=0, taps=True, more_taps=None):
+def setup(run, ctrl, step=0x0509, export=0, taps=True, more_taps=None, monitor=None):
     start(run)
     if taps:
         preload(run)
@@ -56,6 +63,8 @@ def setup(run, ctrl, step=0x0509, export=0, taps=True, more_taps=None):
     run.write(STEP, step)
     if export:
         run.write(EXPORT, export)
+    if monitor is not None:
+        run.write(MONITOR, monitor)
     run.write(CTRL, ctrl)
     run.settle()
 
@@ -192,6 +201,58 @@ def fill_tap_tables(run, planned):
         run.ring[op][5] = offset
 
 
+def midway(run, edge_of):
+    """First free fall whose edge comes 2 to 4 cycles after a sample of the traffic.
+
+    The traffic is the back-to-back stream whose last sample so far is at
+    run.cycle, and the edge is then 5 to 7 cycles from every decision.
+    """
+    fall = run.frame_after_cycle(run.cycle)
+    while (edge_of(fall) - run.cycle) % 12 not in (2, 3, 4):
+        fall += 1
+    return fall
+
+
+def take_edge(run):
+    return lambda fall: run.exec_cycle(fall) + TAKE
+
+
+def monitor_reads(run, addresses=MONITOR_REGISTERS):
+    for address in addresses:
+        run.read_monitor(address, fall=midway(run, take_edge(run)))
+
+
+def monitor_write(run, value, last=None):
+    """MONITOR written midway between two decisions of the traffic.
+
+    The sample at run.cycle is that of symbol last, by default the last one
+    made. Returns the symbol that starts the new window, the one whose sample
+    is the last seen before the write takes effect.
+    """
+    if last is None:
+        last = run.model.symbol - 1
+    fall = midway(run, run.effect_cycle)
+    seen = last + 1 + (run.effect_cycle(fall) - run.cycle) // 12
+    run.write(MONITOR, value, fall=fall, advance=False, lane_from=seen + 1, slicer_from=seen)
+    return seen - 1
+
+
+def frame_at(run, symbol, offsets, edge_of):
+    """Free fall whose edge lands at one of the offsets from the decision of a symbol to come.
+
+    The traffic to come is delayed by up to 11 cycles to find one.
+    """
+    for delay in range(12):
+        decision = run.cycle + delay + 12 * (symbol - run.model.symbol + 1) + DECISION_DELAY
+        fall = run.next_fall
+        while edge_of(fall) < decision + min(offsets):
+            fall += 1
+        if edge_of(fall) - decision in offsets:
+            run.cycle += delay
+            return fall
+    raise SystemExit("%s: no frame lands at the decision of symbol %d" % (run.name, symbol))
+
+
 def window_after(run, fall, early, late, before=4, following=None):
     """Samples in every cycle around a write that starts the equalizer.
 
@@ -220,7 +281,7 @@ def power_stream(run, transmitter):
 
     run.mark(STREAM_START, cycle=run.cycle + 11)
     stream(run, transmitter, POWER_SYMBOLS, record_taps=True,
-           actions={FIRST_TAP_READ: start_reads})
+           actions={260: monitor_reads, FIRST_TAP_READ: start_reads})
     assert run.next_fall < run.fall_at_or_after_cycle(run.cycle), "stream ends before the reads"
     run.mark(STREAM_END, cycle=run.cycle + 11)
     return state["planned"]
@@ -229,7 +290,7 @@ def power_stream(run, transmitter):
 def workload():
     run = Run("workload")
     run.flags |= CYCLES_PER_SYMBOL
-    setup(run, ENABLE | PRECODE, export=POWER_EXPORT)
+    setup(run, ENABLE | PRECODE, export=POWER_EXPORT, monitor=SHORT_WINDOW)
     run.read(STATUS, expect=RUNNING)
     run.settle()
 
@@ -240,6 +301,7 @@ def workload():
     run.drain()
     run.read(SYMBOLS, expect=POWER_SYMBOLS)
     run.read(STATUS, expect=RUNNING)
+    monitor_reads(run)
     run.finish()
     fill_tap_tables(run, planned)
     return run
@@ -250,12 +312,22 @@ def idle():
     setup(run, ENABLE | PRECODE)
     transmitter = Transmitter(21)
     run.stream_offset = len(run.decisions)
-    stream(run, transmitter, 400)
+
+    # a monitor window that the quiet stretch cuts in two
+    state = {}
+
+    def short_window(run):
+        state["start"] = monitor_write(run, SHORT_WINDOW)
+
+    stream(run, transmitter, 400, actions={190: short_window})
     run.drain()
     run.mark(IDLE_START)
     run.quiet(4000)
     run.mark(IDLE_END)
-    stream(run, transmitter, 100)
+    ended = state["start"] + (1 << SHORT_WINDOW) - 1
+    assert 0 < ended + 3 - 400 < 80, "the window does not end in the second stream"
+    stream(run, transmitter, 100,
+           actions={ended + 3 - 400: lambda run: monitor_reads(run, (ERROR_H,))})
     check_converged(run, transmitter, 400, 500)
     run.drain()
 
@@ -264,6 +336,7 @@ def idle():
         run.read(address, expect=run.model.read_tap(address))
     run.read(SYMBOLS, expect=500)
     run.read(STATUS, expect=RUNNING)
+    monitor_reads(run)
     run.finish()
     return run
 
@@ -275,7 +348,8 @@ def copolar():
     rng = random.Random(33)
     cross = {ffe_address(name, k): rng.randrange(1 << 32) for name in ("hv", "vh")
              for k in range(12)}
-    setup(run, ENABLE | PRECODE | COPOLAR, export=POWER_EXPORT, more_taps=cross)
+    setup(run, ENABLE | PRECODE | COPOLAR, export=POWER_EXPORT, more_taps=cross,
+          monitor=SHORT_WINDOW)
     run.read(STATUS, expect=RUNNING)
     run.settle()
 
@@ -308,6 +382,7 @@ def copolar():
     run.read(STATUS, expect=RUNNING)
     run.write(CTRL, PRECODE | COPOLAR)
     run.read(BANKS, expect=run.model.bank_word())
+    monitor_reads(run)
     run.finish()
     fill_tap_tables(run, planned)
     return run
@@ -320,9 +395,28 @@ def training():
     run.stream_offset = len(run.decisions)
     total = 1700
     first_cycle = run.cycle + 12
+
+    # Monitor frames are placed against the samples to come and ahead of the
+    # mode switches, whose frames must follow them in the ring schedule.
+    def in_traffic(index, frames):
+        run.cycle = first_cycle + 12 * (index - 1)
+        frames(run, index - 1)
+        run.cycle = first_cycle - 12
+
+    state = {}
+
+    def short_window(run, last):
+        state["start"] = monitor_write(run, SHORT_WINDOW, last)
+
+    def reads(run, last):
+        monitor_reads(run)
+
+    in_traffic(20, short_window)
+    in_traffic(state["start"] + 2 * (1 << SHORT_WINDOW) + 3, reads)
     switches = plan_changes(run, first_cycle, total,
                             [(900, CTRL, ENABLE | PRECODE), (1350, CTRL, ENABLE)])
     to_precoding, to_training = switches
+    in_traffic(state["start"] + 6 * (1 << SHORT_WINDOW) + 3, reads)
 
     def precoding(index):
         return to_precoding - DELAY <= index < to_training - DELAY
@@ -357,6 +451,7 @@ def training():
     check_converged(run, transmitter, total + 20, total + 300, allowed=40)
     run.drain()
     run.read(SYMBOLS, expect=total + 300)
+    monitor_reads(run)
     run.finish()
     return run
 
@@ -721,7 +816,7 @@ def ring():
 
     # defaults
     for address, value in ((ID, ID_VALUE), (CTRL, 0), (STEP, 0x0A0A), (EXPORT, 0), (STATUS, 0),
-                           (SYMBOLS, 0), (BANKS, 0), (0x06, 0), (0x0A, 0), (0x0E, 0),
+                           (SYMBOLS, 0), (BANKS, 0), (MONITOR, 0x000C), (0x0A, 0), (0x0E, 0),
                            (ffe_address("hh", 5), 0x40000000), (ffe_address("vv", 5), 0x40000000),
                            (ffe_address("hv", 5), 0), (0x10, 0), (0x45, 0x40000000),
                            (0x69, 0x40000000), (0x4B, 0), (0x70, 0), (0x7F, 0)):
@@ -978,6 +1073,226 @@ def check_extremes(run):
         raise SystemExit("extremes run misses %s" % sorted(missing))
 
 
+def monitor():
+    run = Run("monitor")
+    window = 1 << SHORT_WINDOW
+    start(run)
+    preload(run)
+    run.write(STEP, 0x0509)
+
+    # defaults, then k as stored: 8 at least, with the count read only
+    for address in MONITOR_REGISTERS:
+        run.read_monitor(address)
+    for value in (0x3, 0xFFFFFFFF, 0xAB78):
+        run.write(MONITOR, value)
+        run.read_monitor(MONITOR)
+    run.write(CTRL, ENABLE | PRECODE)
+    run.settle()
+    transmitter = Transmitter(111)
+    state = {}
+
+    def ahead(symbol):
+        return symbol - run.model.symbol
+
+    def restart(k):
+        def action(run):
+            state["start"] = monitor_write(run, k)
+            monitor_reads(run, (MONITOR, ERROR_H))
+        return action
+
+    # a window ends, then MONITOR is written in the middle of the next one
+    stream(run, transmitter, 450, actions={window + 3: monitor_reads, 320: restart(0x9)})
+
+    # a read as the window of 512 symbols ends may find it ended or not
+    end = state["start"] + 2 * window - 1
+    stream(run, transmitter, ahead(end - 40))
+    run.read_monitor(MONITOR, fall=frame_at(run, end, (1, 2), take_edge(run)), edge=True)
+    stream(run, transmitter, ahead(end + 60),
+           actions={ahead(end + 3): lambda run: monitor_reads(run, (ERROR_H, ERROR_V))})
+
+    # Once a stamp has pinned the edge at which writes take effect, MONITOR
+    # written two edges after a window's last decision leaves must discard
+    # the window and leave the count.
+    exact_write(run, 5, STEP, 0x0509)
+    end += 2 * window
+    stream(run, transmitter, ahead(end - 40))
+    fall = frame_at(run, end, EDGE_WRITE[1:], run.effect_cycle)
+    stream(run, transmitter, ahead(end + 1))
+    run.write(MONITOR, 0x9, fall=fall, advance=False, edge="wins")
+
+    # FFE freeze, feedback freeze and co-polar-only change nothing that is counted
+    base = ENABLE | PRECODE
+    stream(run, transmitter, 150, changes=[(10, CTRL, base | FFE_FREEZE | FB_FREEZE | COPOLAR)],
+           actions={40: restart(0x78)})
+
+    # MONITOR written an edge after a window's last decision leaves: the window
+    # ends or is discarded, and the write drops the decision's square on its way
+    end = state["start"] + window - 1
+    stream(run, transmitter, ahead(end - 40))
+    fall = frame_at(run, end, EDGE_WRITE[:1], run.effect_cycle)
+    stream(run, transmitter, ahead(end + 1))
+    run.write(MONITOR, SHORT_WINDOW, fall=fall, advance=False, edge="either")
+    stream(run, transmitter, window + 30, changes=[(40, CTRL, base)],
+           actions={3: monitor_reads,
+                    window + 3: lambda run: monitor_reads(run, (MONITOR, ERROR_H))})
+    reset_in_window(run, MONITOR)
+
+    # training
+    preload(run)
+    run.write(STEP, 0x0809)
+    run.write(MONITOR, SHORT_WINDOW)
+    run.write(CTRL, ENABLE)
+    run.settle()
+    transmitter = Transmitter(113)
+    stream(run, transmitter, window + 40, precoding=False, actions={window + 3: monitor_reads})
+
+    # enable cleared two edges after a window's last decision leaves
+    end = 2 * window - 1
+    stream(run, transmitter, ahead(end - 40), precoding=False)
+    fall = frame_at(run, end, EDGE_WRITE[1:], run.effect_cycle)
+    stream(run, transmitter, ahead(end + 1), precoding=False)
+    # The abandoned pass leaves part of its update in the shadow bank, which the
+    # run-up after the next enable writes over.
+    taps_read = run.effect_cycle(fall) - run.pass_start
+    run.write(CTRL, 0, fall=fall, edge="either", written=taps_read - 1)
+    monitor_reads(run)
+
+    # a disable in traffic: the decision still under way is not counted
+    run.write(CTRL, ENABLE)
+    run.settle()
+    first = run.model.symbol
+    stream(run, transmitter, window + 40, precoding=False, actions={window + 3: monitor_reads})
+    last = first + window + 150
+    stream(run, transmitter, ahead(last - 40), precoding=False)
+    fall = frame_at(run, last, (-7, -6, -5), run.effect_cycle)
+    stream(run, transmitter, ahead(last + 1), precoding=False)
+    run.write(CTRL, 0, fall=fall, written=run.effect_cycle(fall) - run.pass_start - 1)
+    run.write(CTRL, ENABLE)
+    run.settle()
+    stream(run, transmitter, window + 40, precoding=False, actions={window + 3: monitor_reads})
+
+    # an initialization in traffic with enable left set drops it as well
+    last = run.model.symbol + 90
+    stream(run, transmitter, ahead(last - 40), precoding=False)
+    fall = frame_at(run, last, (-7, -6, -5), run.effect_cycle)
+    stream(run, transmitter, ahead(last + 1), precoding=False)
+    run.write(CTRL, INIT | ENABLE, fall=fall)
+    run.settle()
+    run.read_monitor(MONITOR)
+    stream(run, transmitter, window + 40, precoding=False, actions={window + 3: monitor_reads})
+    reset_in_window(run, ERROR_H)
+
+    # initialization started an edge after a window's last decision leaves
+    preload(run)
+    run.write(STEP, 0x0509)
+    run.write(MONITOR, SHORT_WINDOW)
+    run.write(CTRL, base)
+    run.settle()
+    transmitter = Transmitter(115)
+    end = window - 1
+    stream(run, transmitter, ahead(end - 40))
+    fall = frame_at(run, end, EDGE_WRITE[:1], run.effect_cycle)
+    stream(run, transmitter, ahead(end + 1))
+    run.write(CTRL, INIT | base, fall=fall, edge="either")
+    run.settle()
+    monitor_reads(run)
+
+    # A ring reset in the middle of a window leaves the monitor alone, and so
+    # does a refused tap write whose address ends in the same four bits as
+    # MONITOR.
+    def ring_reset(run):
+        run.frame(ID)
+        edge = max(first_ring_after(clk_edge(run.cycle)) + 2, run.next_fall)
+        run.ring_reset(ring_edge(edge) + 20, ring_edge(edge + 3) + 20)
+        run.read(ID, expect=ID_VALUE, fall=edge + 7)
+
+    def refused(run):
+        run.frame(0x80 | 0x56, 0xD, check=CHECK_MASKED, status=ANSWERED | REFUSED)
+        run.read_monitor(MONITOR, fall=midway(run, take_edge(run)))
+        run.read(STATUS, expect=REFUSED_FLAG, mask=REFUSED_FLAG)
+        run.write(STATUS, REFUSED_FLAG, advance=False, check=False)
+
+    stream(run, transmitter, window + 40,
+           actions={60: ring_reset, 140: refused, window + 3: monitor_reads})
+    reset_in_window(run, ERROR_V)
+
+    # The first window after the reset has the default 4,096 symbols, and the
+    # taps and samples of the next one make every error -32, so that its sums
+    # reach 2**26. Both lanes are frozen to keep the errors fixed.
+    rng = random.Random(117)
+    frozen = FFE_FREEZE | FB_FREEZE
+    preload(run)
+    run.write(CTRL, base | frozen)
+    run.settle()
+    steady_stream(run, rng, 4096 + 100, actions={4096 + 3: monitor_reads})
+    run.drain()
+    run.write(CTRL, 0)
+    for name in ("hh", "vv"):
+        run.write(ffe_address(name, 5), 0x7FFF0000)
+    run.write(CTRL, ENABLE | frozen)
+    run.settle()
+    full = ((511, 511), (511, 511))
+    steady_stream(run, rng, 20, sample=full)
+    steady_stream(run, rng, 1 << 15, sample=full,
+                  actions={0: lambda run: state.update(start=monitor_write(run, 0xF))})
+    end = state["start"] + (1 << 15) - 1
+    steady_stream(run, rng, ahead(end + 100), sample=full,
+                  actions={ahead(end + 3): monitor_reads})
+
+    # the window count wraps: two windows so far, then 254 of 256 symbols
+    steady_stream(run, rng, 20, actions={0: lambda run: state.update(
+        start=monitor_write(run, SHORT_WINDOW))})
+    wrapped = state["start"] + 254 * window - 1
+    steady_stream(run, rng, ahead(wrapped + 100),
+                  actions={ahead(wrapped - window + 3):
+                               lambda run: monitor_reads(run, (MONITOR, ERROR_H)),
+                           ahead(wrapped + 3): lambda run: monitor_reads(run, (MONITOR, ERROR_V))})
+    run.drain()
+    run.read(STATUS, expect=RUNNING | EARLY_FLAG)
+    run.finish()
+    return run
+
+
+def steady_stream(run, rng, count, actions=None, sample=None):
+    """Back-to-back symbols in steady pieces, each of one random sample.
+
+    An action runs before the symbol of its index, as in stream().
+    """
+    actions = actions or {}
+    done = 0
+    while done < count:
+        if done in actions:
+            actions[done](run)
+        following = min([index for index in actions if index > done] + [count])
+        piece = min(rng.randrange(8, 97), following - done)
+        if sample is None:
+            pair = tuple(tuple(rng.randrange(-512, 512) for _ in range(2)) for _ in range(2))
+        else:
+            pair = sample
+        run.steady(*pair, piece)
+        done += piece
+
+
+def reset_in_window(run, first_read):
+    """Core reset in the middle of a window, after the traffic.
+
+    The first read executes at the fourth ring edge after rst_n rises, the
+    first at which the core answers, and the other two registers follow.
+    """
+    rise_cycle = run.cycle + 60
+    while True:
+        edge = first_ring_after(clk_edge(rise_cycle) + 7) + 3
+        if edge - SHIFTS >= run.next_fall:
+            break
+        rise_cycle += 1
+    run.read_monitor(first_read, fall=edge - SHIFTS)
+    run.core_reset(clk_edge(rise_cycle - 40) + 7, rise_cycle)
+    run.settle()
+    for address in MONITOR_REGISTERS:
+        if address != first_read:
+            run.read_monitor(address)
+
+
 RUNS = {
     "workload": workload,
     "idle": idle,
@@ -989,6 +1304,7 @@ RUNS = {
     "ring": ring,
     "export": export,
     "extremes": extremes,
+    "monitor": monitor,
 }
 
 

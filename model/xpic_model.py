@@ -9,6 +9,7 @@ SUBFILTERS = ("hh", "hv", "vh", "vv")
 CROSS = ("hv", "vh")
 TRAINING = 0
 PRECODING = 1
+MONITOR, ERROR_H, ERROR_V = 0x06, 0x07, 0x08
 
 
 def rnd(value, shift):
@@ -310,3 +311,38 @@ class XpicModel:
             self.dx[p] = [new_dx[p]] + self.dx[p][:-1]
         self.symbol += 1
         return result, snapshot
+
+
+class Monitor:
+    """Error monitor: sums of eI*eI + eQ*eQ of each polarization over windows of 2**k symbols."""
+
+    def __init__(self):
+        self.k = 12
+        self.windows = 0
+        self.sums = {"h": 0, "v": 0}
+        self.discard()
+
+    def discard(self):
+        self.counted = 0
+        self.partial = {"h": 0, "v": 0}
+
+    def write(self, value):
+        self.k = max(8, value & 0xF)
+        self.discard()
+
+    def add(self, error):
+        """Count one symbol; True if it ends a window."""
+        for p in ("h", "v"):
+            self.partial[p] += error[p][0] ** 2 + error[p][1] ** 2
+        self.counted += 1
+        if self.counted < 1 << self.k:
+            return False
+        self.sums = dict(self.partial)
+        self.windows = (self.windows + 1) & 0xFF
+        self.discard()
+        return True
+
+    def register(self, address):
+        if address == MONITOR:
+            return (self.windows << 8) | self.k
+        return ((self.windows & 0x1F) << 27) | self.sums["h" if address == ERROR_H else "v"]

@@ -14,4 +14,5 @@ rtl/xpic_fbm_div.sv
 rtl/xpic_fbm_lane.sv
 rtl/xpic_fbm.sv
 rtl/xpic_regs.sv
+rtl/xpic_mon.sv
 rtl/xpic.sv

@@ -114,6 +114,13 @@ module xpic #(
   logic [3:0]  fb_index;
   logic        fb_write;
   logic [31:0] fb_rdata;
+  logic        monitor_clear;
+  logic        monitor_write;
+  logic [3:0]  monitor_wdata;
+  logic [3:0]  monitor_k;
+  logic [7:0]  monitor_count;
+  logic [26:0] monitor_sum_h;
+  logic [26:0] monitor_sum_v;
 
   xpic_regs u_regs (
     .clk              (clk),
@@ -137,6 +144,13 @@ module xpic #(
     .fb_freeze        (fb_freeze),
     .mu_fb            (mu_fb),
     .export_interval  (export_interval),
+    .monitor_clear    (monitor_clear),
+    .monitor_write    (monitor_write),
+    .monitor_wdata    (monitor_wdata),
+    .monitor_k        (monitor_k),
+    .monitor_count    (monitor_count),
+    .monitor_sum_h    (monitor_sum_h),
+    .monitor_sum_v    (monitor_sum_v),
     .init_q           (init_q),
     .running_q        (running_q),
     .accept           (accept),
@@ -704,6 +718,25 @@ module xpic #(
     .cfx_data    (cfx_data),
     .cfx_ready   (cfx_ready),
     .snap_skip   (snap_skip)
+  );
+
+  // Error monitor
+
+  xpic_mon u_mon (
+    .clk     (clk),
+    .rst_n   (core_rst_n),
+    .scan_en (scan_en),
+    .valid   (valid_h),
+    .error_h (error_h),
+    .error_v (error_v),
+    .running (running_q),
+    .clear   (monitor_clear),
+    .k_write (monitor_write),
+    .k_wdata (monitor_wdata),
+    .k       (monitor_k),
+    .count   (monitor_count),
+    .sum_h   (monitor_sum_h),
+    .sum_v   (monitor_sum_v)
   );
 
   // Updaters

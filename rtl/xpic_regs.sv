@@ -31,6 +31,15 @@ module xpic_regs (
   output logic [3:0]  mu_fb,
   output logic [15:0] export_interval,
 
+  // error monitor
+  output logic        monitor_clear,
+  output logic        monitor_write,
+  output logic [3:0]  monitor_wdata,
+  input  logic [3:0]  monitor_k,
+  input  logic [7:0]  monitor_count,
+  input  logic [26:0] monitor_sum_h,
+  input  logic [26:0] monitor_sum_v,
+
   // state of the core
   input  logic        init_q,
   input  logic        running_q,
@@ -62,6 +71,9 @@ module xpic_regs (
   localparam logic [6:0]  ADDR_STATUS  = 7'h03;
   localparam logic [6:0]  ADDR_SYMBOLS = 7'h04;
   localparam logic [6:0]  ADDR_BANKS   = 7'h05;
+  localparam logic [6:0]  ADDR_MONITOR = 7'h06;
+  localparam logic [6:0]  ADDR_ERROR_H = 7'h07;
+  localparam logic [6:0]  ADDR_ERROR_V = 7'h08;
   localparam logic [6:0]  ADDR_ID      = 7'h0F;
   localparam logic [31:0] ID_VALUE     = 32'h5850_4943;
 
@@ -211,6 +223,11 @@ module xpic_regs (
   assign stamp_slicer = init_start ? 16'd0 : symbols[15:0] + {15'd0, accept};
   assign stamp_pass   = init_start ? 16'd0 : stamp_slicer + {15'd0, running_q & ~accept & ~disabling};
 
+  // error monitor
+  assign monitor_write = cmd_valid & cmd_write & (cmd_addr == ADDR_MONITOR);
+  assign monitor_wdata = cmd_wdata[3:0];
+  assign monitor_clear = disabling | init_start | monitor_write;
+
   // read data
   logic [31:0] register_data;
 
@@ -222,6 +239,9 @@ module xpic_regs (
       ADDR_STATUS:  register_data = {22'd0, running_q, init_q, 4'd0, sticky_q};
       ADDR_SYMBOLS: register_data = symbols;
       ADDR_BANKS:   register_data = {28'd0, bank_active};
+      ADDR_MONITOR: register_data = {16'd0, monitor_count, 4'd0, monitor_k};
+      ADDR_ERROR_H: register_data = {monitor_count[4:0], monitor_sum_h};
+      ADDR_ERROR_V: register_data = {monitor_count[4:0], monitor_sum_v};
       ADDR_ID:      register_data = ID_VALUE;
       default:      register_data = 32'd0;
     endcase

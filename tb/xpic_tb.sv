@@ -1,11 +1,15 @@
 // Self-checking top-level testbench of xpic; runs are selected with +test=NAME
 `timescale 1ns/1ps
 
+`ifndef XPIC_CASES
+`define XPIC_CASES "tests/cases/"
+`endif
+
 module xpic_tb;
 
-  localparam int STIM_WORDS  = 65536;
+  localparam int STIM_WORDS  = 131072;
   localparam int RING_WORDS  = 8192;
-  localparam int DEC_WORDS   = 16384;
+  localparam int DEC_WORDS   = 262144;
   localparam int FRAME_WORDS = 17 * 512;
   localparam int TAP_WORDS   = 16384;
   localparam int MAX_ERRORS  = 20;
@@ -110,7 +114,7 @@ module xpic_tb;
       $display("BENCH FAIL");
       $finish;
     end
-    folder = {"tests/cases/", test_name, "/"};
+    folder = {`XPIC_CASES, test_name, "/"};
     for (int i = 0; i < 8; i++)
       run_info[i] = 32'hFFFFFFFF;
     $readmemh({folder, "run.hex"}, run_info);
@@ -147,8 +151,10 @@ module xpic_tb;
     end
   end
 
+  // twice the run's length, once the vectors are read
   initial begin
-    #5ms;
+    #1;
+    #(2.0 * period_ns * (watchdog > 0 ? watchdog : 500000));
     fail("watchdog: simulated time limit");
     finish_run();
   end
@@ -452,6 +458,7 @@ module xpic_tb;
 
   // ring schedule
   logic [39:0] received;
+  logic second_word = 1'b0;
   int executed_count = 0;
   int previous = -1;
   int previous_executed = 0;
@@ -502,11 +509,19 @@ module xpic_tb;
            fail($sformatf("ring command %0d (%02h %08h): answer %02h %08h, expected %02h %08h or the error value",
                           op, ring[8 * op + 2][7:0], ring[8 * op + 3], status, data, rule[7:0],
                           expected));
-      4: if ((status & status_mask[7:0]) !== (rule[7:0] & status_mask[7:0])
-             || (data !== expected && data !== data_mask))
-           fail($sformatf("ring command %0d (%02h %08h): answer %02h %08h, expected %02h with %08h or %08h",
+      4: begin
+        if ((status & status_mask[7:0]) !== (rule[7:0] & status_mask[7:0])
+            || (data !== expected && data !== data_mask))
+          fail($sformatf("ring command %0d (%02h %08h): answer %02h %08h, expected %02h with %08h or %08h",
+                         op, ring[8 * op + 2][7:0], ring[8 * op + 3], status, data, rule[7:0],
+                         expected, data_mask));
+        second_word = (data === data_mask);
+      end
+      5: if ((status & status_mask[7:0]) !== (rule[7:0] & status_mask[7:0])
+             || data !== (second_word ? data_mask : expected))
+           fail($sformatf("ring command %0d (%02h %08h): answer %02h %08h, expected %02h with %08h, as the last either-or answer",
                           op, ring[8 * op + 2][7:0], ring[8 * op + 3], status, data, rule[7:0],
-                          expected, data_mask));
+                          second_word ? data_mask : expected));
       default: fail($sformatf("unknown check %0d", rule[11:8]));
     endcase
   endtask
