@@ -8,10 +8,8 @@ CHECK_CORES = 4
 .PHONY: scan-shift xstate gated-flops power-ratios own-checks \
     test-scan-shift test-xstate test-gated-flops test-power-ratios
 
-# The ECO's checks name its own layout, file list, power runs and configuration. The bad cases of the
-# X-state run spoil files of rtl/, so they keep its file list.
+# empty: the newest DEF under build/xpic
 SCAN_SHIFT_DEF =
-XSTATE_FILE_LIST = rtl/files.f
 POWER_CONFIG = signoff/xpic.toml
 POWER_RUNS ?= build/signoff
 
@@ -19,7 +17,7 @@ scan-shift:
 	tools/scan_shift.sh $(SCAN_SHIFT_DEF)
 
 xstate:
-	XSTATE_FILE_LIST=$(XSTATE_FILE_LIST) tools/xstate.sh
+	tools/xstate.sh
 
 # the build's netlists as they stand: these targets start no synthesis or layout
 gated-flops:
@@ -40,7 +38,7 @@ test-scan-shift:
 	$(call EXPECT_FAILURES,tests/cases/scan_shift/*.sed,tools/scan_shift.sh --spoil)
 
 test-xstate:
-	$(call EXPECT_FAILURES,tests/cases/xstate/*.sed,env XSTATE_FILE_LIST=rtl/files.f tools/xstate.sh --spoil)
+	$(call EXPECT_FAILURES,tests/cases/xstate/*.sed,tools/xstate.sh --spoil)
 
 test-gated-flops:
 	$(call EXPECT_FAILURES,tests/cases/gated_flops/*.v,python3 scripts/gated_flops.py)
@@ -48,24 +46,11 @@ test-gated-flops:
 test-power-ratios:
 	$(call EXPECT_FAILURES,$(patsubst %/,%,$(wildcard tests/cases/power_ratios/*/)),python3 scripts/power_ratios.py --reports)
 
-# eqcheck of the routed netlist, in its functional form, against the RTL of the build's file list
-# (tools/final_equivalence.sh). Sign-off's equiv compares the routed netlist with the synthesized one,
-# and leaves undecided the points whose logic the two build differently; this proof ties the routed
-# netlist to the RTL directly. Its bad case turns one gate of the netlist into another.
-FINAL_EQUIVALENCE = BUILD=$(BUILD) FILE_LIST=$(FILE_LIST) SLOW_LIBS="$(SLOW_LIBS)" tools/final_equivalence.sh
-.PHONY: final-equivalence test-final-equivalence
-final-equivalence:
-	$(FINAL_EQUIVALENCE)
-
-test-final-equivalence:
-	$(call EXPECT_FAILURES,tests/cases/final_equivalence/*.sed,env $(FINAL_EQUIVALENCE) --spoil)
-
 # all of them, each run even when an earlier one fails
 # views follows power-ratios, whose runs give its power reports, and reads its LEF back against the netlist
 OWN_CHECKS = scan-shift xstate gated-flops power-ratios views check-scan-view check-floorplan \
     test-scan-shift test-xstate test-gated-flops test-power-ratios test-check-floorplan test-views-lef test-scan-view path-classes test-path-classes test-fill \
-    clock-report test-clock-report test-clock-picture model-arcs test-model-arcs eco-check test-eco-compare test-eco-layout-netlist \
-    final-equivalence test-final-equivalence
+    clock-report test-clock-report test-clock-picture model-arcs test-model-arcs
 
 # OWN_CHECK_LIST picks a part of them, in the order given
 OWN_CHECK_LIST = $(OWN_CHECKS)

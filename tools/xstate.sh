@@ -23,10 +23,8 @@ work="${CHECKS_DIR:-/var/cache/xpic/checks}/xstate/$(basename "${spoil:-main}" .
 rm -rf "$work"
 mkdir -p "$work/rtl"
 
-file_list=${XSTATE_FILE_LIST:-rtl/files.f}
-[ -f "$file_list" ] || { echo "xstate: no file list $file_list"; exit 1; }
-mapfile -t sources < <(sed -e 's|//.*||; s|#.*||' "$file_list" | grep -v '^[[:space:]]*$')
-[ ${#sources[@]} -gt 0 ] || { echo "xstate: $file_list lists no files"; exit 1; }
+mapfile -t sources < <(sed -e 's|//.*||; s|#.*||' rtl/files.f | grep -v '^[[:space:]]*$')
+[ ${#sources[@]} -gt 0 ] || { echo "xstate: rtl/files.f lists no files"; exit 1; }
 if [ -n "$spoil" ]; then
     target=$(head -n 1 "$spoil" | sed -e 's|^#[[:space:]]*||')
     [ -f "$target" ] || { echo "xstate: the case names no RTL file: $target"; exit 1; }
