@@ -59,10 +59,6 @@ $(BUILD)/equivalence/passed: $(BUILD)/synth/xpic.v
 	$(EQUIVALENCE)
 	touch $@
 
-# The layout steps of release 1.1. The error monitor's tree is laid out by the ECO stage (make/eco.mk)
-# instead, so these rules stand only for the base tree.
-ifneq ($(BUILD),$(ECO_XPIC))
-
 # floorplan: outline, pins, notch, scan flops, SRAMs, ties, power grid
 floorplan: $(BUILD)/floorplan/xpic.odb
 $(BUILD)/floorplan/xpic.odb: $(STAMPS)/floorplan $(BUILD)/synth/xpic.v
@@ -118,34 +114,25 @@ $(BUILD)/final/xpic.gds: $(STAMPS)/gds $(BUILD)/route/xpic.def
 	mv $(BUILD)/final/6_final.v $(BUILD)/final/xpic.v
 	cp $(ORFS_RESULTS)/6_final.gds $@
 
-endif
-
 early: $(BUILD)/place/xpic.def
 	signoff run signoff/xpic.toml --early $<
 
-# Sign-off of release 1.1 and of the error monitor's ECO, and the project's own checks on the ECO'd
-# layout, each run whatever the others give. Release 1.1's sign-off runs beside the ECO's power runs
-# and views, which come first because the ECO's sign-off holds the committed views to the ones just
-# built. SIGNOFF_ARGS can add --record after a change that moves the recorded figures.
+# Sign-off and the own checks, each run whatever the others give. The power runs and views come first,
+# because sign-off holds the committed views to the ones just built. SIGNOFF_ARGS can add --record after
+# a change that moves the recorded figures.
 SIGNOFF_ARGS =
-SIGNOFF_BASE_CORES = 6
 OWN_CHECKS_FIRST = power-ratios views
-signoff: $(BUILD)/final/xpic_filled.gds eco-fill
-	@status=0; mkdir -p build/signoff; \
-	signoff run signoff/xpic.toml -j $(SIGNOFF_BASE_CORES) $(SIGNOFF_ARGS) > build/signoff/xpic.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) own-checks OWN_CHECK_LIST="$(OWN_CHECKS_FIRST)" || status=1; \
-	signoff run signoff/xpic_monitor.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
-	wait $$base || status=1; \
-	echo "== signoff/xpic.toml"; grep -v '^        note' build/signoff/xpic.log; \
-	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) own-checks \
-	    OWN_CHECK_LIST="$(filter-out $(OWN_CHECKS_FIRST),$(OWN_CHECKS))" || status=1; \
+signoff: $(BUILD)/final/xpic_filled.gds
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks OWN_CHECK_LIST="$(OWN_CHECKS_FIRST)" || status=1; \
+	signoff run signoff/xpic.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks OWN_CHECK_LIST="$(filter-out $(OWN_CHECKS_FIRST),$(OWN_CHECKS))" || status=1; \
 	exit $$status
 
-CHECK_FLOORPLAN_DEF = $(BUILD)/place/xpic.def
-check-floorplan: $(CHECK_FLOORPLAN_DEF)
+check-floorplan: $(BUILD)/place/xpic.def
 	python3 scripts/check_floorplan.py $< $(BUILD)/synth/outline.env
 
-test-check-floorplan: $(CHECK_FLOORPLAN_DEF)
+test-check-floorplan: $(BUILD)/place/xpic.def
 	scripts/test_check_floorplan.sh $< $(BUILD)/synth/outline.env
 
 test-flow-checks: $(BUILD)/place/xpic.def
@@ -167,8 +154,7 @@ bench:
 bench-sim:
 	$(BENCH_SIM)
 
-ci: bench bench-sim unit test-unit-mutants equivalence place check-floorplan test-check-floorplan test-flow-checks early \
-    eco-bench test-eco-compare test-eco-layout-netlist
+ci: bench bench-sim unit test-unit-mutants equivalence place check-floorplan test-check-floorplan test-flow-checks early
 
 clean:
 	rm -rf $(BUILD)

@@ -328,76 +328,52 @@ chain ends on it. ``scan_en`` is buffered as a tree by the placement's repair.
 Functional ECOs
 ===============
 
-A change after hand-off is made on the final database of the released layout, so that everything
-already signed off stays where it is. The error monitor of release 1.2 was made this way
-(make/eco.mk, flow/eco.tcl). The released sources are never edited. The change is a set of patches
-in eco/, applied to a copy, and the copy is synthesized by the same script as the release.
+A change after hand-off can be made on the final database of the released layout, so that everything
+already signed off stays where it is. The error monitor was first added this way, in releases 1.2 and
+1.2.1, before release 2.0 took it into the sources and built the block afresh. The ECO stage lives in
+release 1.2.1's commit fed9932 and rebuilds there. After ``git checkout fed9932``, ``make signoff``
+builds release 1.1, the ECO on its routed database and both sign-off configurations.
 
-The steps run in this order, each for a reason:
+The released sources were never edited. The change was a set of patches applied to a copy of the
+sources, and the copy was synthesized by the release's own script. Release 1.1's routed netlist, in
+its functional form (scan flops as plain flops, scan outputs tied low), was then compared with the
+patched synthesis register by register. The routed netlist is the one to compare, because the flow
+has buffered and renamed its nets. Each register came out new, changed or equal. For a changed
+register the comparison first looked for one gate (an OR, AND or multiplexer) that turns the old
+input into the new one. Failing that, it copied the new cone up to the nets that already exist in the
+layout, which kept the copy small.
 
-#. Release 1.1's routed netlist, in its functional form (scan flops as plain flops, scan outputs
-   tied low), is compared with the patched synthesis register by register (scripts/eco_compare.py).
-   The routed netlist is the one compared, because the flow has buffered and renamed its nets: in
-   release 1.1, ``_12322_`` carries ``u_ring.cmd_wdata[3]`` itself, where the synthesized netlist's
-   ``_12322_`` is its complement. Leaves are matched by register, port and macro pin, every net
-   gets a signature from weighted random patterns, and small cones are proved over every input
-   combination. A register is new, changed or equal. For a changed register the comparison first looks for one gate (an OR, AND or
-   multiplexer) that turns its old input into the new one, and copies only the logic that this gate
-   needs. Otherwise it copies the whole new cone, but stops at every net that already exists in the
-   layout. This keeps the copy small and leaves most of the old logic in place.
-#. The fill cells come out and the global router opens an incremental session before the first
-   edit, so that it knows the routes of the start.
-#. The cells are created, the new flops as scan flops, and the changed registers move to their new
-   inputs. Loads of an existing net join the nearest net of its buffer tree that has room under the
-   fanout limit. A source with more than eight new loads, such as the core reset or ``scan_en``,
-   gets a small buffer tree of its own, joined at the shallowest net of its tree with room. Only
-   then are the gates that drive nothing any more removed, because some of their nets are reused.
-#. The new cells are placed with every start cell locked. A global placement spreads them around
-   their logic, since the hub has few free sites, and the legalizer puts them on sites.
-#. Scan and clock need the placed flops. The new flops form seven groups by place, and each group
-   goes into one ``clk`` chain next to the chain's nearest flop, so the chains grow alike. The new
-   clock gates need the placed flops too. Before placement each gate gets a first buffer tree, a
-   buffer for every eight flops, which the placement sees as release 1.2 did, so that the new
-   logic stands where it stood in release 1.2. Once the flops are placed, each gate's tree is built
-   again: its flops are split by place into compact groups of at most eight, a buffer drives each
-   group from its middle, a level of buffers sits above those where the gate would drive more than
-   eight, and a strong buffer next to the gate drives the rest, because the monitor's flops spread
-   over some 0.2 mm of the hub. Each gate then moves next to the driver of a net of the hub's region
-   of the tree with room for one more load, so that the net gains one small pin and no wire. Each
-   candidate net is tried, and the one chosen clocks the gate's flops closest to the mean arrival
-   of the registers around the monitor, keeps them between the start's earliest and latest
-   register, and slows no other register. In release 1.2 the gates stood among their flops, their
-   trees had weak buffers cut in strips, and they were hung by arrival alone. The window gate's
-   flops then came 0.09 ns after the start's latest register, and two gates on one long fourth-level
-   net slowed some 300 start registers by up to 56 ps (runs/22_release_1_2_1.rst).
-#. Repair comes last before routing, because the new clocks and wires set the timing of the new
-   paths. Slew, capacitance, fanout and setup are repaired with every start cell locked and kept
-   from the resizer, and hold by delay cells: at the new endpoints and the spliced scan links up to
-   the 0.1 ns margin, and at every other register input that lost more than 3 ps against the start
-   (its clock net now also drives a new clock gate, say) back to its start figure or the margin,
-   whichever is lower. The start's hold figures are estimated before the first edit, the same way.
-#. The wires of every net whose connections changed are removed and the global route is finished
-   around them. Setup on the new logic is repaired once more with the global route's parasitics,
-   which see detours that the placement-based estimate misses. The detailed router, the antenna
-   repair and the fill cells follow. The flow's own finishing steps then write the final
-   database, the GDS and the views as for the release.
+The ECO stage then edited the final database in this order:
 
-The script stops if any start cell has moved. The [frozen] table of signoff/xpic_monitor.toml then
-holds the result to the start: ports, pins, pin order, outline, placement and clock tree, with the
-cells that the ECO had to add to the tree or remove listed.
+#. The fill cells came out, and the global router opened an incremental session before the first
+   edit, so that it knew the routes of the start.
+#. The new cells were created, the new flops as scan flops, and the changed registers moved to their
+   new inputs. Gates that no longer drove anything were removed last, because some of their nets
+   were reused.
+#. The new cells were placed with every start cell locked. The new flops joined the ``clk`` chains
+   next to their nearest flops. Each new clock gate got a buffer tree built on its flops' places and
+   was hung on the tree net that kept its flops inside the start's range of arrivals.
+#. Slew, capacitance, fanout and setup were repaired with the start cells locked. Hold was repaired
+   by delay cells up to the 0.1 ns margin at the new endpoints, and at any other register input that
+   lost more than 3 ps back to its start figure or the margin, whichever is lower.
+#. The wires of the changed nets were removed and the global route finished around them. Setup was
+   repaired once more on the global route's parasitics before detailed routing, antenna repair, fill
+   and the flow's own finishing steps.
 
-Sign-off's ``equiv`` proves the ECO'd netlist against the patched synthesis. Where the start keeps
-logic that the patched synthesis built in another form, as the lane multipliers of release 1.1, that
-proof can stay undecided. ``make final-equivalence`` proves the routed netlist, in its functional
-form, against the patched RTL directly (tools/README.rst).
+The stage stopped if any start cell had moved. A ``[frozen]`` table in the ECO's sign-off
+configuration held the result to the start: ports, pins, pin order, outline, placement and clock
+tree, with every cell that the ECO added to the tree or removed listed with its reason. The table was
+generated from the stage's list of removed cells and committed, so that any change of the ECO failed
+the frozen check until the table was written again.
 
-The cause is the flat synthesis. It rebuilds every operator from the RTL on each run, and an
-unchanged multiplier can come out in another form once the logic around it has changed, so the
-resynthesized RTL and the gates that the ECO keeps no longer match net for net. In release 1.2 the
-28 product bits of ``u_fbm.u_lane_v.fetch_product`` stayed undecided this way. A later full build
-can keep the datapath lanes' structure stable across an ECO. The lanes and the estimator's
-multipliers would be synthesized as modules of their own and kept as hierarchy, each with its own
-netlist, so that a patch resynthesizes only the modules that it changes and reuses the others'
-netlists as they were released. The proof then meets the same gates on both sides and stays
-structural. That is a change of the flow for the next full build only; release 1.1's flow stays
-frozen, so that it rebuilds its layout.
+Sign-off's ``equiv`` proved the ECO'd netlist against the patched synthesis, except for 28 next
+states of ``u_fbm.u_lane_v.fetch_product``, which it left undecided even with ``patience = 10``.
+They hold release 1.1's lane multiplier, which the ECO kept, while the patched synthesis built the
+same multiplier in another form. A proof of the routed netlist in its functional form against the
+patched RTL (``make final-equivalence``) passed and stood in for them, and the item stayed on the
+pending list as a limit of the tool.
+
+The cause is flat synthesis. It rebuilds every operator on each run, and an unchanged multiplier can
+come out in another form once the logic around it changes. A later ECO keeps the proof structural if
+the lanes and the estimator's multipliers are synthesized as modules of their own and kept as
+hierarchy, so that a patch resynthesizes only the modules it changes.

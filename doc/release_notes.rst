@@ -124,6 +124,14 @@ corner 1 ps short of release 1.1's figures. Hold's worst path is release 1.1's
 own scan link from ``g_lms_shared.u_lms_h.base_a[29]`` to
 ``u_lane_hh.b_done_q``, which release 1.1 signed off at +0.0717 ns.
 
+The ECO stage was taken out of the sources after release 1.2.1, once the
+monitor was in the RTL itself. The patches in eco/, make/eco.mk,
+flow/eco.tcl, the ECO's scripts and bad cases, the sign-off configuration
+signoff/xpic_monitor.toml with its ``[frozen]`` table, ``make eco-check`` and
+``make final-equivalence`` are found in commit fed9932, where ``git checkout
+fed9932`` and ``make signoff`` rebuild release 1.2.1. The same holds for the
+files and targets that release 1.2 names below.
+
 Release 1.2
 ===========
 
@@ -741,8 +749,8 @@ RTL change followed from a failing test: a ring reset in the middle of a frame
 discards the frame (commit 213614f). Since then only the layout, the
 constraints of mode ``shift``, the fill, the views and the tests changed. The
 sign-off passes are runs 19 (release 1.1), 18 (release 1.0.1), 16, 14 and 13.
-Release 1.2 changes the design only through the ECO patches in eco/ and the
-ECO stage (runs 20 and 21). The changes up to release 1.0 are:
+Release 1.2 changes the design only through the ECO patches and the ECO stage
+(runs 20 and 21), both in commit fed9932. The changes up to release 1.0 are:
 
 .. list-table::
    :header-rows: 1

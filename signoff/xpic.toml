@@ -1,4 +1,5 @@
-include = ["signoff/xpic.limits.toml", "signoff/xpic_power_$power_run.toml", "signoff/xpic_supply.toml", "signoff/xpic_block.toml"]
+include = ["signoff/xpic.limits.toml", "signoff/xpic_power_$power_run.toml", "signoff/xpic_supply.toml", "signoff/xpic_block.toml",
+    "signoff/xpic_views.toml"]
 design = "design.json"
 patience = 3
 
@@ -15,8 +16,6 @@ gds = "$build/final/xpic_filled.gds"
 
 # No [decks] density: the kit's density rules judge chip area, so they are the chip's (integration notes, Density).
 
-# The hand-off views are the error monitor's since release 1.2, so signoff/xpic_monitor.toml holds them.
-
 # Faults of the ring's resets, each of which the resets run must catch
 [[fault]]
 name = "ring_frame_after_reset"
@@ -27,3 +26,20 @@ fails = "bench"
 name = "core_reset_unseen"
 patch = "tests/cases/faults/core_reset_unseen.patch"
 fails = "bench"
+
+# release 2.0 goals, the released figures that the block must not fall below
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.469
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
+
+[[goal]]
+figure = "power_mw"
+max = 84.33
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.200

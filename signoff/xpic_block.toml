@@ -1,4 +1,4 @@
-# Modes, macro, scan and crossings of xpic, shared by release 1.1 and the error monitor ECO
+# Modes, macro, scan and crossings of xpic
 
 [[mode]]
 name = "func"
