@@ -7,7 +7,7 @@ working concrete cases through it: ordinary operation, limits and mode
 changes, and the budgets. Only faults that a case could show were kept. Each
 one is fixed in the block and interface specifications and has a test or a
 run of its own. The test names are the testbench's runs (``+test=NAME``, see
-tb/README.rst) and the layout runs of runs/.
+the testbench description, Runs) and the layout runs of runs/.
 
 Checked and found to hold: the run-ahead pass at one symbol every 12 cycles,
 the update delay with three to six cycles of slack after two transport stages,
@@ -175,17 +175,24 @@ through the handshake and the frame and gave findings 12 and 13.
        write, and one in traffic, each followed by reads showing that no
        register changed. Four of the five failed before the change.
 
-Error monitor ECO
-=================
+Error monitor
+=============
 
-The plan of the error monitor (release 1.2: the block specification's Error
-monitor, the interface specification's registers 0x06 to 0x08 and the ECO plan
-in doc/eco_monitor.rst) was reviewed in the same way before the patches and
-the ECO script were written, from the requirements and the plan alone. The
-review worked the window arithmetic, every collision of a write or a read with
-a window end, the two-cycle pipeline against a clear, reset and
-initialization, clock gating in idle, scan, the cell estimate and the ECO
-flow's order.
+The error monitor came in release 1.2 as a functional ECO on release 1.1's
+layout. Since release 2.0 it is part of the sources, and the block is built
+afresh from the RTL (XPIC release notes). Its plan was reviewed in the
+same way before its code was written, from the requirements and the plan
+alone. The review worked the window arithmetic, every collision of a
+write or a read with a window end, the two-cycle pipeline against a clear,
+reset and initialization, clock gating in idle, scan, the cell estimate and
+the order of the ECO's steps.
+
+Findings 14, 15, 18, 23 and 24 were tested by the ECO stage, which the
+repository no longer has. Their tests lived in release 1.2.1 (commit
+fed9932), and the last column names what covers each finding in the fresh
+build, or says that nothing does. No layout of release 2.0 has been built and
+signed off yet, so the layout checks named there have not yet been seen on
+it. The other findings keep their tests.
 
 .. list-table::
    :header-rows: 1
@@ -206,16 +213,26 @@ flow's order.
        layout, and first tries one OR, AND or multiplexer gate that turns a
        changed register's old input into its new one, copying only what that
        gate needs.
-     - The comparison's bad and good cases (``make test-eco-compare``); the
-       cells added and removed in run 20 against the plan's estimate.
+     - The test lived in release 1.2.1 (commit fed9932): the comparison's bad
+       and good cases (``make test-eco-compare``) and the cells added and
+       removed in run 20. Nothing covers the finding any more, because the
+       comparison is gone. The fresh build synthesizes the read multiplexer
+       with the three addresses from the RTL, and every monitor read of the
+       testbench checks its answers, on the RTL and, in sign-off's
+       ``gatesim``, on the netlists.
    * - 15
      - medium
      - Clock gates are not registers, so a copy of register data cones alone
        never creates the monitor's gates or their enable logic.
      - The comparison treats clock gates as registers, with their enable and
        test inputs and their clock source compared.
-     - ``new_register_gate`` case of the comparison; sign-off's ``equiv`` and
-       ``clocks`` on run 20.
+     - The test lived in release 1.2.1 (commit fed9932): the
+       ``new_register_gate`` case of the comparison, and sign-off's ``equiv``
+       and ``clocks`` on run 20. The fresh build synthesizes the four gates
+       from the RTL (``make synth``). ``make gated-flops`` counts the gated
+       flops of that synthesis, ``xpic_quiet_tb`` watches every gate in idle
+       (``make unit``), and ``make signoff`` runs ``equiv`` and ``clocks`` on
+       the fresh layout.
    * - 16
      - medium
      - A counted decision one edge before a ``MONITOR`` write or a disable has
@@ -241,14 +258,18 @@ flow's order.
      - New loads join the nearest net of the error registers' buffer trees
        with room under the fanout limit, and the paths are timed after the
        ECO.
-     - Run 20: sign-off's slack check over every path; the worst setup path
-       is the monitor's own accumulator, not an error or transport path.
+     - Run 20, made by the ECO stage (last in release 1.2.1, commit fed9932):
+       sign-off's slack check over every path, whose worst setup path was the
+       monitor's own accumulator. The fresh build fixes only the macros, the
+       ties and the clock trunk, so the flow's own buffering and repair treat
+       the error nets with their new loads like any other net. ``make signoff``
+       runs the slack check and ``make path-classes`` on the fresh layout.
    * - 19
      - medium
      - No run reaches the widest sum (2^26 at ``k`` = 15 with saturated
        errors) or the wrap of the window count.
      - The results load the accumulator plus the last square, so the 26-bit
-       accumulator never overflows; the plan states it.
+       accumulator never overflows. The specification states it.
      - ``monitor`` run: a window of 2^15 symbols whose sums reach exactly
        2^26, and the count read as 0xFF and then 0x00.
    * - 20
@@ -277,9 +298,14 @@ flow's order.
      - The squaring stage adds 25 flops to the request's "about 140".
      - Kept: without it the accumulator path read about 5 ns in synthesis and
        would pass the error registers' arrival straight into a 26-bit carry
-       chain. The ECO's estimate is taken from the patched synthesis.
-     - Patched synthesis and run 20: flops, cells and the slack of the
-       accumulator path.
+       chain. The ECO's estimate was taken from the synthesis with the
+       monitor.
+     - Run 20, made by the ECO stage (last in release 1.2.1, commit fed9932):
+       the synthesis with the monitor and the layout's flops, cells and
+       accumulator slack. The flop count now follows from the RTL (157, block
+       specification, Monitor pipeline). ``make synth`` and sign-off's ``size``
+       give the cells of the fresh build, and sign-off's ``slack`` and ``make
+       path-classes`` the accumulator path's slack.
    * - 24
      - low
      - Hanging a gate at a leaf with its registers' arrival makes its flops
@@ -287,4 +313,9 @@ flow's order.
      - The ECO script tries the nearest hub nets and keeps the one that puts
        the new flops' clock pins nearest the mean arrival of the registers
        around the monitor.
-     - Run 20: the ECO log's arrivals, and ``make clock-report``.
+     - Run 20, made by the ECO stage (last in release 1.2.1, commit fed9932):
+       the ECO log's arrivals, and ``make clock-report``. In the fresh build
+       the tree builder grows the tree through the monitor's gates to their
+       flops and balances the gated branches against each other, as for every
+       other gate. ``make clock-report`` and sign-off's ``clocks`` cover it on
+       the fresh layout.

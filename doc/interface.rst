@@ -1,11 +1,11 @@
-==========================
+============================
 XPIC interface specification
-==========================
+============================
 
 This document gives what is seen at the pins of ``xpic``: the ports, the
 register ring, the registers and tap words, and the outcome wherever two
 requests can meet on one address or resource. The function behind them is in
-the block specification (doc/specification.rst).
+the block specification.
 
 Ports
 =====
@@ -360,19 +360,19 @@ zero and ignore writes. Reserved bits read zero.
      - [3:0] window length ``k`` (``2**k`` symbols), [15:8] windows
        completed
      - 0x000C
-     - release 1.2; a written ``k`` below 8 is stored as 8, bits 15:8 are
-       read only and wrap at 256, and a write discards the window in progress
+     - A written ``k`` below 8 is stored as 8, and a write discards the
+       window in progress. Bits 15:8 are read only and wrap at 256.
    * - 0x07
      - ``ERROR_H``
      - [26:0] sum of ``eI*eI + eQ*eQ`` over the last completed window, H,
        [31:27] bits 4:0 of the window count
      - 0
-     - release 1.2; read only
+     - read only
    * - 0x08
      - ``ERROR_V``
      - [26:0] the same for V, [31:27] bits 4:0 of the window count
      - 0
-     - release 1.2; read only
+     - read only
    * - 0x0F
      - ``ID``
      - [31:0] ``0x58504943``
@@ -452,12 +452,14 @@ Where requests meet
      - the frame is discarded, not executed; the next answer is all zeros
    * - ring frame while the previous command is still with the core
      - early: not executed, bits 38 and 36 of the next answer set
-   * - write of ``CTRL`` (clearing enable or starting initialization) or of
-       ``MONITOR`` taking effect at one of the two edges after a window's last
-       decision
-     - the window either completes or is discarded; the order is free
+   * - write of ``CTRL`` (enable at 0 or init at 1) or of ``MONITOR``
+       taking effect at one of the two edges after a window's last decision
+     - The window either completes or is discarded, since the order is free.
+       Every later read shows the same outcome.
    * - read of ``MONITOR``, ``ERROR_H`` or ``ERROR_V`` as a window ends
-     - the value before or after the window end, whole; the order is free
+     - The register as it was before the window end or after it, never a mix
+       of the two, since the order is free. Bits 31:27 of the sum registers
+       tell whether two reads come from one window.
    * - snapshot while a frame waits on ``cfx_ready``
      - snapshot skipped, ``STATUS.export_skip``
    * - sample during reset, initialization or run-up, or early

@@ -10,11 +10,12 @@ complex feed-forward equalizer (FFE) of four 12-tap sub-filters removes the
 linear channel and the cross-polar leakage, two modulo slicers decide the
 symbols, four LMS updaters adapt the FFE, and a feedback-matrix estimator
 either cancels post-cursor interference (link training) or only estimates it
-for the far-end Tomlinson-Harashima precoder. The block is one flat level,
-``xpic``, in IHP SG13G2.
+for the far-end Tomlinson-Harashima precoder. An error monitor measures the
+mean squared error of each polarization for the modem's adaptive-modulation
+controller. The block is one flat level, ``xpic``, in IHP SG13G2.
 
 The port list, the register ring, the register map and the outcome of
-colliding requests are given in the interface specification (doc/interface.rst).
+colliding requests are given in the interface specification.
 
 Data flow
 =========
@@ -65,6 +66,9 @@ RAM.
    * - coefficient exporter
      - ``u_cfx``
      - snapshot of the feedback matrix, framing, valid/ready stream
+   * - error monitor
+     - ``u_mon``
+     - squares of both errors, window sums, results and window count
    * - registers
      - ``u_regs``, ``u_ring``
      - core registers and tap access, ring node and its crossing to the core
@@ -326,29 +330,79 @@ count is zero, so the extended decision equals the decision.
 Error monitor
 =============
 
-From release 1.2 the block measures the link's mean squared error on each
-polarization for the modem's adaptive-modulation controller. The monitor
-(``u_mon``, next to the slicers in the hub) adds ``eI*eI + eQ*eQ`` of each
-counted symbol's 6-bit error ``e`` (the error that the updaters use, LSB
-2^-8) to an accumulator for H and one for V. One symbol adds at most 2,048,
-and at most 512 in precoding mode.
+The monitor (``u_mon``) sums the squared error of each polarization over a
+window of symbols. For every counted symbol it adds ``eI*eI + eQ*eQ`` of the
+6-bit error ``e`` of each slicer (the error that the updaters use, LSB 2^-8)
+to a sum for H and one for V. One symbol adds at most 2,048, and at most 512
+in precoding mode.
 
 A symbol is counted when its decision leaves the slicers (``dec_valid``) while
 the equalizer runs (``STATUS.running`` reads 1). A window is ``2**k`` counted
-symbols, with ``k`` from 8 to 15 in ``MONITOR`` (12 after reset: 4,096
-symbols, 0.37 ms at 11.11 Msym/s). At the last symbol of a window both sums,
-that symbol included, are copied to ``ERROR_H`` and ``ERROR_V`` (27 bits
-each), the window count in ``MONITOR`` steps by one (modulo 256), and the
-next window starts empty with the next counted symbol. The accumulators hold
-at most ``(2**15 - 1) * 2048``, so they need 26 bits, and a copied sum reaches
-``2**26`` at most. The mean squared error of the last window is
-``ERROR_p[26:0] / 2**k`` in units of 2^-16. Bits 31 to 27 of both sum
-registers repeat the low five bits of the window count, so software that reads
-``ERROR_H`` and ``ERROR_V`` can tell whether both sums come from one window.
+symbols, with ``k`` from 8 to 15 in ``MONITOR``. After reset ``k`` is 12, a
+window of 4,096 symbols or 0.37 ms at 11.11 Msym/s, and the shortest window of
+256 symbols lasts 23 us. At the last symbol of a window both sums, that symbol
+included, are copied to ``ERROR_H`` and ``ERROR_V``, the window count in
+``MONITOR`` steps by one (modulo 256), and the next window starts empty with
+the next counted symbol.
 
-Each decision is added two edges after the edge at which it leaves the
-slicers: the first edge registers its squares, the second adds them and, at
-the window's last symbol, loads the sums and the count.
+The mean squared error of the last window is ``ERROR_p[26:0] / 2**k`` in units
+of 2^-16. For example, if every symbol of a 4,096-symbol window has an error of
+3 LSB in both I and Q, each symbol adds 18, the register reads 73,728 and the
+mean is 18 units (2.7e-4). A window of 2^15 symbols whose errors are all -32
+in I and Q sums to exactly 2^26, so the results have 27 bits. The accumulators
+need only 26, because a result is loaded with the accumulator plus the
+window's last square, and the accumulator itself holds at most
+``(2**15 - 1) * 2048``.
+
+Bits 31 to 27 of both sum registers repeat the low five bits of the window
+count. A ring read of both sums takes two frames, and software can tell from
+these bits whether the two answers come from one window. On a long ring it
+should also choose ``k`` large enough that a window outlasts the two frames.
+
+Monitor pipeline
+----------------
+
+Each counted decision passes two register stages, at the two edges after the
+edge at which it leaves the slicers. The first edge registers the two squares
+(12 bits each) and their valid. The second adds the squares to the 26-bit
+accumulators and steps the 15-bit window position. At the window's last symbol
+it loads the results and the count instead and empties the accumulators. The
+squaring stage keeps the squarers out of the accumulators' carry chains, which
+would otherwise start at the slicers' error registers.
+
+Every register group of the monitor has a clock gate of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register group
+     - flops
+     - gate open for
+   * - squares and their valid
+     - 25
+     - a counted decision, or a valid square (to clear its valid)
+   * - accumulators and window position
+     - 67
+     - a valid square, or a clear while the window holds symbols
+   * - results and window count
+     - 62
+     - a window end without a clear
+   * - ``k``
+     - 3
+     - a write of ``MONITOR``
+
+That makes 157 flops behind four gates. ``k`` is kept as ``k - 8`` in three
+bits with the top bit inverted, so that its reset value of 12 is all zeros like
+that of every other register on a gated clock. Once no sample has been accepted
+for 12 cycles and no register is written, the monitor holds its state and its
+gates stay closed, and only the gates' own clock pins toggle. The monitor runs
+in the ``clk`` domain under the core reset, and its flops are on the scan
+chains like all others.
+
+The register block raises a clear for a write of ``MONITOR`` and for a write of
+``CTRL`` with enable at 0 or with init at 1. A clear empties the window and
+drops the squaring stage's valid, and it wins over an add and a window end at
+the same edge.
 
 .. list-table::
    :header-rows: 1
@@ -356,41 +410,33 @@ the window's last symbol, loads the sums and the count.
    * - event
      - monitor
    * - core reset
-     - ``k`` = 12, count 0, both sums 0, window empty; the sums read 0 until
-       the first window ends
-   * - write of ``CTRL`` that clears enable, or a write of ``init``
-     - the window in progress is discarded, and so is a decision that has left
-       the slicers but has not been added yet; the sums and the count are kept.
-       Decisions that leave after the write has taken effect are not counted
-       until the equalizer runs again, so the next window starts with the
-       first decision after enable is set again or after initialization
+     - The window is empty and the registers take their reset values
+       (interface specification, Registers), so the sums read 0 until the
+       first window ends.
+   * - write of ``CTRL`` with enable at 0 or with init at 1
+     - The window in progress is discarded, and so is a decision that has
+       left the slicers but has not been added yet. The sums and the count are
+       kept. No decision counts until the equalizer runs again, so the next
+       window starts with the first decision after enable is set again or
+       after initialization.
    * - write of ``MONITOR``
-     - ``k`` takes the written value (a value below 8 is stored as 8), and
-       the window in progress is discarded as above; the next window starts
-       with the first decision that leaves the slicers at or after the edge
-       at which the write takes effect, and has the new length
-   * - ``ring_rst_n``
-     - no effect: the monitor is in the core's domain
-   * - FFE freeze, feedback freeze, mode, co-polar-only
-     - no effect: both slicers decide in every mode, and their errors count
-   * - no sample accepted for 12 cycles and no register write
-     - state held, and the monitor's clock gates stay closed; only the
-       gates' own clock pins toggle
-   * - one of the writes above taking effect at one of the two edges after
-       a window's last decision leaves the slicers
-     - the write wins and the window is discarded, with no step of the
-       count; seen from the ring the order of the two is free, so the window
-       either completes or is discarded
+     - ``k`` takes the written value and the window in progress is discarded
+       as above. The next window starts with the first decision that leaves
+       the slicers at or after the edge at which the write takes effect, and
+       it has the new length.
+   * - one of these writes taking effect at one of the two edges after a
+       window's last decision leaves the slicers
+     - The write wins. The window is discarded and the count does not step.
+       From the ring the order of the two is free (interface specification,
+       Where requests meet).
    * - read of ``MONITOR``, ``ERROR_H`` or ``ERROR_V`` at the edge at which
        a window ends
-     - the read returns the values from before that edge; seen from the ring
-       the order is free, and the answer holds one window's sum, never a mix
-
-A window lasts at least 256 symbols (23 us). A ring read of both sums takes two
-frames, so on a long ring software should choose ``k`` large enough that a
-window outlasts them, and check that bits 31 to 27 of the two answers agree.
-The monitor runs in the ``clk`` domain under the core reset, and its registers
-are on the scan chains like all others.
+     - the values from before that edge
+   * - ``ring_rst_n``
+     - no effect, because the monitor is in the core's domain
+   * - FFE freeze, feedback freeze, mode, co-polar-only
+     - no effect, because both slicers decide in every mode and their errors
+       count
 
 Initialization and resets
 =========================
@@ -454,8 +500,9 @@ Clocks, gating and test
 
 Every register bank sits behind a clock gate (``xpic_clock_gate``, around
 ``sg13g2_slgcp_1`` with its test enable on ``scan_en``). Lane, updater,
-history, estimator and exporter gates close when their unit has no pass, so
-with ``smp_valid`` low only the clock trunk up to the gates toggles. At least
+history, estimator and exporter gates close when their unit has no pass, and
+the monitor's when no decision is on its way into its sums, so with
+``smp_valid`` low only the clock trunk up to the gates toggles. At least
 90% of the flops are behind gates. The SRAM clocks are gated by their port
 enables in the same way.
 
