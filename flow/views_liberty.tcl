@@ -15,4 +15,30 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_clock_min_period
 
+# least period of each clock to 1 ps, with CRPR, at the sharp edge and at the model's slow one
+# The model times minimum_period with the clock pin at its slowest edge, its max_transition, which is
+# the slack of the first buffers' slew limit. The constraints give the port a sharp edge, and it gets
+# that back before the model is written.
+set crpr_setting [sta::crpr_enabled]
+sta::set_crpr_enabled 1
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set port [get_property $clock sources]
+    puts [format "%s least period %.3f ns with CRPR" $name [sta::time_sta_ui [sta::find_clk_min_period $clock 0]]]
+
+    with_output_to_variable limits {
+        report_check_types -max_slew -net [get_nets -of_objects $port] -verbose -max_count 1000 -digits 5
+    }
+    set slacks [lmap {line slack} [regexp -all -inline -line {^Slack\s+(-?[0-9.]+)} $limits] {set slack}]
+    if {![llength $slacks]} {
+        error "no slew limit on the loads of clock port [get_full_name $port]"
+    }
+    set slew [tcl::mathfunc::min {*}$slacks]
+    set_input_transition $slew $port
+    puts [format "%s least period %.3f ns with CRPR at clock slew %.3f ns" $name \
+        [sta::time_sta_ui [sta::find_clk_min_period $clock 0]] $slew]
+    set_input_transition 0 $port
+}
+sta::set_crpr_enabled $crpr_setting
+
 write_timing_model -library_name xpic_$::env(XPIC_CORNER) -cell_name xpic $::env(XPIC_VIEW_LIB)
