@@ -273,7 +273,15 @@ because they take nominal wires and their own set of clock pins. The chip's
 tree must bring its own registers in line with the registers' figures.
 
 The least period counts the constraints' setup uncertainty of 0.225 ns. The
-setup and hold arcs of the ports do not, and the chip adds its own. The
+setup and hold arcs of the ports do not, and the chip adds its own. The least
+period is timed with the clock pin at its slowest edge (the pin's
+max_transition, about 2.5 ns), while the session that writes the model gives
+the port a sharp edge. That edge slows the first clock buffers, which CRPR
+takes back where launch and capture share a trunk buffer but not where their
+trees part at the port. So the least period is never below the session's own
+figure and at most the session's figure at that slow edge, and
+``make model-arcs`` holds it to both within 1 ps. At the fast corner of run
+22's layout these are 2.975 ns and 2.992 ns, and the model gives 2.992 ns. The
 slacks are those of the sessions that wrote the models, with nominal wires.
 Sign-off's own worst slacks, on its wire spread, are +0.519 ns (setup, slow)
 and +0.072 ns (hold, fast).

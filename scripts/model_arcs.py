@@ -39,10 +39,14 @@ RESETS = [("rst_n", "clk"), ("ring_rst_n", "ring_clk")]
 RESET_CORNER = "slow_1p08V_125C"
 
 LOG_SLACK = re.compile(r"^worst slack (max|min) (-?\d+\.\d+)$")
-LOG_PERIOD = re.compile(r"^(\S+) period_min = (\d+\.\d+) fmax = \S+$")
-# The session prints the least period to 10 ps, and its own figure may sit up to one step from the
-# model's (3.016 ns printed as 3.01, 6.955 ns as 6.96).
-LOG_PERIOD_STEP = 0.01
+LOG_PERIOD = re.compile(r"^(\S+) least period (\d+\.\d+) ns with CRPR( at clock slew (\d+\.\d+) ns)?$")
+# The model times its least period with the clock pin at its slowest edge (its max_transition, some
+# 2.5 ns), and the timer with the sharp edge of the constraints. CRPR takes the slower edge back where
+# launch and capture share the first clock buffer, but not where their trees part at the port, and
+# there the derates count it. So the model may lie above the timer's figure, up to the timer's own
+# figure at that slow edge (17 ps above at the fast corner of release 1.2.1), and never below it.
+# The session logs both to 1 ps, and the model may sit one print step outside either.
+LOG_PERIOD_STEP = 0.001
 
 
 class ModelError(Exception):
@@ -355,9 +359,9 @@ def figures_of(library):
 
 
 def read_log(path):
-    slack, period = {}, {}
+    slack, sharp, slow = {}, {}, {}
     for number, line in enumerate(path.read_text().splitlines(), 1):
-        if line.startswith("worst slack") or "period_min" in line:
+        if line.startswith("worst slack") or " least period " in line:
             match = LOG_SLACK.match(line)
             if match:
                 slack[match.group(1)] = match.group(2)
@@ -365,14 +369,20 @@ def read_log(path):
             match = LOG_PERIOD.match(line)
             if not match:
                 raise ModelError(f"{path}:{number}: unparsed line: {line}")
-            period[match.group(1)] = float(match.group(2))
+            clock, period, _, slew = match.groups()
+            if slew is None:
+                sharp[clock] = float(period)
+            else:
+                slow[clock] = (float(period), float(slew))
     for kind in ("max", "min"):
         if kind not in slack:
             raise ModelError(f"{path}: no worst slack {kind}")
     for clock in CLOCKS:
-        if clock not in period:
-            raise ModelError(f"{path}: no least period of {clock}")
-    return slack, period
+        if clock not in sharp:
+            raise ModelError(f"{path}: no least period of {clock} with CRPR")
+        if clock not in slow:
+            raise ModelError(f"{path}: no least period of {clock} at the slowest clock slew")
+    return slack, {clock: (sharp[clock],) + slow[clock] for clock in CLOCKS}
 
 
 # output
@@ -425,10 +435,14 @@ def main():
             if not model.is_file():
                 raise ModelError(f"missing model {model}")
             figures = read_model(model)
-            for clock, period in logged_period.items():
-                if clock in figures["period"] and abs(figures["period"][clock] - period) > LOG_PERIOD_STEP + 1e-9:
-                    raise ModelError(f"{corner}: least period of {clock} is {figures['period'][clock]:.5f} ns "
-                                     f"in the model and {period:.2f} ns in its session log")
+            for clock, (sharp, slow, slew) in logged_period.items():
+                period = figures["period"][clock]
+                if period < sharp - LOG_PERIOD_STEP - 1e-9:
+                    raise ModelError(f"{corner}: least period of {clock} is {period:.5f} ns in the model, "
+                                     f"below the timer's {sharp:.3f} ns with CRPR")
+                if period > slow + LOG_PERIOD_STEP + 1e-9:
+                    raise ModelError(f"{corner}: least period of {clock} is {period:.5f} ns in the model, "
+                                     f"above the timer's {slow:.3f} ns at a {slew:.3f} ns clock slew")
             columns.append((corner, label, figures, slack))
     except (ModelError, OSError, UnicodeDecodeError) as error:
         print(f"FAIL {error}", file=sys.stderr)
