@@ -19,8 +19,8 @@ clock-report:
 	    --command "make clock-report BUILD=$(BUILD) SIGNOFF_OUT=$(SIGNOFF_OUT) \
 	    $(if $(CLOCK_NO_POWER),,POWER_RUNS=$(POWER_RUNS) )CLOCK_COMMIT=$(CLOCK_COMMIT)$(if $(CLOCK_FILE), CLOCK_FILE=$(CLOCK_FILE))"
 
-# Each case is a saved session report of the fast corner with sign-off's reports of the layout and its
-# power runs, one of them spoiled.
+# Each case is a saved session report of one corner with sign-off's reports of the layout and its power
+# runs, one of them spoiled. The slow corner's cases miss the clk targets that clock_report.py sets.
 test-clock-report:
 	$(call EXPECT_FAILURES,$(patsubst %/,%,$(wildcard tests/cases/clock_report/*/)),\
-	    python3 scripts/clock_report.py --corners fast_1p32V_m40C --reports)
+	    python3 scripts/clock_report.py --reports)

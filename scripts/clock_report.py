@@ -37,6 +37,13 @@ REGION_ORDER = ["h_column", "hub", "v_column", "ring"]
 
 POWER_RUNS = [("power_full", "full load"), ("power_idle", "idle"), ("power_copolar", "co-polar only")]
 PLANNED_LEAD = 0.4
+
+# release 2.0 targets for the clk registers at the slow corner
+TARGET_CORNER = "slow_1p08V_125C"
+MAX_SKEW = 0.200
+MAX_LATEST = 1.702
+MAX_LEVELS = 18
+
 # after the derates are reset, early and late arrival must agree to this (ns)
 SAME_ARRIVAL = 0.001
 
@@ -224,6 +231,25 @@ def summary(sinks):
     }
 
 
+def target_misses(result):
+    """Release 2.0 targets that the clk registers of one corner miss."""
+    registers = [sink for region in ("h_column", "hub", "v_column") for sink in result["registers"][region]]
+    figures = summary(registers)
+    misses = []
+    if round(figures["skew"], 4) > MAX_SKEW:
+        misses.append(f"clk skew {figures['skew']:.4f} ns is over the target of {MAX_SKEW:.3f} ns "
+                      f"({figures['earliest']['pin']} to {figures['latest']['pin']})")
+    if figures["latest"]["late"] > MAX_LATEST:
+        misses.append(f"latest clk register {figures['latest']['pin']} arrives at {figures['latest']['late']:.4f} ns, "
+                      f"after the target of {MAX_LATEST:.3f} ns")
+    deep = sorted((sink for sink in registers if sink["level"] > MAX_LEVELS),
+                  key=lambda sink: (-sink["level"], sink["pin"]))
+    if deep:
+        misses.append(f"clk register {deep[0]['pin']} is {deep[0]['level']} levels deep, more than {MAX_LEVELS}"
+                      + (f", and {len(deep) - 1} more registers are" if len(deep) > 1 else ""))
+    return misses
+
+
 def read_power(folder, name, layout):
     """Clock group and total of one power run, in mW, from its sign-off report."""
     run = Path(folder) / name
@@ -317,7 +343,8 @@ def main():
     parser.add_argument("--reports", metavar="FOLDER",
                         help="read saved session reports, start no session; FOLDER also holds signoff/report.json "
                              "and the power runs unless given")
-    parser.add_argument("--corners", default=",".join(CORNERS), help="corners, comma separated")
+    parser.add_argument("--corners", help="corners, comma separated (default: both, or with --reports those "
+                                          "whose report is saved)")
     parser.add_argument("--commit", default="HEAD", help="the commit whose SDC sign-off read")
     parser.add_argument("--label", default="", help="the layout's run, for the header")
     parser.add_argument("--command", default="", help="the command line, for the header")
@@ -334,7 +361,14 @@ def main():
         sys.exit("clock_report: give --def, --signoff-out and --work, or --reports")
     if not args.power_runs and not args.no_power:
         sys.exit("clock_report: give --power-runs, or --no-power with the reason")
-    corners = args.corners.split(",")
+    if args.corners:
+        corners = args.corners.split(",")
+    elif args.reports:
+        corners = [corner for corner in CORNERS if (Path(args.reports) / f"{corner}.rpt").is_file()]
+        if not corners:
+            sys.exit(f"clock_report: no saved session report in {args.reports}")
+    else:
+        corners = list(CORNERS)
     if any(corner not in CORNERS for corner in corners):
         sys.exit(f"clock_report: unknown corner in {args.corners}")
 
@@ -490,6 +524,13 @@ def main():
     if seconds:
         print(f"clock_report: sessions {', '.join(f'{corner} {value:.0f} s' for corner, value in seconds.items())}; "
               f"{time.time() - started:.0f} s in all", file=sys.stderr)
+
+    # targets
+    if TARGET_CORNER not in results:
+        fail([f"the targets are set at {TARGET_CORNER}, which this report leaves out"])
+    fail([f"{TARGET_CORNER}: {miss}" for miss in target_misses(results[TARGET_CORNER])])
+    print(f"clock_report: clk at {TARGET_CORNER} within its targets: skew {MAX_SKEW:.3f} ns, latest register "
+          f"{MAX_LATEST:.3f} ns, {MAX_LEVELS} levels")
 
 
 if __name__ == "__main__":
