@@ -26,16 +26,18 @@ test-fill: $(BUILD)/final/xpic_filled.gds
 	        --spoil "$$case" || failed=$$((failed + 1)); \
 	done; [ $$failed -eq 0 ]
 
-# wire capacitance, setup and hold without and with the fill, the fill taken as grounded
+# wire capacitance, setup and hold without and with the fill, the fill taken as grounded, and the
+# worst slacks with the fill held to their targets (scripts/fill_rc.py)
 FILL_RC = $(BUILD)/fill/rc
 FILL_RC_CORNERS = slow_1p08V_125C:1.12 fast_1p32V_m40C:0.88
-.PHONY: fill-rc
+.PHONY: fill-rc test-fill-rc
 fill-rc: $(BUILD)/final/xpic_filled.gds
 	mkdir -p $(FILL_RC)
+	rm -f $(FILL_RC)/*.log
 	python3 scripts/fill.py $< --check $(FILL_ARGS) --boxes $(FILL_RC)/fill.txt > $(FILL_RC)/check.log
 	: > $(FILL_RC)/none.txt
 	$(foreach corner,$(FILL_RC_CORNERS),for run in none fill; do \
-	    out=$(REAL_BUILD)/fill/rc/$${run}_$(word 1,$(subst :, ,$(corner))); \
+	    out=$(FILL_RC)/$${run}_$(word 1,$(subst :, ,$(corner))); \
 	    FILL_LEFS="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(LEFS)" FILL_DEF=$(BUILD)/final/xpic.def \
 	    FILL_BOXES=$(FILL_RC)/$$run.txt FILL_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
 	    FILL_LIBS="$(VIEW_LIBS_$(word 1,$(subst :, ,$(corner))))" FILL_CAP_SCALE=$(word 2,$(subst :, ,$(corner))) \
@@ -44,6 +46,11 @@ fill-rc: $(BUILD)/final/xpic_filled.gds
 	    awk -v run=$$run '/^\*D_NET/ { total += $$3 } END { printf "%s: wire capacitance %.1f pF (nominal)\n", run, total }' $$out.raw; \
 	    grep -H '^worst' $$out.log; \
 	done && ) true
+	python3 scripts/fill_rc.py $(FILL_RC)
+
+# each case is a folder of session logs of the runs with the fill, one of them spoiled
+test-fill-rc:
+	$(call EXPECT_FAILURES,$(patsubst %/,%,$(wildcard tests/cases/fill_rc/*/)),python3 scripts/fill_rc.py)
 
 # each layer's density over the L, and its least and greatest share in the kit's 800 um windows, each
 # window counted over its part of the L
