@@ -9,7 +9,7 @@ import re
 import sys
 
 from netlist import BUFFER, CLOCK_GATE, FLOP, INVERTER, Netlist, NetlistError
-from scan_chains import CHAINS, trace
+from scan_chains import CHAINS, clock_port, trace
 
 TOP = "xpic"
 TABLE = "shift"
@@ -20,6 +20,9 @@ CELL_OUTPUT = "Q"
 SETUP = {"test_mode": 1, "scan_en": 0, "rst_n": 1, "ring_rst_n": 1}
 SHIFT = {"test_mode": 1, "scan_en": 1, "rst_n": 1, "ring_rst_n": 1}
 CAPTURE = {"test_mode": 1, "scan_en": 0}
+
+# release 2.0 target: the chains of one clock differ by one cell at most
+CHAIN_SPREAD = 1
 
 
 class ViewError(Exception):
@@ -586,6 +589,19 @@ def write_bench(arguments):
     if seen != flops:
         missing = sorted(flops - seen)
         raise ViewError(f"{len(missing)} flops of the netlist are on no chain of the view, {missing[0]} among them")
+
+    # Chains are grouped by the clock that reaches their cells in the netlist, so that a chain that the
+    # view gives to the wrong clock is left for the shift to find.
+    lengths = {}
+    for chain in chains:
+        clock = "+".join(sorted({str(clock_port(netlist, cell)) for cell in chain["cells"]}))
+        lengths.setdefault(clock, []).append(len(chain["cells"]))
+    for clock, counts in lengths.items():
+        sizes = f"{min(counts)} to {max(counts)}" if len(set(counts)) > 1 else f"{counts[0]}"
+        print(f"{clock}: {len(counts)} chain{'s' if len(counts) > 1 else ''} of {sizes} cells")
+        if max(counts) - min(counts) > CHAIN_SPREAD:
+            raise ViewError(f"the {clock} chains hold {min(counts)} to {max(counts)} cells, more than "
+                            f"{CHAIN_SPREAD} apart")
 
     # ports as buses
     buses = {}

@@ -1,0 +1,7 @@
+# the first cell of chain 2 left out of the view
+/ScanChain "chain2"/,/^    }/{
+    /ScanCells/{
+        n
+        d
+    }
+}
