@@ -50,6 +50,7 @@ test-power-ratios:
 # views follows power-ratios, whose runs give its power reports, and reads its LEF back against the netlist
 OWN_CHECKS = scan-shift xstate gated-flops power-ratios views check-scan-view check-floorplan \
     test-scan-shift test-xstate test-gated-flops test-power-ratios test-check-floorplan test-views-lef test-scan-view path-classes test-path-classes test-fill \
+    fill-rc test-fill-rc \
     clock-report test-clock-report test-clock-picture model-arcs test-model-arcs
 
 # OWN_CHECK_LIST picks a part of them, in the order given
