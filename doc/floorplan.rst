@@ -83,8 +83,8 @@ Regions and macros
    * - upper arm, east half (hub)
      - ``hist_h`` on the north edge at the hub's west end, pins down; ``hist_v`` flush east just
        above the leg, pins up
-     - slicers, estimator, exporter and registers; decision registers on the east edge, coefficient
-       registers on the north edge
+     - slicers, error monitor, estimator, exporter and registers; decision registers on the east
+       edge, coefficient registers on the north edge
    * - notch corner and leg's south edge
      -
      - sequencer near ``clk`` and ``rst_n``; ring node and scan ports west of ``tap_vv``
@@ -110,6 +110,12 @@ global routing.
 An SRAM's read data arrive 5.6 ns after the clock at the slow corner, so each register that takes a
 DOUT pin is set in line with its pin in the first row beyond the halo once global placement is
 done. The wire to the register's loads then falls in the next cycle.
+
+The error monitor (``u_mon``) has no region or placement rule of its own. It connects only to the
+slicers' error registers and to the register block's read multiplexer, so global placement puts its
+cells among them, at the hub's west end (its flops lie between x = 981 and 1,305 um in run 23). Its
+four clock gates get their branches from the designed tree like every other gate, and its 157 flops are
+stitched into the ``clk`` chains by location like all others.
 
 Both lane bands have the same height. The arm's core is 706.86 um high, and two SRAMs take
 273.94 um, which leaves a band of 432.9 um, or 392.9 um of rows inside the halos. At
@@ -320,10 +326,10 @@ chain ends on it. ``scan_en`` is buffered as a tree by the placement's repair.
      - flops
    * - 0 to 6
      - ``clk``
-     - 950 or 951 each
+     - 978 or 979 each (run 23)
    * - 7
      - ``ring_clk``
-     - 90
+     - 91
 
 Functional ECOs
 ===============
