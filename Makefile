@@ -43,7 +43,7 @@ $(STAMPS)/cts: $(STAMPS)/place FORCE
 $(STAMPS)/grt: $(STAMPS)/cts FORCE
 	@scripts/stamp.sh $@ $(STAMPS)/cts flow/pre_global_route.tcl flow/post_global_route.tcl
 $(STAMPS)/route: $(STAMPS)/grt FORCE
-	@scripts/stamp.sh $@ $(STAMPS)/grt
+	@scripts/stamp.sh $@ $(STAMPS)/grt tools/post_route.tcl
 $(STAMPS)/gds: $(STAMPS)/route FORCE
 	@scripts/stamp.sh $@ $(STAMPS)/route
 

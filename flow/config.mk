@@ -78,6 +78,7 @@ export POST_GLOBAL_ROUTE_TCL = $(XPIC_FLOW)/post_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export DETAILED_ROUTE_END_ITERATION = 64
+export POST_DETAIL_ROUTE_TCL = $(XPIC_ROOT)/tools/post_route.tcl
 
 # Fill cells only: the kit's decap cells break rule M1.b.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
