@@ -9,39 +9,52 @@ how it is timed from outside. The function, the ports and the register ring
 are given in the XPIC receiver block specification and the XPIC interface
 specification, and are not repeated here.
 
-Every figure below is that of run 19's layout, the layout of release 1.1. The
-views come from ``make views`` on its routed database and filled GDS (the GDS's
-SHA-256 starts with ``ea9ff016``), the timing figures of the block itself from
-the sign-off timing run of that layout, and the power figures from the
-sign-off power runs on the same routed DEF. A figure that comes from an
-earlier layout names its run.
+Every figure below is that of release 2.0's layout. That layout is run 24's:
+run 23's, the first full build, with the route stage's setup repair, which
+resized 28 cells and added 19 buffers. The views and the timing tables come
+from ``make views`` on run 24's routed database and filled GDS (the GDS's
+SHA-256 starts with ``0ab9e79a``), and so does the fill's effect on timing.
+The other figures of the block were worked out on run 23's layout, from the
+sign-off timing run and power runs of its routed DEF, and name it. The ``scan_en``
+window and the density windows that straddle the notch were not worked out
+again on either layout, and their figures name the earlier runs they come from.
 
-Release 1.2
+Release 2.0
 ===========
 
-Release 1.2 is release 1.1 with the error monitor added by a functional ECO
-(run 21, the release run of the ECO; run 20 was its first build). For the chip
-nothing at the outline changed: the die, the pins, their order and the LEF are
-those of release 1.1, and so are the places of every release 1.1 cell and the
-clock tree above the monitor's four new clock gates. The views in views/ are
-the ECO'd block's, from run 21: the timing models, the STIL view (seven ``clk``
-chains of 976 to 980 flops and the ``ring_clk`` chain of 91) and the power
-reports (84.15 mW at full load). Against run 20's models, ``ring_in``'s pin
-capacitance rose by about 3 fF and the ``ring_frame`` and ``ring_in``
-constraint arcs moved by up to 7 ps at the slow corner, with run 21's ten
-further hold delay cells and rerouted wires; the models hold the new values. The figures in the rest of these notes are run 19's unless they name
-run 21. The port tables and the ``scan_en`` window below were worked out on run
-19's layout and not again on run 21's; the timing models in views/ give run
-21's arcs.
+In release 2.0 the error monitor is part of the RTL, and the block was built
+afresh by the ordinary flow with release 1.1's die, L-shaped outline, SRAM
+places, pin sides, clock tree design, power grid and synthesis settings. Only
+the scan chains were rebalanced. Releases 1.2 and 1.2.1 (runs 21 and 22) had
+added the monitor to release 1.1's routed database by a functional ECO, which
+stays in commit fed9932.
 
-Release 1.2.1 keeps that outline, those pins and those cells, and builds the
-monitor's four clock gates new trees (run 22). The views in views/ are run
-22's. Against run 21's models at the slow corner, ``cfx_data[8]``'s
-clock-to-output is 89 ps shorter, within 1 ps of release 1.1's, the longest
-clock tree path is 75 ps shorter, ``scan_out[1]``'s arc is 86 ps longer (a
-scan output, timed in shift mode), and ``ring_in``'s pin capacitance is 3.0 fF
-lower. Every other arc moved by less than 35 ps. The power reports give
-84.18 mW at full load.
+For the chip the block sits as before. The LEF has release 1.1's size and
+obstructions, and the same pins on the same layers and edges, with the same
+rectangles, directions and order. The pins' antenna figures changed with the
+new routing, on 163 of the 166 signal pins. The ``cfx_*`` outputs now carry up
+to 447 um2 of Metal4 and Metal5 (release 1.1: 18 um2), so the chip's antenna
+check must read the new LEF.
+
+Against release 1.2.1's timing models, the largest move at the slow corner is
+the clock-to-output of ``cfx_valid``, ``cfx_last`` and ``cfx_data``, up from
+2.22 to 3.38 ns (latest) and from 1.89 to 2.25 ns (earliest). Global placement
+put the exporter, which takes most of its inputs from ``u_fbm``, at the west
+end of the arm, and the floorplan has no region that holds it in the hub. Its
+output registers stand at x = 197 to 668 um, 1.6 to 2.0 mm from their pins on
+the north edge (x = 1982 to 2065 um). That wire inside the block gives the
+``cfx_data`` pins 0.08 to 0.47 pF of capacitance (release 1.2.1: 0.02 pF at
+most). ``cfx_ready`` first meets a buffer 1.3 mm from its pin, so its pin
+capacitance rose from 0.03 to 0.19 pF, its setup from 0.54 to 0.85 ns, and its
+hold fell from 0.91 to 0.53 ns.
+
+Elsewhere at the slow corner, ``rst_n``'s setup fell from -0.08 to -0.86 ns,
+the clock-to-output of ``scan_out[7]`` from 2.20 to 1.57 ns and that of
+``dec_*`` from 2.64 to 2.09 ns, and ``ring_rst_n``'s setup rose from -0.26
+to -0.01 ns. Every other figure of the tables below moved by 0.18 ns or
+less. The block still meets the port budgets below. Sign-off's slack check
+of run 23's layout passes, and the ``cfx_*`` outputs keep 1.49 ns of slack
+against their budget at the slow corner (release 1.1: 2.97 ns).
 
 The three new registers are read over the ring like the others. Software that
 reads both sums checks that bits 31 to 27 of the two answers agree, which shows
@@ -66,11 +79,11 @@ just built, so a change of the layout can't leave a stale copy there.
      - size
      - content and origin
    * - ``xpic.gds``
-     - 79.1 MB
+     - 78.2 MB
      - the filled layout, with the six SRAMs' layouts merged in, copied from
        the fill stage
    * - ``xpic.lef``
-     - 87 kB
+     - 92 kB
      - the abstract: outline, pins as placed with their antenna areas,
        obstructions over the L only (see below)
    * - ``xpic_slow_1p08V_125C.lib``, ``xpic_typ_1p20V_25C.lib``,
@@ -78,10 +91,10 @@ just built, so a change of the layout can't leave a stale copy there.
      - 0.5 MB each
      - timing models, one for each sign-off corner
    * - ``xpic.v``
-     - 6.1 MB
+     - 6.2 MB
      - the routed netlist
    * - ``xpic.spef``
-     - 71.9 MB
+     - 74.7 MB
      - parasitics of the routed nets at the nominal corner
    * - ``xpic_func.sdc``, ``xpic_shift.sdc``
      - 5 kB each
@@ -90,7 +103,7 @@ just built, so a change of the layout can't leave a stale copy there.
      - 3 kB each
      - power at full load, idle and co-polar-only, by unit
    * - ``xpic.stil``
-     - 341 kB
+     - 348 kB
      - the STIL scan view: the eight chains in shift order with their ports,
        clocks and cells, the shift timing at 40 ns and the test-mode settings
    * - ``manifest.txt``
@@ -210,13 +223,13 @@ assumed to cross the block's. The assumed TopMetal2 straps run level every
 200 um from y = 100 um, with a via on every TopMetal1 strap of their own net
 that they cross, which gives 147 feed points for ``VDD`` and 143 for ``VSS``
 (signoff/xpic_supply.toml, written by scripts/supply_sources.py from the routed
-DEF). In the release sign-off of run 19's layout this gave a worst drop of
-0.11% at full load (1.33 mV on ``VSS`` and 1.28 mV on ``VDD``), against the
+DEF). In the sign-off of run 23's layout this gave a worst drop of 0.09% at
+full load (1.08 mV on ``VDD`` and 1.06 mV on ``VSS``), against the
 specification's 3% a rail. The block's figure holds only if the chip brings
 TopMetal2 straps of each net at a pitch of 200 um or closer, with at least one
 TopVia2 at every crossing.
 
-As an example, at full load the block draws 83.83 mW at the typical corner, or
+As an example, at full load the block draws 83.34 mW at the typical corner, or
 about 70 mA a net at 1.2 V, which is about 0.5 mA at each feed point. The
 technology LEF gives TopVia2 a current density of 10 mA per um2, which makes
 about 8 mA for one 0.9 um cut. One cut at each crossing therefore has ample
@@ -229,7 +242,7 @@ Timing
 The clock ports are ``clk`` (7.5 ns in ``func``) and ``ring_clk`` (50 ns,
 asynchronous). Both trees are inside the block, and the models give their
 insertion delay as clock tree paths. The tables are printed by ``make
-model-arcs`` from the timing models of run 19's layout (release 1.1) and the
+model-arcs`` from the timing models of run 24's layout (release 2.0) and the
 logs of the sessions that wrote them. The first gives the models' clock tree
 paths, the shortest and the longest, at a clock slew of 0.1 ns. They carry no
 derates; the constraints' 5% derates are in the setup and hold arcs, least
@@ -243,34 +256,39 @@ periods and slacks.
      - typical
      - fast
    * - ``clk`` insertion delay (ns)
-     - 0.99 to 1.53
-     - 0.65 to 0.99
-     - 0.45 to 0.68
+     - 0.89 to 1.42
+     - 0.59 to 0.92
+     - 0.40 to 0.63
    * - ``ring_clk`` insertion delay (ns)
-     - 0.71 to 0.75
-     - 0.46 to 0.49
-     - 0.32 to 0.34
+     - 0.59 to 0.62
+     - 0.39 to 0.41
+     - 0.27 to 0.29
    * - ``clk`` least period (ns)
-     - 6.96
-     - 4.46
-     - 3.02
+     - 6.82
+     - 4.37
+     - 2.96
    * - ``ring_clk`` least period (ns)
-     - 4.35
-     - 2.82
-     - 1.91
+     - 4.44
+     - 2.86
+     - 1.94
    * - worst setup and hold slack inside (ns)
-     - +0.545, +0.228
-     - +2.163, +0.138
-     - +2.682, +0.073
+     - +0.684, +0.143
+     - +2.184, +0.079
+     - +2.640, +0.043
 
-The ``clk`` tree of release 1.1 runs from the pin to three trunk buffers at
-the notch's inner corner and on to a tap in each region (floorplan document,
-Clocking and scan). Its registers see the clock 1.50 to 1.69 ns after the port
-at the slow corner on sign-off's parasitics, without derates, and 1.78 ns at
-the latest with them, against 2.31 to 2.82 ns in release 1.0
-(runs/clock_run19.txt, runs/clock_run17.txt). The models' paths are shorter,
-because they take nominal wires and their own set of clock pins. The chip's
-tree must bring its own registers in line with the registers' figures.
+The ``clk`` tree runs from the pin to three trunk buffers at the notch's inner
+corner and on to a tap in each region (floorplan document, Clocking and scan).
+Its registers see the clock 1.39 to 1.57 ns after the port at the slow corner
+on sign-off's parasitics, without derates, and 1.65 ns at the latest with them,
+through 8 to 12 levels with a skew of 0.187 ns. At the fast corner they see it
+0.58 to 0.70 ns after the port, and 0.73 ns at the latest with derates. Release
+1.1 gave 1.50 to 1.69 ns at the slow corner and release 1.0 2.31 to 2.82 ns
+(runs/clock_run23.txt, runs/clock_run19.txt, runs/clock_run17.txt). The SRAM
+clock pins see the clock 1.03 to 1.13 ns after the port at the slow corner,
+0.352 to 0.425 ns ahead of the registers that take their read data. The models'
+paths are shorter, because they take nominal wires and their own set of clock
+pins. The chip's tree must bring its own registers in line with the registers'
+figures.
 
 The least period counts the constraints' setup uncertainty of 0.225 ns. The
 setup and hold arcs of the ports do not, and the chip adds its own. The least
@@ -280,19 +298,19 @@ the port a sharp edge. That edge slows the first clock buffers, which CRPR
 takes back where launch and capture share a trunk buffer but not where their
 trees part at the port. So the least period is never below the session's own
 figure and at most the session's figure at that slow edge, and
-``make model-arcs`` holds it to both within 1 ps. At the fast corner of run
-22's layout these are 2.975 ns and 2.992 ns, and the model gives 2.992 ns. The
-slacks are those of the sessions that wrote the models, with nominal wires.
-Sign-off's own worst slacks, on its wire spread, are +0.519 ns (setup, slow)
-and +0.072 ns (hold, fast).
+``make model-arcs`` holds it to both within 1 ps. At the fast corner the
+session gives 2.959 ns for ``clk``, and 2.959 ns again at a clock slew of
+2.505 ns, and the model gives 2.959 ns. The slacks are those of the sessions
+that wrote the models, with nominal wires. Sign-off's own worst slacks, on its
+wire spread, are +0.536 ns (setup, slow) and +0.085 ns (hold, fast).
 
 The port arcs below are taken at a clock and data slew of 0.1 ns, with each
 output at its own pin capacitance, the worst of each group. Setup and hold
 count from the edge at the clock port. The inputs on ``clk`` reach their first
 registers over a short path while the clock has its whole tree to go, so they
 need a hold time of most of the insertion delay and a setup time near zero.
-With the shallower tree of release 1.1 the sample inputs need 0.93 ns of hold
-at the slow corner, against 1.76 ns in release 1.0.
+The sample inputs need 1.03 ns of hold at the slow corner, against 0.93 ns in
+release 1.1 and 1.76 ns in release 1.0 with its deeper tree.
 
 .. list-table::
    :header-rows: 1
@@ -304,56 +322,56 @@ at the slow corner, against 1.76 ns in release 1.0.
      - fast
    * - ``smp_valid``, ``smp_h_*``, ``smp_v_*`` (setup, hold)
      - ``clk``
-     - 0.25, 0.93
-     - 0.13, 0.61
-     - 0.05, 0.41
+     - 0.13, 1.03
+     - 0.06, 0.66
+     - 0.01, 0.45
    * - ``cfx_ready``
      - ``clk``
-     - 0.54, 0.91
-     - 0.33, 0.58
-     - 0.18, 0.41
+     - 0.85, 0.53
+     - 0.54, 0.33
+     - 0.34, 0.23
    * - ``ring_in``, ``ring_frame``
      - ``ring_clk``
-     - 3.32, 0.06
-     - 2.09, 0.05
-     - 1.35, 0.03
+     - 3.49, -0.09
+     - 2.19, -0.05
+     - 1.42, -0.03
    * - ``scan_in[0]`` to ``scan_in[6]``
      - ``clk``
-     - -0.17, 1.04
-     - -0.14, 0.66
-     - -0.13, 0.46
+     - -0.26, 0.93
+     - -0.19, 0.60
+     - -0.15, 0.41
    * - ``scan_in[7]``
      - ``ring_clk``
-     - 0.05, 0.19
-     - 0.02, 0.13
-     - 0.00, 0.09
+     - 0.16, 0.05
+     - 0.10, 0.04
+     - 0.05, 0.03
    * - ``dec_*`` (clock to output, latest, earliest)
      - ``clk``
-     - 2.64, 2.01
-     - 1.69, 1.30
-     - 1.13, 0.89
+     - 2.09, 1.87
+     - 1.33, 1.20
+     - 0.90, 0.82
    * - ``cfx_valid``, ``cfx_last``, ``cfx_data``
      - ``clk``
-     - 2.22, 1.89
-     - 1.42, 1.22
-     - 0.96, 0.83
+     - 3.38, 2.25
+     - 2.14, 1.44
+     - 1.42, 0.99
    * - ``ring_out``
      - ``ring_clk``
-     - 1.79, 1.71
-     - 1.13, 1.07
-     - 0.76, 0.72
+     - 1.62, 1.54
+     - 1.03, 0.97
+     - 0.69, 0.66
    * - ``scan_out[0]`` to ``scan_out[6]``
      - ``clk``
-     - 3.17, 2.42
-     - 2.02, 1.53
-     - 1.35, 1.02
+     - 3.22, 2.24
+     - 2.05, 1.42
+     - 1.37, 0.96
    * - ``scan_out[7]``
      - ``ring_clk``
-     - 2.17, 2.04
-     - 1.37, 1.28
-     - 0.91, 0.86
+     - 1.57, 1.51
+     - 1.01, 0.96
+     - 0.68, 0.65
 
-The resets carry only a setup arc, -0.20 ns for ``rst_n`` and -0.26 ns for ``ring_rst_n`` at the slow corner. ``scan_en`` and ``test_mode`` carry none,
+The resets carry only a setup arc, -0.86 ns for ``rst_n`` and -0.01 ns for ``ring_rst_n`` at the slow corner. ``scan_en`` and ``test_mode`` carry none,
 since the functional mode holds them low and the models are of that mode.
 ``scan_en`` is timed in mode ``shift`` instead (see "Scan enable" below).
 
@@ -403,7 +421,7 @@ Worst path of each class
 
 The path classes (``make path-classes``) split the block's paths by region and
 kind and report the worst of each, timed as sign-off times them. On the
-sign-off timing run of run 19's layout every mode and corner agrees with
+sign-off timing run of run 23's layout every mode and corner agrees with
 sign-off's worst slack, and no class is under its margin. The worst paths are:
 
 .. list-table::
@@ -416,43 +434,45 @@ sign-off's worst slack, and no class is under its margin. The worst paths are:
      - what limits it
    * - register to register, hub (setup)
      - ``func``, slow
-     - +0.519
-     - a feedback lane's sweep of the taps ahead,
-       ``u_fbm.u_lane_v.ahead_active_q`` to ``fetch_product[16]`` in 34
-       stages, captured 0.28 ns earlier in the tree than launched
-   * - ``rst_n`` pin to its synchronizer (recovery)
+     - +0.536
+     - a product of the V feedback lane, ``u_fbm.error_now_v[11]`` to
+       ``u_fbm.u_lane_v.fetch_product[34]`` in 25 stages, captured 0.14 ns
+       earlier in the tree than launched
+   * - ``scan_out[2]`` (output)
      - ``func``, typical
-     - +1.974
-     - the one-period bound on ``rst_n``, of which the input delay takes
-       half, so the path inside has 3.75 ns at every corner
+     - +2.191
+     - ``g_lms_shared.u_lms_v.product_q[9]`` to the pin through two buffers,
+       under the output delay of half the period that ``func`` sets on the
+       scan outputs
+   * - sample inputs (hold)
+     - ``func``, fast and slow
+     - +0.085, +0.268
+     - ``smp_v_i[9]`` through its input buffer straight to
+       ``u_smp_v.pin_sample[19]``, whose clock comes 0.04 ns (fast) and
+       0.13 ns (slow) after the reference register's
    * - register to register, hub (hold)
      - ``func``, fast
-     - +0.072
+     - +0.087
      - a flop feeding the next flop's scan data pin directly
-       (``g_lms_shared.u_lms_h.base_a[27]`` to ``u_ring.answer_data[24]``),
-       with the capture clock 0.14 ns later
-   * - register to register, hub (hold)
-     - ``func``, slow
-     - +0.297
-     - again a flop feeding the next flop's scan data pin
-       (``u_cfx.words[14][27]`` to ``u_fbm.u_lane_v.g_ahead[2].word_q[22]``),
-       with the capture clock 0.25 ns later
+       (``u_fbm.g_divider[0].u_div.bits_q[15]`` to
+       ``u_seq.symbol_export[9]``), with the capture clock 0.11 ns later
    * - ``rst_n`` pin (recovery)
      - ``shift``, slow
-     - +11.641
-     - ``rst_n`` straight from the pin with ``test_mode`` high, through 42
-       stages to ``u_fbm.u_lane_v.fetch_valid``, under the 40 ns bound
+     - +12.577
+     - ``rst_n`` straight from the pin with ``test_mode`` high, through 28
+       stages to ``u_cfx.cfx_data[16]``, under the 40 ns bound
    * - ``scan_en`` (hold, setup)
      - ``shift``, fast and slow
-     - +0.122, +14.381
-     - the ``scan_en`` tree, to the first stage of the ring's reset
-       synchronizer (hold) and to ``u_lane_hv.product_iq[3]`` under the
-       bound between the clocks (setup)
+     - +0.147, +14.770
+     - ``scan_en`` through a delay cell to the first stage of the ring's
+       reset synchronizer (hold), and through its buffer tree to
+       ``u_fbm.u_lane_v.fetch_product[21]`` under the bound between the
+       clocks (setup)
 
-The worst hold in ``shift`` is the functional one, +0.072 ns fast and +0.297 ns
-slow on the same paths. SRAM input hold, the one class under its margin on
-run 15's layout, is +0.130 ns fast and +0.398 ns slow. The excerpts of every
-class, with the largest stages of each path, are in runs/paths_run19.txt.
+The worst hold in ``shift`` is the functional one, +0.085 ns fast and +0.268 ns
+slow on the same path. SRAM input hold, the one class under its margin on
+run 15's layout, is +0.118 ns fast and +0.443 ns slow. The excerpts of every
+class, with the largest stages of each path, are in runs/paths_run23.txt.
 
 What the models leave out
 -------------------------
@@ -499,14 +519,14 @@ views' netlist, and the same in the scan view:
      - ports
      - clock
      - flops
-   * - 0, 2, 4
+   * - 0 to 5
      - ``scan_in[k]`` to ``scan_out[k]``
      - ``clk``
-     - 957 each
-   * - 1, 3, 5, 6
-     - ``scan_in[k]`` to ``scan_out[k]``
+     - 979 each
+   * - 6
+     - ``scan_in[6]`` to ``scan_out[6]``
      - ``clk``
-     - 956 each
+     - 978
    * - 7
      - ``scan_in[7]`` to ``scan_out[7]``
      - ``ring_clk``
@@ -536,7 +556,8 @@ input delay of 0, it may change h ahead of L, that is L - h after the edge.
 For example, at the slow corner on ``clk`` the late L is 1.669 ns and s is
 +14.429 ns, so the latest change is 36.10 ns after an edge, 3.90 ns before the
 next, and the early L is 1.510 ns and h is +0.558 ns, so the earliest is
-0.95 ns after the edge.
+0.95 ns after the edge. The window has not been worked out again on run 23's
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -592,12 +613,11 @@ bounds between the clocks, which keep each flop to its own clock, pass with
 Power
 =====
 
-The reports come from the sign-off power runs of run 19's layout at the
+The reports come from the sign-off power runs of run 23's layout at the
 typical corner in mode ``func``, with the activity of three testbench runs.
 Flat synthesis keeps unit names on registers only, so most of the logic between
 them is counted as unnamed logic. The clock tree's share counts the cells that
-the tree builder placed. The six trunk and tap buffers of ``clk`` draw another
-0.21 mW, which the reports count as unnamed logic.
+the tree builder placed and the six trunk and tap buffers of ``clk``.
 
 .. list-table::
    :header-rows: 1
@@ -607,21 +627,21 @@ the tree builder placed. The six trunk and tap buffers of ``clk`` draw another
      - idle
      - co-polar-only
    * - total (mW)
-     - 83.83
-     - 4.52
-     - 51.37
+     - 83.34
+     - 3.85
+     - 51.74
    * - SRAMs (mW)
-     - 32.22
+     - 32.23
      - 0.00
-     - 16.55
+     - 16.56
    * - standard cells (mW)
-     - 51.61
-     - 4.52
-     - 34.83
+     - 51.11
+     - 3.85
+     - 35.18
    * - largest shares of the cells
-     - unnamed logic 11.83, ``u_fbm`` 9.10, clock tree 8.58
-     - clock tree 3.12
-     - unnamed logic 7.67, ``u_fbm`` 7.51, clock tree 6.49
+     - unnamed logic 11.55, ``u_fbm`` 9.22, clock tree 8.33
+     - clock tree 2.64
+     - unnamed logic 7.63, ``u_fbm`` 7.60, clock tree 6.24
 
 Fill and density
 ================
@@ -635,7 +655,7 @@ the pins on their layers. There is no fill in the notch and none on TopMetal2,
 and the fill stage refuses a GDS that has any. The prBoundary layer holds the
 L, so the kit's density deck counts the block's own 2,416,084 um2.
 
-The fill counts come from the fill stage of run 19's layout, and the densities
+The fill counts come from the fill stage of run 23's layout, and the densities
 over the L from ``make fill-densities`` on its filled GDS.
 
 .. list-table::
@@ -649,37 +669,37 @@ over the L from ``make fill-densities`` on its filled GDS.
    * - Activ
      - 5,649
      - 65,302
-     - 36.4%
+     - 36.5%
      - 35 to 55%
    * - GatPoly
      - 5,649
      - 39,543
-     - 22.9%
+     - 22.8%
      - 15% at least
    * - Metal1
-     - 45,234
-     - 439,336
-     - 45.4%
+     - 44,443
+     - 431,791
+     - 45.2%
      - 35 to 60%
    * - Metal2
-     - 55,613
-     - 607,425
-     - 41.0%
+     - 56,424
+     - 615,330
+     - 41.3%
      - 35 to 60%
    * - Metal3
-     - 45,374
-     - 577,441
-     - 42.6%
+     - 41,706
+     - 536,307
+     - 41.7%
      - 35 to 60%
    * - Metal4
-     - 51,994
-     - 724,097
-     - 47.1%
+     - 53,782
+     - 753,183
+     - 48.1%
      - 35 to 60%
    * - Metal5
-     - 42,800
-     - 622,136
-     - 41.1%
+     - 40,556
+     - 598,188
+     - 40.7%
      - 35 to 60%
    * - TopMetal1
      - 10,121
@@ -697,8 +717,8 @@ block's sign-off leaves them out. Three things follow for the chip.
 
 The block's own density over the L is in the table above. ``make
 fill-densities`` also counts each 800 um window over its part of the L, and on
-run 19's layout the least and greatest of these are 33.1 to 37.4% of Activ and
-32.8 to 52.6% of Metal1 to Metal5. On run 17's release run the kit's density
+run 23's layout the least and greatest of these are 32.6 to 37.6% of Activ and
+32.2 to 57.3% of Metal1 to Metal5. On run 17's release run the kit's density
 deck passed every global rule of the block's own layers and every window that
 lies wholly inside the L, and gave the same figures over the L as ``make
 fill-densities``.
@@ -743,13 +763,15 @@ the scale only.
      - AFil.g2 (24.3%)
      - 1.9%
 
-Run 19's densities over the L (table above) are within half a point of run
-17's. Counted the same way on run 19's filled GDS, the same layers fall short
-in the same windows, and on Metal1 to Metal5 the notch's part needs at most
-0.4 points more than the table gives. The Activ fill of run 19 is a quarter
-smaller than run 17's (65,302 against 85,532 um2), so Activ comes to 6.6, 23.0
-and 23.0% over the windows from (400, 0), (400, 400) and (800, 0), and the
-notch's part needs 23.0, 5.5 and 5.8% of Activ there.
+Run 19's densities over the L were within half a point of run 17's, and run
+23's (table above) differ from run 19's by a point at most. Counted the same
+way on run 19's filled GDS, the same layers fall short in the same windows, and
+on Metal1 to Metal5 the notch's part needs at most 0.4 points more than the
+table gives. The Activ fill of run 19 is a quarter smaller than run 17's
+(65,302 against 85,532 um2), so Activ comes to 6.6, 23.0 and 23.0% over the
+windows from (400, 0), (400, 400) and (800, 0), and the notch's part needs
+23.0, 5.5 and 5.8% of Activ there. These windows were not counted again on run
+23's layout, whose Activ fill is the same as run 19's.
 
 A notch whose density in each of these parts is 25% or more on every layer
 therefore brings each of these windows over its limit.
@@ -762,11 +784,11 @@ The fill adds capacitance that the SPEF, the models and sign-off's timing do
 not count. ``make fill-rc`` extracts the routed block without and with its
 metal fill and times both sign-off corners on their wire spread. It takes the
 fill as one grounded net, which is the upper bound, since floating fill puts
-its coupling in series and adds less. On run 19's layout its own extraction
-gave 459.6 pF of nominal wire capacitance without the fill and 516.3 pF with it
-(+12%). On run 17's layout a typical net of 2.8 fF (the median) gained 0.24 fF
-or 8.6%, and one net in ten 26% or more. The worst slacks of run 19 moved as
-follows.
+its coupling in series and adds less. On run 24's layout its own extraction
+gave 492.9 pF of nominal wire capacitance without the fill and 549.6 pF with it
+(+11.5%). On run 17's layout a typical net of 2.8 fF (the median) gained
+0.24 fF or 8.6%, and one net in ten 26% or more. The worst slacks of run 24
+moved as follows.
 
 .. list-table::
    :header-rows: 1
@@ -775,30 +797,31 @@ follows.
      - without fill
      - with grounded fill
    * - setup, slow
-     - +0.519
-     - +0.426
+     - +0.606
+     - +0.489
    * - hold, slow
-     - +0.297
-     - +0.269
+     - +0.268
+     - +0.234
    * - setup, fast
-     - +2.566
-     - +2.510
+     - +2.705
+     - +2.676
    * - hold, fast
-     - +0.072
-     - +0.083
+     - +0.085
+     - +0.073
 
 Without the fill, the run gives sign-off's own figures, so the two columns
-compare directly. Even as grounded metal the fill leaves 0.426 ns of setup
-slack, 5.7% of the period (run 17: 0.307 ns). The real, floating fill lies
-between the two columns.
+compare directly. Even as grounded metal the fill leaves 0.489 ns of setup
+slack, 6.5% of the period (run 23, before the route stage's setup repair:
+0.360 ns; run 19: 0.426 ns). The real,
+floating fill lies between the two columns.
 
 What the GDS and the netlist leave out
 ======================================
 
-The GDS holds the standard-cell fillers, two antenna diodes, the six SRAMs,
+The GDS holds the standard-cell fillers, three antenna diodes, the six SRAMs,
 the fill above, and pin shapes and labels on Metal1 to Metal4 and TopMetal1.
 It has no fill-exclusion marks, so the chip's fill run must leave the block's
 layers alone over the L, which its prBoundary marks, and fill only the notch
 and TopMetal2. The netlist leaves out the fillers and the antenna diodes, which
 have no logic, and has no supply ports, so a chip LVS has to allow for the
-two diodes of the layout.
+three diodes of the layout.

@@ -2,6 +2,59 @@
 XPIC release notes
 ===================
 
+Release 2.0
+===========
+
+Release 2.0 builds the block afresh from RTL that holds the error monitor.
+Releases 1.2 and 1.2.1 added the monitor to release 1.1's routed database as a
+functional ECO; its patches to the RTL, the model, the testbench and the test
+vectors are now applied to the sources themselves (commit 0a214d5), with no
+other change to the RTL. The monitor is specified in the block and interface
+specifications like every other unit, and it is synthesized, placed, clocked
+and scanned by the flow. The flow, outline, SRAM places, pin sides, ``clk``
+tree design, power grid and synthesis settings are release 1.1's. Run 23
+(runs/23_release_2_0.rst) is the first full build, run 24 the build with the
+route stage's new setup repair, and run 25 the release run.
+
+- One design, one flow and one sign-off configuration (signoff/xpic.toml).
+  The ECO stage, its patches, its configuration with the ``[frozen]`` table,
+  ``make eco-check`` and ``make final-equivalence`` are gone from the sources,
+  and release 1.2.1's ``tool:`` row on ``equiv`` with them. Sign-off's own
+  ``equiv`` decides the netlist against the RTL.
+- signoff/xpic.toml holds the release's bars as goals where the command
+  measures them: setup at least +0.469 ns, hold at least 0 ns, full-load power
+  at most 84.33 mW and ``clk`` skew at most 0.200 ns.
+- The own checks hold the rest: ``make fill-rc`` setup with the fill grounded
+  at +0.375 ns or more and fast-corner hold at 0 ns or more; ``make
+  clock-report`` the ``clk`` skew, the latest register (1.702 ns) and the
+  tree's levels (18); ``make gated-flops`` every monitor flop behind a clock
+  gate; ``make check-scan-view`` the chains of each clock within one flop of
+  each other.
+- The route stage repairs setup once more after detailed routing, on
+  extracted wires with a quarter more capacitance near the target for the
+  fill, up to +0.375 ns. On run 23's layout setup with the fill grounded was
+  +0.360 ns, under the target, on a hub path whose weak gates drive nets that
+  the global-route estimate had put 35 to 50% lighter than extraction. The
+  repair resized 28 cells and added 19 buffers, and run 24 gave +0.489 ns.
+- ``make model-arcs`` is two-sided. The timing model writer times the least
+  period with the clock pin at its max_transition (about 2.5 ns), and the
+  sessions now log each clock's least period to 1 ps with CRPR, at the
+  constraints' sharp edge and at that slow edge. The model may lie no more
+  than 1 ps below the first and 1 ps above the second. Release 1.2.1's fast
+  model (2.992 ns, against 2.975 ns at the sharp edge) equals its session's
+  figure at the slow edge, so its pending row is closed (integration notes,
+  Timing).
+- The views in views/ are release 2.0's. Pins, their sides and their order
+  are release 1.1's, and the antenna areas in the LEF follow the new routing.
+  The ``cfx_*`` outputs' clock-to-output at the slow corner is longer than
+  release 1.2.1's (integration notes, Release 2.0).
+- Scan stitches seven ``clk`` chains of 978 or 979 flops and one ``ring_clk``
+  chain of 91.
+
+Release 2.0's release run is run 25, ``make signoff SIGNOFF_ARGS=--release``
+from a clean checkout of the release commit with an empty build folder. Its
+result and its figures against the targets are given here once it has ended.
+
 Release 1.2.1
 =============
 
@@ -750,7 +803,9 @@ discards the frame (commit 213614f). Since then only the layout, the
 constraints of mode ``shift``, the fill, the views and the tests changed. The
 sign-off passes are runs 19 (release 1.1), 18 (release 1.0.1), 16, 14 and 13.
 Release 1.2 changes the design only through the ECO patches and the ECO stage
-(runs 20 and 21), both in commit fed9932. The changes up to release 1.0 are:
+(runs 20 and 21), both in commit fed9932. Release 2.0 applies those patches to
+the RTL, the model, the testbench and the vectors (commit 0a214d5), and the RTL
+has been frozen there since. The changes up to release 1.0 are:
 
 .. list-table::
    :header-rows: 1
