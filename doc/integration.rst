@@ -14,10 +14,12 @@ run 23's, the first full build, with the route stage's setup repair, which
 resized 28 cells and added 19 buffers. The views and the timing tables come
 from ``make views`` on run 24's routed database and filled GDS (the GDS's
 SHA-256 starts with ``0ab9e79a``), and so does the fill's effect on timing.
-The other figures of the block were worked out on run 23's layout, from the
-sign-off timing run and power runs of its routed DEF, and name it. The ``scan_en``
-window and the density windows that straddle the notch were not worked out
-again on either layout, and their figures name the earlier runs they come from.
+The timing figures of the block come from the sign-off timing run of run 24's
+layout, and the power figures from the sign-off power runs on the same routed
+DEF. The fill counts and densities were taken on run 23's layout and name it.
+The ``scan_en`` window and the density windows that straddle the notch were
+not worked out again on either layout, and their figures name the earlier runs
+they come from.
 
 Release 2.0
 ===========
@@ -53,7 +55,7 @@ the clock-to-output of ``scan_out[7]`` from 2.20 to 1.57 ns and that of
 ``dec_*`` from 2.64 to 2.09 ns, and ``ring_rst_n``'s setup rose from -0.26
 to -0.01 ns. Every other figure of the tables below moved by 0.18 ns or
 less. The block still meets the port budgets below. Sign-off's slack check
-of run 23's layout passes, and the ``cfx_*`` outputs keep 1.49 ns of slack
+of run 24's layout passes, and the ``cfx_*`` outputs keep 1.48 ns of slack
 against their budget at the slow corner (release 1.1: 2.97 ns).
 
 The three new registers are read over the ring like the others. Software that
@@ -223,13 +225,13 @@ assumed to cross the block's. The assumed TopMetal2 straps run level every
 200 um from y = 100 um, with a via on every TopMetal1 strap of their own net
 that they cross, which gives 147 feed points for ``VDD`` and 143 for ``VSS``
 (signoff/xpic_supply.toml, written by scripts/supply_sources.py from the routed
-DEF). In the sign-off of run 23's layout this gave a worst drop of 0.09% at
-full load (1.08 mV on ``VDD`` and 1.06 mV on ``VSS``), against the
+DEF). In the sign-off of run 24's layout this gave a worst drop of 0.09% at
+full load (1.11 mV on ``VDD`` and 1.06 mV on ``VSS``), against the
 specification's 3% a rail. The block's figure holds only if the chip brings
 TopMetal2 straps of each net at a pitch of 200 um or closer, with at least one
 TopVia2 at every crossing.
 
-As an example, at full load the block draws 83.34 mW at the typical corner, or
+As an example, at full load the block draws 83.35 mW at the typical corner, or
 about 70 mA a net at 1.2 V, which is about 0.5 mA at each feed point. The
 technology LEF gives TopVia2 a current density of 10 mA per um2, which makes
 about 8 mA for one 0.9 um cut. One cut at each crossing therefore has ample
@@ -283,7 +285,7 @@ on sign-off's parasitics, without derates, and 1.65 ns at the latest with them,
 through 8 to 12 levels with a skew of 0.187 ns. At the fast corner they see it
 0.58 to 0.70 ns after the port, and 0.73 ns at the latest with derates. Release
 1.1 gave 1.50 to 1.69 ns at the slow corner and release 1.0 2.31 to 2.82 ns
-(runs/clock_run23.txt, runs/clock_run19.txt, runs/clock_run17.txt). The SRAM
+(runs/clock_run24.txt, runs/clock_run19.txt, runs/clock_run17.txt). The SRAM
 clock pins see the clock 1.03 to 1.13 ns after the port at the slow corner,
 0.352 to 0.425 ns ahead of the registers that take their read data. The models'
 paths are shorter, because they take nominal wires and their own set of clock
@@ -302,7 +304,8 @@ figure and at most the session's figure at that slow edge, and
 session gives 2.959 ns for ``clk``, and 2.959 ns again at a clock slew of
 2.505 ns, and the model gives 2.959 ns. The slacks are those of the sessions
 that wrote the models, with nominal wires. Sign-off's own worst slacks, on its
-wire spread, are +0.536 ns (setup, slow) and +0.085 ns (hold, fast).
+wire spread, are +0.606 ns (setup, slow) and +0.085 ns (hold, fast) on run
+24's layout.
 
 The port arcs below are taken at a clock and data slew of 0.1 ns, with each
 output at its own pin capacitance, the worst of each group. Setup and hold
@@ -421,7 +424,7 @@ Worst path of each class
 
 The path classes (``make path-classes``) split the block's paths by region and
 kind and report the worst of each, timed as sign-off times them. On the
-sign-off timing run of run 23's layout every mode and corner agrees with
+sign-off timing run of run 24's layout every mode and corner agrees with
 sign-off's worst slack, and no class is under its margin. The worst paths are:
 
 .. list-table::
@@ -434,9 +437,10 @@ sign-off's worst slack, and no class is under its margin. The worst paths are:
      - what limits it
    * - register to register, hub (setup)
      - ``func``, slow
-     - +0.536
-     - a product of the V feedback lane, ``u_fbm.error_now_v[11]`` to
-       ``u_fbm.u_lane_v.fetch_product[34]`` in 25 stages, captured 0.14 ns
+     - +0.606
+     - a cancellation term of the H feedback lane,
+       ``u_fbm.u_lane_h.write_cancel_word[5]`` to
+       ``u_fbm.u_lane_h.cancel_term[15]`` in 31 stages, captured 0.20 ns
        earlier in the tree than launched
    * - ``scan_out[2]`` (output)
      - ``func``, typical
@@ -458,12 +462,12 @@ sign-off's worst slack, and no class is under its margin. The worst paths are:
        ``u_seq.symbol_export[9]``), with the capture clock 0.11 ns later
    * - ``rst_n`` pin (recovery)
      - ``shift``, slow
-     - +12.577
+     - +12.576
      - ``rst_n`` straight from the pin with ``test_mode`` high, through 28
        stages to ``u_cfx.cfx_data[16]``, under the 40 ns bound
    * - ``scan_en`` (hold, setup)
      - ``shift``, fast and slow
-     - +0.147, +14.770
+     - +0.147, +14.769
      - ``scan_en`` through a delay cell to the first stage of the ring's
        reset synchronizer (hold), and through its buffer tree to
        ``u_fbm.u_lane_v.fetch_product[21]`` under the bound between the
@@ -472,7 +476,8 @@ sign-off's worst slack, and no class is under its margin. The worst paths are:
 The worst hold in ``shift`` is the functional one, +0.085 ns fast and +0.268 ns
 slow on the same path. SRAM input hold, the one class under its margin on
 run 15's layout, is +0.118 ns fast and +0.443 ns slow. The excerpts of every
-class, with the largest stages of each path, are in runs/paths_run23.txt.
+class, with the largest stages of each path, are in runs/paths_run24.txt
+(run 23's in runs/paths_run23.txt).
 
 What the models leave out
 -------------------------
@@ -556,7 +561,7 @@ input delay of 0, it may change h ahead of L, that is L - h after the edge.
 For example, at the slow corner on ``clk`` the late L is 1.669 ns and s is
 +14.429 ns, so the latest change is 36.10 ns after an edge, 3.90 ns before the
 next, and the early L is 1.510 ns and h is +0.558 ns, so the earliest is
-0.95 ns after the edge. The window has not been worked out again on run 23's
+0.95 ns after the edge. The window has not been worked out again on run 24's
 layout.
 
 .. list-table::
@@ -613,7 +618,7 @@ bounds between the clocks, which keep each flop to its own clock, pass with
 Power
 =====
 
-The reports come from the sign-off power runs of run 23's layout at the
+The reports come from the sign-off power runs of run 24's layout at the
 typical corner in mode ``func``, with the activity of three testbench runs.
 Flat synthesis keeps unit names on registers only, so most of the logic between
 them is counted as unnamed logic. The clock tree's share counts the cells that
@@ -627,7 +632,7 @@ the tree builder placed and the six trunk and tap buffers of ``clk``.
      - idle
      - co-polar-only
    * - total (mW)
-     - 83.34
+     - 83.35
      - 3.85
      - 51.74
    * - SRAMs (mW)
@@ -635,7 +640,7 @@ the tree builder placed and the six trunk and tap buffers of ``clk``.
      - 0.00
      - 16.56
    * - standard cells (mW)
-     - 51.11
+     - 51.12
      - 3.85
      - 35.18
    * - largest shares of the cells

@@ -158,73 +158,105 @@ Against the releases
      - release 1.1 (run 19)
      - release 1.2.1 (run 22)
      - run 23
+     - run 24
+
    * - setup, slow corner
      - +0.469 ns at least
      - +0.519 ns
      - +0.500 ns
      - +0.536 ns
+     - +0.606 ns
+
    * - setup, fill grounded
      - +0.375 ns at least
      - +0.426 ns
      - +0.432 ns
-     - +0.360 ns (run 24: +0.489 ns)
+     - +0.360 ns
+     - +0.489 ns
+
    * - hold, fast and slow
      - 0 ns at least
      - +0.072, +0.297 ns
      - +0.071, +0.293 ns
      - +0.085, +0.268 ns
+     - +0.085, +0.268 ns
+
    * - full-load power
      - 84.33 mW at most
      - 83.83 mW
      - 84.18 mW
      - 83.34 mW
+     - 83.35 mW
+
    * - idle, co-polar-only power
      - 15%, 65% at most
      - 8.8%, 61.3%
      - 8.8%, 61.4%
      - 7.5%, 62.1%
+     - 7.5%, 62.1%
+
    * - ``clk`` skew, latest register, slow
      - 0.200, 1.702 ns at most
      - 0.190, 1.692 ns
      - 0.191, 1.697 ns
      - 0.187, 1.574 ns
+     - 0.187, 1.574 ns
+
    * - ``clk`` tree levels
      - 18 at most
      -
      - 10 to 14
      - 8 to 12
+     - 8 to 12
+
    * - clock power at full load
      -
      - 9.54 mW
      - 9.62 mW
      - 9.10 mW
+     - 9.10 mW
+
    * - gated flops
      - 90% at least, every monitor flop gated
      -
      - 97.7%
      - 97.7% (6,784 of 6,943), the monitor's 157 of 157
+     - as run 23
+
    * - scan chains on ``clk``, ``ring_clk``
      - every flop on a chain, ``clk`` chains within one flop
      - 956 to 957, 91
      - 976 to 980, 91
      - 978 to 979, 91
+     - 978 to 979, 91
+
    * - global route, first pass
      - recorded
      - 5,951 tracks on 4,157 edges
      -
      - 9,875 tracks on 7,284 edges
+     - as run 23
+
    * - global route, after the repairs
      - no overflow
      - none over the adjusted capacity
      -
      - none short of tracks, one edge one track over the adjusted capacity
+     - as run 23, and 36 edges over the adjusted capacity with free tracks
+       after the route stage's repair
+
    * - cells at synthesis (sign-off's count)
      - reported, about 41,200 expected
      - 40,610
      - 41,208
      - 41,208
+     - 41,208
 
 Power figures come from the three power runs of ``make power-ratios``, the
-setup and hold figures from the sign-off run above, and the clock figures from
-``make clock-report``. Release 1.2.1 has no first-pass figure of its own, since
-its ECO started from release 1.1's global route.
+setup and hold figures from sign-off runs of each layout, the fill figures
+from ``make fill-rc`` and the clock figures from ``make clock-report``
+(runs/clock_run23.txt, runs/clock_run24.txt). Run 24's worst path of each class
+is in runs/paths_run24.txt. Its worst setup path is now in the H feedback lane,
+from ``u_fbm.u_lane_h.write_cancel_word[5]`` to
+``u_fbm.u_lane_h.cancel_term[15]``, at +0.606 ns. Release 1.2.1 has no first-pass figure of its own, since its
+ECO started from release 1.1's global route.

@@ -22,3 +22,4 @@ run,id,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,grt_overfl
 21,monitor-release-1.2,059b9ad,signoff,0.522,0.000,0.087,,0,1430700,50012,2
 22,monitor-release-1.2.1,fed9932,signoff,0.500,0.000,0.071,,0,1430914,49987,2
 23,release-2.0-first-build,b0c2683,signoff,0.536,0.000,0.085,,0,1426171,49611,1
+24,route-setup-repair,1856787,signoff,0.606,0.000,0.085,,0,1426409,49630,1
