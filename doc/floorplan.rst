@@ -252,6 +252,14 @@ wire east to their pins, and the hub's wires into the V band pass round the same
 ``tap_hv`` and ``hist_v``. ``make congestion`` draws the gcells that the first global route leaves
 over capacity, and none when the route writes no report.
 
+In release 2.0 (run 23) the first global route ends one track over at the same corner, on the edge
+x 1461.6 to 1468.8 um, y 576.0 to 583.2 um, with free tracks, and so do the routes after the
+repairs. After detailed routing, setup is repaired once more on extracted wires with a quarter more
+wire capacitance for the fill (tools/post_route.tcl). Its changed nets are routed globally again,
+which leaves 36 gcell edges over the adjusted capacity, all with free tracks, and detailed routing
+then ends clean. On run 23's layout the global-route estimate put the nets of a few weak gates in the
+hub 35 to 50% lighter than extraction, and the path through them missed the fill's setup target.
+
 Clocking and scan
 =================
 
