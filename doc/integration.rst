@@ -11,7 +11,8 @@ specification, and are not repeated here.
 
 Every figure below is that of release 2.0's layout. That layout is run 24's:
 run 23's, the first full build, with the route stage's setup repair, which
-resized 28 cells and added 19 buffers. The views and the timing tables come
+resized 28 cells and added 19 buffers. Run 25, the release run at commit
+a4f866f, rebuilt it byte for byte. The views and the timing tables come
 from ``make views`` on run 24's routed database and filled GDS (the GDS's
 SHA-256 starts with ``0ab9e79a``), and so does the fill's effect on timing.
 The timing figures of the block come from the sign-off timing run of run 24's

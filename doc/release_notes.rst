@@ -51,9 +51,84 @@ route stage's new setup repair, and run 25 the release run.
 - Scan stitches seven ``clk`` chains of 978 or 979 flops and one ``ring_clk``
   chain of 91.
 
-Release 2.0's release run is run 25, ``make signoff SIGNOFF_ARGS=--release``
-from a clean checkout of the release commit with an empty build folder. Its
-result and its figures against the targets are given here once it has ended.
+Release 2.0 is commit a4f866f, and the block is signed off there. Its release
+run, run 25, ran ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout
+of a4f866f with an empty build folder in 64 minutes, and ended ``SIGNOFF PASS
+xpic: 32 passed`` with signoff/pending empty. All 24 own checks passed in the
+same run. It rebuilt run 24's layout byte for byte (filled GDS 0ab9e79a...),
+on which the kit's extra DRC rules passed in a sign-off run of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 32 16
+
+   * - target of 2.0
+     - target
+     - run 25
+     - met
+   * - sign-off
+     - SIGNOFF PASS with ``--release``, signoff/pending empty
+     - SIGNOFF PASS, 32 passed, nothing pending
+     - yes
+   * - setup, slow corner
+     - +0.469 ns at least (release 1.1: +0.519 ns)
+     - +0.606 ns, from ``u_fbm.u_lane_h.write_cancel_word[5]`` to ``u_fbm.u_lane_h.cancel_term[15]``
+     - yes
+   * - setup with the fill taken as grounded
+     - +0.375 ns at least
+     - +0.489 ns (run 23, before the route stage's setup repair: +0.360 ns), ``make fill-rc``
+     - yes
+   * - hold, fast and slow
+     - 0 ns at least
+     - +0.085 ns fast, +0.268 ns slow (release 1.1: +0.072 ns fast)
+     - yes
+   * - full-load power
+     - 84.33 mW at most (release 1.1: 83.83 mW)
+     - 83.35 mW
+     - yes
+   * - idle and co-polar-only power
+     - 15% and 65% at most
+     - 7.5% and 62.1%
+     - yes
+   * - ``clk`` skew, latest register, levels, slow corner
+     - 0.200 ns, 1.702 ns and 18 levels at most
+     - 0.187 ns, 1.574 ns, 8 to 12 levels
+     - yes
+   * - gated flops
+     - 90% at least, every monitor flop gated
+     - 97.7% (6,784 of 6,943), the monitor's 157 of 157
+     - yes
+   * - scan
+     - every flop on a chain, ``clk`` chains within one flop of each other
+     - seven ``clk`` chains of 978 or 979 flops, one ``ring_clk`` chain of 91, none unchained
+     - yes
+   * - global route
+     - no overflow at the final route, first pass recorded
+     - first pass 9,875 tracks on 7,284 gcell edges; after the repairs no edge short of tracks, one edge one track over the adjusted capacity, and 36 such edges after the route stage's setup repair; detailed routing clean
+     - yes, on physical tracks
+   * - static IR drop
+     - 3% a rail
+     - 0.09% (1.11 mV on ``VDD``)
+     - yes
+   * - DRC, LVS, antennas
+     - clean, the kit's extra DRC rules once on the released GDS
+     - no marker, LVS matched, no antenna violation; the extra DRC rules passed on the same GDS in run 24 (3,582 s)
+     - yes
+   * - cells at synthesis
+     - reported against the plan, about 41,200 expected
+     - 41,208 (sign-off's count; 41,214 by synthesis), against about 32,000 planned and 64,000 at most
+     - reported
+
+Sign-off's notes in run 25 name what it left out: the kit's extra DRC rules
+(run on the same GDS in run 24), metal density, which the fill stage's own
+check measures (integration notes, Fill and density), the inside of the
+SRAMs, and, in ``rtl``, 556 of 22,789 compare points (the first
+``g_lms_shared.u_lms_h.product_i[10]``) that rest on 20,000 random cycles
+rather than a proof. The ``cfx_*``
+outputs' clock-to-output at the slow corner rose from 2.22 ns in release
+1.2.1 to 3.38 ns, because placement put the exporter at the west end of the
+arm. They meet the port budget with 1.48 ns to spare (integration notes,
+Release 2.0).
 
 Release 1.2.1
 =============

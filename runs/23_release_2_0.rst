@@ -260,3 +260,48 @@ is in runs/paths_run24.txt. Its worst setup path is now in the H feedback lane,
 from ``u_fbm.u_lane_h.write_cancel_word[5]`` to
 ``u_fbm.u_lane_h.cancel_term[15]``, at +0.606 ns. Release 1.2.1 has no first-pass figure of its own, since its
 ECO started from release 1.1's global route.
+
+The release run
+===============
+
+Run 25 ran ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of
+a4f866f with an empty build folder, from 16:11 to 17:15 (64 minutes), beside
+run 24's own sign-off without ``--release`` on the same machine. It rebuilt run
+24's layout byte for byte (DEF b19cd53e839f..., filled GDS 0ab9e79a027c...),
+and every check passed:
+
+::
+
+    PASS  equiv        6 of 6 items passed, 174 s
+    PASS  slack        39 of 39 items passed
+    PASS  drc          3 of 3 items passed, 1185 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: density was not checked
+    PASS  rtl          7 of 7 items passed, 1435 s
+            note: not a full proof: 556 of 22789 compare points rest on 20000 random cycles (g_lms_shared.u_lms_h.product_i[10], ...)
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS xpic: 32 passed; not applicable: frozen, levels
+    gated_flops_pct 97.7
+    monitor_gated_flops 157
+    clk: 7 chains of 978 to 979 cells
+    fill_rc: setup with the fill at slow_1p08V_125C: worst slack +0.4891 ns, target +0.375 ns
+    fill_rc: hold with the fill at fast_1p32V_m40C: worst slack +0.0731 ns, target +0.000 ns
+    clock_report: clk at slow_1p08V_125C within its targets: skew 0.200 ns, latest register 1.702 ns, 18 levels
+    own checks: 22 passed, 0 failed
+
+Two own checks (``power-ratios`` and ``views``) ran before sign-off and passed,
+and the other 22 after it. ``make model-arcs`` passed on the release's models:
+the fast model gives ``clk`` a least period of 2.959 ns, which its session
+gives both with CRPR at the constraints' sharp edge and at the model's clock
+slew of 2.505 ns. Sign-off's figures are setup +0.606 ns, hold +0.085 ns
+(fast) and +0.268 ns (slow), 83.35 mW at full load, an IR drop of 0.09% and a
+``clk`` skew of 0.187 ns.
+
+The kit's extra DRC rules, which the release run leaves out at this size, ran
+in run 24's ``make signoff`` without ``--release`` on the same filled GDS and
+passed in 3,582 s. That run passed 31 checks and failed ``rebuilt`` alone,
+because its checkout still held run 23's views. Metal density is not judged by
+sign-off. The ``rtl`` check leaves 556 compare points to simulation, as its
+note says.
+

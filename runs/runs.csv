@@ -23,3 +23,4 @@ run,id,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,grt_overfl
 22,monitor-release-1.2.1,fed9932,signoff,0.500,0.000,0.071,,0,1430914,49987,2
 23,release-2.0-first-build,b0c2683,signoff,0.536,0.000,0.085,,0,1426171,49611,1
 24,route-setup-repair,1856787,signoff,0.606,0.000,0.085,,0,1426409,49630,1
+25,release-2.0,a4f866f,signoff,0.606,0.000,0.085,,0,1426409,49630,1
