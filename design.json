@@ -66,7 +66,8 @@
       "+test=ring",
       "+test=export",
       "+test=extremes",
-      "+test=monitor"
+      "+test=monitor",
+      "+test=feedback"
     ]
   },
   "spec": "doc/specification.rst",

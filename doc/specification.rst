@@ -137,7 +137,7 @@ reference, and the RTL matches it bit for bit. We write ``rnd(v, s)`` for
      - ``w[k] = sat(w[k] + rnd(e_p * conj(x_q), mu), 16)``
    * - feedback update
      - 16 bits
-     - ``f[j] = sat(f[j] + rnd(e_p * conj(dx_q), mu_fb), 16)``
+     - ``f[j] = sat(f[j] - rnd(e_p * conj(dx_q), mu_fb), 16)``
 
 Complex products are formed in full: ``(a + jb)(c + jd)`` has real part
 ``ac - bd`` and imaginary part ``ad + bc``. The products of the FFE need 23
@@ -157,9 +157,10 @@ is filtered gives
 
 so the error of symbol ``n`` is first in the taps used for symbol ``n+3``. The
 sample ``x_q(n-2-k)`` is the one that tap ``k`` multiplied when symbol ``n-2``
-was filtered. The feedback taps follow the same rule:
+was filtered. The feedback taps are updated at the same time, with the
+rounded step subtracted, because the slicer subtracts the feedback term:
 
-``f(n+1)[j] = sat(f(n)[j] + rnd(e_p(n-2) * conj(dx_q(n-2-j)), mu_fb), 16)``
+``f(n+1)[j] = sat(f(n)[j] - rnd(e_p(n-2) * conj(dx_q(n-2-j)), mu_fb), 16)``
 
 Errors, decisions and samples of symbols before the first one after
 initialization count as zero. A frozen or stopped sub-filter keeps its taps

@@ -15,9 +15,9 @@ from cases import (SNAPSHOT_DELAY, ANSWERED, BANKS, CHECK_EITHER, CHECK_MASKED, 
                    ERROR_VALUE, EXPORT, FB_FREEZE, FFE_FREEZE, ID, ID_VALUE, INIT, INIT_CYCLES,
                    IN_RESET, PRECODE, REFUSED, S_SAMPLE, STATUS, STEP, SYMBOLS, TAKE,
                    WRITE_EFFECT, Run, ffe_address)
-from stimulus import DELAY, MAIN_TAP_WORD, Transmitter
+from stimulus import DELAY, MAIN_TAP_WORD, EchoLink, Transmitter
 from timeline import RING, SHIFTS, clk_edge, first_clk_after, first_ring_after, ring_edge
-from xpic_model import ERROR_H, ERROR_V, MONITOR
+from xpic_model import ERROR_H, ERROR_V, MONITOR, SUBFILTERS, tap_word, word_tap
 
 ROOT = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 
@@ -1293,6 +1293,99 @@ def reset_in_window(run, first_read):
             run.read_monitor(address)
 
 
+# The feedback run: one post-cursor of 0.08 on each polarization, the FFE frozen
+# at a flat response, and the monitor read over a window of 1,024 symbols with
+# the feedback frozen and again after it has adapted.
+ECHO = 0.08
+ECHO_WORD = round(ECHO * (1 << 14))
+FEEDBACK_WINDOW = 10
+FROZEN_SYMBOLS = 2600
+ADAPT_SYMBOLS = 4000
+# The adapted error must fall below this fraction of the frozen one, and tap 1
+# of HH and VV must come within this share of the post-cursor.
+ERROR_FRACTION = 0.1
+TAP_TOLERANCE = 0.1
+# A frame every 16 symbols, and the far end precodes sample n with the last
+# frame that has left the exporter when the sample is driven: the snapshot of
+# symbol n - 4 or earlier, whose last word moves 39 cycles after its sample.
+EXPORT_INTERVAL = 16
+FAR_END_LAG = 4
+
+
+def frame_taps(words):
+    """Feedback taps of a frame's words 1 to 16, as fractions."""
+    return {name: [tuple(part / (1 << 14) for part in word_tap(words[4 * index + j]))
+                   for j in range(4)]
+            for index, name in enumerate(SUBFILTERS)}
+
+
+def feedback():
+    run = Run("feedback")
+    reads = {}
+
+    def error_reads(phase):
+        first = len(run.ring)
+        monitor_reads(run)
+        reads[phase] = [op for op in range(first, len(run.ring)) if run.ring[op][2] in (ERROR_H, ERROR_V)]
+
+    def phase(name, link, ctrl, precoding):
+        for index in range(FROZEN_SYMBOLS + ADAPT_SYMBOLS):
+            if index == FROZEN_SYMBOLS:
+                run.drain()
+                error_reads(name + " frozen")
+                run.write(CTRL, ctrl)
+            taps = None
+            if precoding:
+                sent = [entry for entry in run.frames
+                        if entry[2] == run.segment and entry[1] <= run.model.symbol - FAR_END_LAG]
+                taps = frame_taps(sent[-1][3]) if sent else frame_taps([0] * 16)
+                used.extend(sent[-1:])
+            run.sample(*link.symbol(taps))
+        run.drain()
+        error_reads(name + " adapted")
+        run.write(CTRL, ctrl & ~ENABLE)
+        run.settle()
+        for index, subfilter in enumerate(SUBFILTERS):
+            for j in range(4):
+                run.read(0x70 + 4 * index + j, expect=tap_word(run.model.f[subfilter][j]))
+        return {subfilter: run.model.f[subfilter][0] for subfilter in ("hh", "vv")}
+
+    # training: the FFE at its identity after initialization, levels (2m+1)/16
+    # for m from -4 to 3
+    used = []
+    setup(run, ENABLE | FFE_FREEZE | FB_FREEZE, step=0x0404, taps=False, monitor=FEEDBACK_WINDOW)
+    tap_one = {"training": phase("training", EchoLink(71, 8), ENABLE | FFE_FREEZE, False)}
+
+    # precoding, after a new initialization: the same levels, and the far end
+    # precodes with the taps that the exporter sends
+    run.write(CTRL, INIT | FFE_FREEZE)
+    run.settle()
+    run.write(EXPORT, EXPORT_INTERVAL)
+    run.write(CTRL, ENABLE | PRECODE | FFE_FREEZE | FB_FREEZE)
+    run.settle()
+    tap_one["precoding"] = phase("precoding", EchoLink(73, 8), ENABLE | PRECODE | FFE_FREEZE, True)
+    run.finish()
+
+    if any(entry[0] & 3 for entry in used):
+        raise SystemExit("feedback: the far end used a frame that was skipped or never sent")
+    for mode in ("training", "precoding"):
+        frozen = [run.ring[op][5] & ((1 << 27) - 1) for op in reads[mode + " frozen"]]
+        adapted = [run.ring[op][5] & ((1 << 27) - 1) for op in reads[mode + " adapted"]]
+        print("feedback: %s, mean squared error H and V (LSB^2): frozen %.2f %.2f, adapted %.2f %.2f; "
+              "tap 1 of HH %s, of VV %s (post-cursor %d)"
+              % ((mode,) + tuple(value / (1 << FEEDBACK_WINDOW) for value in frozen + adapted)
+                 + (tap_one[mode]["hh"], tap_one[mode]["vv"], ECHO_WORD)))
+        for pol, before, after in zip("HV", frozen, adapted):
+            if not after < ERROR_FRACTION * before:
+                raise SystemExit("feedback: %s error of %s does not fall below %g of %d: %d"
+                                 % (mode, pol, ERROR_FRACTION, before, after))
+        for subfilter, tap in tap_one[mode].items():
+            if abs(tap[0] - ECHO_WORD) > TAP_TOLERANCE * ECHO_WORD or abs(tap[1]) > TAP_TOLERANCE * ECHO_WORD:
+                raise SystemExit("feedback: %s tap 1 of %s is %s, not near (%d, 0)"
+                                 % (mode, subfilter.upper(), tap, ECHO_WORD))
+    return run
+
+
 RUNS = {
     "workload": workload,
     "idle": idle,
@@ -1305,6 +1398,7 @@ RUNS = {
     "export": export,
     "extremes": extremes,
     "monitor": monitor,
+    "feedback": feedback,
 }
 
 

@@ -89,3 +89,45 @@ class Transmitter:
         if source < 0:
             return None
         return self.sent["h"][source], self.sent["v"][source]
+
+
+class EchoLink:
+    """Each polarization through a channel of its own with one post-cursor, no cross-talk.
+
+    The sample is gain * (v(n) + echo * v(n-1)) plus noise, where v is the
+    symbol sent: the level itself, or with far-end taps the Tomlinson-Harashima
+    precoder's output mod2(a(n) - sum over q and j of f_pq[j] * v_q(n-j)).
+    Levels are (2m+1)/16 for the given number of m in I and in Q.
+    """
+
+    def __init__(self, seed, levels, gain=1.0, echo=0.08):
+        self.random = random.Random(seed)
+        self.levels = levels
+        self.gain = gain
+        self.echo = echo
+        self.line = {"h": [], "v": []}
+
+    def symbol(self, taps=None):
+        """One sample pair; taps maps each sub-filter to its four feedback taps, or is None."""
+        sent = {}
+        for p in ("h", "v"):
+            value = [(2 * self.random.randrange(self.levels) - self.levels + 1) / 16 for _ in range(2)]
+            if taps is not None:
+                for q in ("h", "v"):
+                    for j, tap in enumerate(taps[p + q], start=1):
+                        if len(self.line[q]) >= j:
+                            product = cmul(tap, self.line[q][-j])
+                            value[0] -= product[0]
+                            value[1] -= product[1]
+                value = [modulo(value[0]), modulo(value[1])]
+            sent[p] = tuple(value)
+        samples = {}
+        for p in ("h", "v"):
+            self.line[p].append(sent[p])
+            value = [self.random.gauss(0, NOISE), self.random.gauss(0, NOISE)]
+            for c in range(2):
+                value[c] += self.gain * sent[p][c]
+                if len(self.line[p]) > 1:
+                    value[c] += self.gain * self.echo * self.line[p][-2][c]
+            samples[p] = (quantize(value[0]), quantize(value[1]))
+        return samples["h"], samples["v"]

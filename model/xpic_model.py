@@ -197,10 +197,10 @@ class XpicModel:
             for j in range(FEEDBACK_TAPS):
                 product = cmul_conj(errors[p], extended[q][j])
                 old = taps[name][j]
-                if saturates([old[c] + rnd(product[c], settings.mu) for c in range(2)], 16):
+                if saturates([old[c] - rnd(product[c], settings.mu) for c in range(2)], 16):
                     self.saturated["feedback"] += 1
-                new.append((sat(old[0] + rnd(product[0], settings.mu), 16),
-                            sat(old[1] + rnd(product[1], settings.mu), 16)))
+                new.append((sat(old[0] - rnd(product[0], settings.mu), 16),
+                            sat(old[1] - rnd(product[1], settings.mu), 16)))
             updated[name] = new
         return updated
 

@@ -100,19 +100,19 @@ module xpic_fbm_lane #(
     round_step[15:0]  = 16'((19'(signed'(product[17:0])) + (19'sd1 <<< (shift - 4'd1))) >>> shift);
   endfunction
 
-  function automatic logic [15:0] add_saturate(input logic signed [15:0] word, input logic signed [15:0] delta);
+  function automatic logic [15:0] subtract_saturate(input logic signed [15:0] word, input logic signed [15:0] delta);
     logic signed [16:0] total;
-    total = 17'(word) + 17'(delta);
+    total = 17'(word) - 17'(delta);
     if (total > 17'sd32767)
-      add_saturate = 16'h7FFF;
+      subtract_saturate = 16'h7FFF;
     else if (total < -17'sd32768)
-      add_saturate = 16'h8000;
+      subtract_saturate = 16'h8000;
     else
-      add_saturate = total[15:0];
+      subtract_saturate = total[15:0];
   endfunction
 
   function automatic logic [31:0] apply(input logic [31:0] word, input logic [31:0] delta);
-    apply = {add_saturate(word[31:16], delta[31:16]), add_saturate(word[15:0], delta[15:0])};
+    apply = {subtract_saturate(word[31:16], delta[31:16]), subtract_saturate(word[15:0], delta[15:0])};
   endfunction
 
   function automatic logic signed [11:0] round_tap(input logic signed [15:0] word);
@@ -292,7 +292,7 @@ module xpic_fbm_lane #(
   always_ff @(posedge round_delta_clk)
     round_delta <= round_step(read_product, settings_prev[3:0]);
 
-  // saturating add, written back except at a run-up
+  // saturating subtract, written back except at a run-up
   logic [31:0] use_updated;
   logic [31:0] write_cancel_word;
   logic [31:0] write_updated;
@@ -570,7 +570,7 @@ module xpic_fbm_lane #(
     step_on    <= fetch_on;
   end
 
-  // saturating add and write back
+  // saturating subtract and write back
   logic [31:0] ahead_updated;
   logic [7:0]  ahead_clk;
 
