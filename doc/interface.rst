@@ -143,10 +143,11 @@ except while the equalizer is disabled or the core is in reset.
      - accepted
    * - less than 12 cycles after the previous accepted one
      - dropped, ``STATUS.early``
-   * - during initialization, or during the 11-cycle run-up of the first pass
-       after initialization or enable
+   * - during initialization with ``CTRL.enable`` at 1, or during the 11-cycle
+       run-up of the first pass after initialization or enable
      - dropped, ``STATUS.not_ready``
-   * - while the equalizer is disabled
+   * - while the equalizer is disabled (``CTRL.enable`` at 0), initialization
+       included
      - dropped, no flag
    * - while ``rst_n`` is low or its release is being synchronized
      - dropped, no flag
@@ -180,6 +181,9 @@ its word has moved, and ``cfx_last`` marks the last word.
      - feedback taps HH 1 to 4, HV 1 to 4, VH 1 to 4, VV 1 to 4; I in [31:16]
        and Q in [15:0]
 
+The far end precodes with the taps as the training slicer subtracts them:
+``v_p(n) = mod2(a_p(n) - sum over q and j of f_pq[j] v_q(n-j))``.
+
 A snapshot is taken after the feedback update with the error of symbol ``n``
 whenever the export interval ``N`` of that symbol is not zero and ``n + 1`` is
 a multiple of ``N``. It holds the taps that symbol ``n + 3`` will use, and it
@@ -193,8 +197,9 @@ A snapshot counts as skipped when any word of the previous frame, its last word
 included, has not moved at an edge before the one that takes the snapshot. With
 ``cfx_ready`` high, snapshots therefore need to be at least 19 cycles apart,
 and an export interval of 1 sends every second snapshot. Initialization zeroes
-the frame number, but a frame whose header is already valid is still sent
-whole.
+the frame number in its last cycle. A snapshot of a symbol accepted before the
+write of init is still sent, with the next frame number, and a frame whose
+header is valid is sent whole.
 
 Register ring
 =============
@@ -236,8 +241,8 @@ the core answers, the answer is loaded into the segment and leaves in the next
 frame. The answer of a read is the register or tap word. The answer of a write
 is its stamp: [31:16] is the index (low 16 bits) of the first symbol whose
 pass sees the new value and [15:0] that of the first symbol whose slicer sees
-it. While the core is in reset the answer is ``0xDEADC0DE`` with bit 37 set, and
-nothing is executed.
+it. While the core is in reset the answer is ``0xDEADC0DE`` with bits 39 and 37
+set, and nothing is executed.
 
 Between two frames ``ring_frame`` must be low for at least 10 rising edges of
 ``ring_clk``. That covers the worst round trip: one edge to raise the request,
@@ -273,6 +278,8 @@ the edge after it.
      - 6
    * - answered within 20 cycles, such as a tap read in back-to-back traffic
      - 7
+   * - a tap access that waits for the drain after a disable or initialization
+     - 8
 
 A frame is early when ``ring_frame`` is high at an edge while the node still
 waits for the acknowledge of the previous command. With a register access this
@@ -284,13 +291,14 @@ set and every other bit zero.
 The error value needs no handshake, which is why it is loaded at the execution
 edge. A command whose acknowledge has not reached the node when ``rst_n`` is
 asserted is answered with the error value, even if the core has already carried
-it out. This holds for a reset of any length, also one that falls between two
+it out. An error value therefore does not tell whether a command was carried
+out. This holds for a reset of any length, also one that falls between two
 ``ring_clk`` edges. The core side comes out of reset reporting itself in reset,
 and keeps doing so until it has seen the request low. The node therefore always
 sees the reset, drops its request and loads the error value, and the next
 command is executed as usual. A frame executed at one of the first three edges
-after ``rst_n`` rises can still be answered with the error value. From the
-fourth edge on, the core executes it.
+after ``rst_n`` rises can still be answered with the error value, and the core
+may have carried it out. From the fourth edge on, the core executes it.
 
 While ``ring_rst_n`` is low the segment is cleared and ``ring_out`` is low. The
 reset is released through two synchronizer stages, so the first frame after it
@@ -352,7 +360,8 @@ zero and ignore writes. Reserved bits read zero.
      - read only
    * - 0x05
      - ``BANKS``
-     - [3:0] active bank of HH, HV, VH, VV
+     - [3:0] bit ``s`` is the active bank of sub-filter ``s`` (HH 0, HV 1,
+       VH 2, VV 3)
      - 0
      - read only
    * - 0x06
@@ -410,7 +419,8 @@ equalizer runs and the pass of symbol ``N`` has already started (it waits for
 its sample or runs ahead of it), and ``N`` otherwise, which covers a write
 while disabled, a write at the edge at which a sample's pass starts, and a
 write that clears enable, since it abandons that pass. Both halves of the
-stamp of a write of init are 0. A refused write answers 0.
+stamp of a write of init are 0. A refused tap access is answered with bits 39
+and 38 set and 0 in bits 31 to 0.
 
 Where requests meet
 ===================
@@ -435,14 +445,15 @@ Where requests meet
      - refused, ``STATUS.tap_refused``
    * - ring read or write of a tap while disabled
      - carried out once the pipeline has drained, 24 cycles after the edge at
-       which the disable takes effect, an FFE tap on port B and a feedback tap
-       in its flops; answered at most 5 cycles later
+       which the disable takes effect, or at which initialization ends with
+       enable at 0, an FFE tap on port B and a feedback tap in its flops;
+       answered at most 5 cycles later
    * - any tap access during initialization
      - refused, ``STATUS.tap_refused``
    * - register access during initialization
      - carried out at once
    * - ring frame while the core is in reset
-     - answered with ``0xDEADC0DE``, bit 37 set, not executed
+     - answered with ``0xDEADC0DE``, bits 39 and 37 set, not executed
    * - ``rst_n`` asserted while the core holds a ring command
      - the command is executed whole or not at all; the answer is the error
        value if the reset comes before the core has answered

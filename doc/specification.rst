@@ -322,7 +322,8 @@ that the last sample started is still at work.
 In co-polar-only mode the HV and VH lanes stop together with their updaters
 and RAMs, their banks stop swapping, and their sums count as zero. The cross
 terms of the feedback matrix stop too: they are neither subtracted nor
-updated.
+updated. A symbol's cross sums follow the co-polar-only setting of its pass, and
+its cross feedback terms that of its slicer.
 
 In precoding mode the estimator correlates the error with past extended
 decisions and does not subtract its estimate. In training mode the modulo
