@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
-    runs=(workload idle copolar training settings startup resets ring export extremes)
+    runs=(workload idle copolar training settings startup resets ring export extremes feedback)
 fi
 
 command -v poppy >/dev/null || { echo "poppy not found"; exit 1; }
