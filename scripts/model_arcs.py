@@ -39,13 +39,16 @@ RESETS = [("rst_n", "clk"), ("ring_rst_n", "ring_clk")]
 RESET_CORNER = "slow_1p08V_125C"
 
 LOG_SLACK = re.compile(r"^worst slack (max|min) (-?\d+\.\d+)$")
-LOG_PERIOD = re.compile(r"^(\S+) least period (\d+\.\d+) ns with CRPR( at clock slew (\d+\.\d+) ns)?$")
-# The model times its least period with the clock pin at its slowest edge (its max_transition, some
-# 2.5 ns), and the timer with the sharp edge of the constraints. CRPR takes the slower edge back where
-# launch and capture share the first clock buffer, but not where their trees part at the port, and
-# there the derates count it. So the model may lie above the timer's figure, up to the timer's own
-# figure at that slow edge (17 ps above at the fast corner of release 1.2.1), and never below it.
-# The session logs both to 1 ps, and the model may sit one print step outside either.
+LOG_PERIOD = re.compile(r"^(\S+) least period (\d+\.\d+) ns with CRPR"
+                        r"(?: at (clock|input) slew (\d+\.\d+) ns(?: on (\S+))?)?$")
+# The model times its least period with each input pin in turn at its slowest edge (its
+# max_transition, some 2.5 ns), and the timer with the sharp edges of the constraints. On the clock pin,
+# CRPR takes the slower edge back where launch and capture share the first clock buffer, but not where
+# their trees part at the port (17 ps at the fast corner of release 1.2.1). A slow data input that
+# meets a register path at a shared gate slows that path too (6 ps on ring_clk in release 2.0.1). So
+# the model may lie above the timer's figure, up to the larger of the timer's figures at the slowest
+# clock edge and at the slowest edge of any one data input, and never below it. The session logs all
+# three to 1 ps, and the model may sit one print step outside.
 LOG_PERIOD_STEP = 0.001
 
 
@@ -359,7 +362,7 @@ def figures_of(library):
 
 
 def read_log(path):
-    slack, sharp, slow = {}, {}, {}
+    slack, sharp, slow, data = {}, {}, {}, {}
     for number, line in enumerate(path.read_text().splitlines(), 1):
         if line.startswith("worst slack") or " least period " in line:
             match = LOG_SLACK.match(line)
@@ -369,11 +372,15 @@ def read_log(path):
             match = LOG_PERIOD.match(line)
             if not match:
                 raise ModelError(f"{path}:{number}: unparsed line: {line}")
-            clock, period, _, slew = match.groups()
-            if slew is None:
+            clock, period, edge, slew, port = match.groups()
+            if edge is None:
                 sharp[clock] = float(period)
-            else:
+            elif edge == "clock" and port is None:
                 slow[clock] = (float(period), float(slew))
+            elif edge == "input" and port is not None:
+                data[clock] = (float(period), float(slew), port)
+            else:
+                raise ModelError(f"{path}:{number}: unparsed line: {line}")
     for kind in ("max", "min"):
         if kind not in slack:
             raise ModelError(f"{path}: no worst slack {kind}")
@@ -382,7 +389,9 @@ def read_log(path):
             raise ModelError(f"{path}: no least period of {clock} with CRPR")
         if clock not in slow:
             raise ModelError(f"{path}: no least period of {clock} at the slowest clock slew")
-    return slack, {clock: (sharp[clock],) + slow[clock] for clock in CLOCKS}
+        if clock not in data:
+            raise ModelError(f"{path}: no least period of {clock} at the slowest input slew")
+    return slack, {clock: (sharp[clock], slow[clock], data[clock]) for clock in CLOCKS}
 
 
 # output
@@ -435,14 +444,18 @@ def main():
             if not model.is_file():
                 raise ModelError(f"missing model {model}")
             figures = read_model(model)
-            for clock, (sharp, slow, slew) in logged_period.items():
+            for clock, (sharp, slow, data) in logged_period.items():
                 period = figures["period"][clock]
                 if period < sharp - LOG_PERIOD_STEP - 1e-9:
                     raise ModelError(f"{corner}: least period of {clock} is {period:.5f} ns in the model, "
                                      f"below the timer's {sharp:.3f} ns with CRPR")
-                if period > slow + LOG_PERIOD_STEP + 1e-9:
+                if slow[0] >= data[0]:
+                    bound, edge = slow[0], f"a {slow[1]:.3f} ns clock slew"
+                else:
+                    bound, edge = data[0], f"a {data[1]:.3f} ns slew on {data[2]}"
+                if period > bound + LOG_PERIOD_STEP + 1e-9:
                     raise ModelError(f"{corner}: least period of {clock} is {period:.5f} ns in the model, "
-                                     f"above the timer's {slow:.3f} ns at a {slew:.3f} ns clock slew")
+                                     f"above the timer's {bound:.3f} ns at {edge}")
             columns.append((corner, label, figures, slack))
     except (ModelError, OSError, UnicodeDecodeError) as error:
         print(f"FAIL {error}", file=sys.stderr)
