@@ -38,12 +38,13 @@ $(STAMPS)/floorplan: $(STAMPS)/synth FORCE
 $(STAMPS)/place: $(STAMPS)/floorplan FORCE
 	@scripts/stamp.sh $@ $(STAMPS)/floorplan $(PLACE_SCRIPTS)
 $(STAMPS)/cts: $(STAMPS)/place FORCE
-	@scripts/stamp.sh $@ $(STAMPS)/place flow/pre_cts.tcl flow/post_cts.tcl flow/post_cts_shift.tcl flow/modes.tcl \
+	@scripts/stamp.sh $@ $(STAMPS)/place flow/pre_cts.tcl flow/post_cts.tcl flow/clock_branches.tcl \
+	    flow/post_cts_shift.tcl flow/modes.tcl \
 	    constraints/xpic_func.sdc constraints/xpic_shift.sdc
 $(STAMPS)/grt: $(STAMPS)/cts FORCE
 	@scripts/stamp.sh $@ $(STAMPS)/cts flow/pre_global_route.tcl flow/post_global_route.tcl
 $(STAMPS)/route: $(STAMPS)/grt FORCE
-	@scripts/stamp.sh $@ $(STAMPS)/grt tools/post_route.tcl
+	@scripts/stamp.sh $@ $(STAMPS)/grt tools/post_route.tcl flow/route_skew.tcl flow/clock_branches.tcl
 $(STAMPS)/gds: $(STAMPS)/route FORCE
 	@scripts/stamp.sh $@ $(STAMPS)/route
 

@@ -3,45 +3,7 @@ set ::clock_tree_built 1
 read_sdc $::env(XPIC_SDC)
 estimate_parasitics -placement
 
-# Late arrival of a clock edge at a pin, at the first corner (the slow one)
-set ::timing_scene [lindex [lmap scene [sta::scenes] {$scene name}] 0]
-proc clock_arrival {pin {edge ^}} {
-    with_output_to_variable text {report_arrival -scene $::timing_scene -digits 4 $pin}
-    if {![regexp "\\(\[a-z_\]+ \\$edge\\) r \\S+:(-?\[0-9\]\[0-9.\]*)" $text -> late]} {
-        error "post_cts.tcl: no clock arrival at [get_full_name $pin]: $text"
-    }
-    return $late
-}
-
-# The timer's pin of an instance pin; names hold brackets, which get_pins would read as patterns
-proc sta_pin {instance pin} {
-    get_pins [string map {[ \\[ ] \\]} $instance]/$pin
-}
-
-# Tree nets of clk with a true edge: {net {driver_iterm loads}}
-proc tree_nets {root} {
-    set found {}
-    set queue [list $root 0]
-    while {[llength $queue]} {
-        set queue [lassign $queue net inverted]
-        set loads 0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            incr loads
-            set master [[[$iterm getInst] getMaster] getName]
-            if {[regexp {^sg13g2_(buf|inv)_} $master -> kind]} {
-                set output [expr {$kind eq "buf" ? "X" : "Y"}]
-                lappend queue [[[$iterm getInst] findITerm $output] getNet] [expr {$inverted ^ ($kind eq "inv")}]
-            }
-        }
-        incr loads [llength [$net getBTerms]]
-        set driver [$net getFirstOutput]
-        if {!$inverted && $driver ne "NULL"} {
-            dict set found $net [list $driver $loads]
-        }
-    }
-    return $found
-}
+source $::env(XPIC_FLOW)/clock_branches.tcl
 
 # SRAM clock gates back on the tree, each on the true-edge net whose arrival puts its SRAM pins
 # about 0.4 ns ahead of the registers that capture the read data. Tree nets keep to the fanout
@@ -144,6 +106,82 @@ dict for {gate_name info} $::sram_clock_gates {
     puts [format "post_cts.tcl: %-40s on %-30s SRAM clock %.3f ns, read registers %.3f ns (%d)" \
         $gate_name [$best getName] $reached $mean [llength $readers]]
 }
+
+# Gated branches balanced: each clock gate whose registers' mean arrival lies more than 30 ps from
+# the mean of all gated registers moves to the tree net that brings it nearest. The builder balances
+# gated branches only coarsely, and without this step the gates' means spread from 1.38 to 1.61 ns at
+# the slow corner on run 26's routed layout, 0.24 ns of register skew against the target of 0.20.
+set gate_registers [gated_registers $block $nets]
+set gate_means {}
+set total 0.0
+set count 0
+dict for {gate_name pins} $gate_registers {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [clock_arrival $pin]}]
+    }
+    dict set gate_means $gate_name [expr {$sum / [llength $pins]}]
+    set total [expr {$total + $sum}]
+    incr count [llength $pins]
+}
+set target [expr {$total / $count}]
+puts [format "post_cts.tcl: %d clock gates over %d registers, mean arrival %.3f ns" \
+    [dict size $gate_means] $count $target]
+
+set balance_reach 300
+set moved 0
+dict for {gate_name mean} $gate_means {
+    if {abs($mean - $target) <= 0.03} continue
+    set gate [$block findInst $gate_name]
+    set clock_pin [$gate findITerm CLK]
+    set original [$clock_pin getNet]
+    set gclk [sta_pin $gate_name GCLK]
+    set before [clock_arrival $gclk]
+    set wanted [expr {$before + $target - $mean}]
+    lassign [$gate getLocation] gate_x gate_y
+
+    # candidates as for the SRAM gates, the best six tried on estimated wires
+    set ranked {}
+    dict for {net arrival} $arrivals {
+        if {$net eq $original || [$net isDoNotTouch]} continue
+        lassign [dict get $nets $net] driver loads
+        if {$loads >= 8} continue
+        lassign [[$driver getInst] getLocation] x y
+        set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+        if {$distance > $balance_reach} continue
+        set guess [expr {$arrival + 0.25 + 0.0008 * $distance}]
+        lappend ranked [list [expr {abs($guess - $wanted)}] $net]
+    }
+    set best $original
+    set best_error [expr {abs($before - $wanted)}]
+    set reached $before
+    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 5] {
+        set net [lindex $candidate 1]
+        $clock_pin disconnect
+        $clock_pin connect $net
+        estimate_parasitics -placement
+        set arrival [clock_arrival $gclk]
+        if {abs($arrival - $wanted) < $best_error - 0.01} {
+            set best $net
+            set best_error [expr {abs($arrival - $wanted)}]
+            set reached $arrival
+        }
+    }
+    $clock_pin disconnect
+    $clock_pin connect $best
+    estimate_parasitics -placement
+    if {$best ne $original} {
+        incr moved
+        dict set nets $best [lreplace [dict get $nets $best] 1 1 [expr {[lindex [dict get $nets $best] 1] + 1}]]
+        if {[dict exists $nets $original]} {
+            dict set nets $original [lreplace [dict get $nets $original] 1 1 \
+                [expr {[lindex [dict get $nets $original] 1] - 1}]]
+        }
+    }
+    puts [format "post_cts.tcl: %-45s registers %.3f ns, to %.3f ns on %s" $gate_name $mean \
+        [expr {$mean + $reached - $before}] [$best getName]]
+}
+puts "post_cts.tcl: $moved clock gates moved to other tree nets"
 
 # constraints again, now that the SRAM clocks are on the tree
 read_sdc $::env(XPIC_SDC)
