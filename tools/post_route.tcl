@@ -10,3 +10,6 @@
 define_process_corner -ext_model_index 0 X
 repair_routed_timing -setup_margin 0.375 -fill_share 0.025 -skip_hold \
     -extract_args [list -ext_model_file $::env(RCX_RULES)]
+
+# register skew of clk on extracted wires
+source $::env(XPIC_FLOW)/route_skew.tcl
