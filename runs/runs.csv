@@ -24,3 +24,9 @@ run,id,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,grt_overfl
 23,release-2.0-first-build,b0c2683,signoff,0.536,0.000,0.085,,0,1426171,49611,1
 24,route-setup-repair,1856787,signoff,0.606,0.000,0.085,,0,1426409,49630,1
 25,release-2.0,a4f866f,signoff,0.606,0.000,0.085,,0,1426409,49630,1
+26,release-2.0.1-first-build,56a9a8a,signoff,0.538,0.000,0.054,,0,1427769,49824,3
+27,clock-gates-balanced-after-tree,dc3d7e0,slack-clocks,0.616,0.000,0.077,,,,,
+28,route-skew-step-0.19,dc3d7e0,slack-clocks,0.639,0.000,0.077,,,,,
+29,route-skew-step-0.165,4603d12,signoff-record,0.639,0.000,0.077,,0,1425409,49476,2
+30,release-2.0.1-run-without-lock,9db9350,signoff,0.639,0.000,0.077,,0,1425409,49476,2
+31,release-2.0.1,9db9350,signoff,0.639,0.000,0.077,,0,1425409,49476,2
