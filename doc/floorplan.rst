@@ -310,7 +310,20 @@ the layers and the cells.
 
 The SRAM clock gates are taken off the tree while it is built and hung afterwards on the tree net
 whose arrival puts the SRAM clock pins about 0.4 ns ahead of the registers that capture their read
-data. ``make clock-report`` gives the levels, arrivals and skew of each region on the routed and
+data.
+
+The builder balances the gated branches against each other only coarsely, and in the first build
+of release 2.0.1 the means of the gates' registers ran from 1.38 to 1.61 ns at the slow corner. So
+after the tree is built, each gate of ``clk`` whose registers' mean arrival lies more than 30 ps from
+the mean of all gated registers is hung on the tree net that brings it nearest, as the SRAM gates
+are. That step works on placement estimates, which put a single branch up to 0.05 ns off its routed
+arrival. The route stage therefore measures again on extracted wires after its setup repair, and
+puts an ``sg13g2_buf_2`` in front of the gate of each branch whose earliest register comes more than
+0.165 ns before the latest, unless the branch's own latest register would then be the latest, for up
+to three rounds. In release 2.0.1 the first step moved 21 gates and the second delayed three, and the
+registers spread 0.196 ns at the slow corner (runs/26_release_2_0_1.rst).
+
+``make clock-report`` gives the levels, arrivals and skew of each region on the routed and
 extracted layout, and ``make clock-picture`` draws the tree.
 
 .. image:: xpic_clock_tree.png

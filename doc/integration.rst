@@ -9,59 +9,63 @@ how it is timed from outside. The function, the ports and the register ring
 are given in the XPIC receiver block specification and the XPIC interface
 specification, and are not repeated here.
 
-Every figure below is that of release 2.0's layout. That layout is run 24's:
-run 23's, the first full build, with the route stage's setup repair, which
-resized 28 cells and added 19 buffers. Run 25, the release run at commit
-a4f866f, rebuilt it byte for byte. The views and the timing tables come
-from ``make views`` on run 24's routed database and filled GDS (the GDS's
-SHA-256 starts with ``0ab9e79a``), and so does the fill's effect on timing.
-The timing figures of the block come from the sign-off timing run of run 24's
-layout, and the power figures from the sign-off power runs on the same routed
-DEF. The fill counts and densities were taken on run 23's layout and name it.
-The ``scan_en`` window and the density windows that straddle the notch were
-not worked out again on either layout, and their figures name the earlier runs
-they come from.
+Every figure below is that of release 2.0.1's layout, which is run 29's, built
+by the flow at commit 4603d12. Run 31, the release run at commit 9db9350,
+rebuilt it byte for byte. The views and the timing tables come from ``make
+views`` on run 29's routed database and filled GDS (the GDS's SHA-256 starts
+with ``39919864``). The timing figures of the block come from the sign-off
+timing run of run 29's layout, the power figures from the sign-off power runs
+on the same routed DEF, and so does the fill's effect on timing. The IR drop
+comes from run 31's sign-off, and the fill counts and densities from run 23's
+layout, and each of these figures names its run. The ``scan_en`` window and
+the density windows that straddle the notch were not worked out again on later
+layouts, and their figures name the earlier runs they come from.
 
-Release 2.0
-===========
+Release 2.0.1
+=============
 
-In release 2.0 the error monitor is part of the RTL, and the block was built
-afresh by the ordinary flow with release 1.1's die, L-shaped outline, SRAM
-places, pin sides, clock tree design, power grid and synthesis settings. Only
-the scan chains were rebalanced. Releases 1.2 and 1.2.1 (runs 21 and 22) had
-added the monitor to release 1.1's routed database by a functional ECO, which
-stays in commit fed9932.
+In release 2.0.1 the feedback-matrix estimator subtracts its rounded step from
+each tap, with saturation, where release 2.0 added it (XPIC receiver block
+specification, section "Arithmetic"). Ports, registers and the register ring
+are unchanged. The block was built afresh by release 2.0's flow with two new
+steps for the gated branches of the ``clk`` tree. After the tree is built, each
+clock gate more than 30 ps off the mean is moved to a tree net that brings it
+nearer, and after routing the gates of branches that come too early on
+extracted wires get a buffer in front.
 
-For the chip the block sits as before. The LEF has release 1.1's size and
-obstructions, and the same pins on the same layers and edges, with the same
-rectangles, directions and order. The pins' antenna figures changed with the
-new routing, on 163 of the 166 signal pins. The ``cfx_*`` outputs now carry up
-to 447 um2 of Metal4 and Metal5 (release 1.1: 18 um2), so the chip's antenna
-check must read the new LEF.
+For the chip the block sits as before. The LEF has release 2.0's size,
+obstructions and pins, on the same layers and edges, with the same rectangles,
+directions and order. Only the antenna figures changed with the new routing,
+on 160 of the 166 signal pins. The ``cfx_*`` outputs now carry at most 26 um2
+of Metal4 and Metal5 (release 2.0: 447 um2), but ``scan_in[5]`` rose to
+221 um2 (release 2.0: 188 um2), so the chip's antenna check must read the new
+LEF.
 
-Against release 1.2.1's timing models, the largest move at the slow corner is
-the clock-to-output of ``cfx_valid``, ``cfx_last`` and ``cfx_data``, up from
-2.22 to 3.38 ns (latest) and from 1.89 to 2.25 ns (earliest). Global placement
-put the exporter, which takes most of its inputs from ``u_fbm``, at the west
-end of the arm, and the floorplan has no region that holds it in the hub. Its
-output registers stand at x = 197 to 668 um, 1.6 to 2.0 mm from their pins on
-the north edge (x = 1982 to 2065 um). That wire inside the block gives the
-``cfx_data`` pins 0.08 to 0.47 pF of capacitance (release 1.2.1: 0.02 pF at
-most). ``cfx_ready`` first meets a buffer 1.3 mm from its pin, so its pin
-capacitance rose from 0.03 to 0.19 pF, its setup from 0.54 to 0.85 ns, and its
-hold fell from 0.91 to 0.53 ns.
+Against release 2.0's timing models, the largest moves at the slow corner
+follow placement. The exporter's output registers now stand at x = 1833 to
+2095 um, beside their pins on the north edge, where release 2.0 had them 1.6
+to 2.0 mm away. The clock-to-output of ``cfx_valid``, ``cfx_last`` and
+``cfx_data`` fell from 3.38 to 2.33 ns (latest) and from 2.25 to 1.83 ns
+(earliest). ``cfx_ready``'s pin capacitance fell from 0.19 to 0.01 pF, so its
+setup fell from 0.85 to 0.44 ns and its hold rose from 0.53 to 0.84 ns. The
+latest clock-to-output of ``dec_*`` rose from 2.09 to 2.75 ns, on
+``dec_h_soft_i[4]``, whose register stands 0.81 mm west of its pin and drives
+most of that wire through one ``sg13g2_buf_1``.
 
-Elsewhere at the slow corner, ``rst_n``'s setup fell from -0.08 to -0.86 ns,
-the clock-to-output of ``scan_out[7]`` from 2.20 to 1.57 ns and that of
-``dec_*`` from 2.64 to 2.09 ns, and ``ring_rst_n``'s setup rose from -0.26
-to -0.01 ns. Every other figure of the tables below moved by 0.18 ns or
-less. The block still meets the port budgets below. Sign-off's slack check
-of run 24's layout passes, and the ``cfx_*`` outputs keep 1.48 ns of slack
-against their budget at the slow corner (release 1.1: 2.97 ns).
-
-The three new registers are read over the ring like the others. Software that
-reads both sums checks that bits 31 to 27 of the two answers agree, which shows
-that both come from one window.
+On ``ring_clk`` the tree has two more levels, and the longest path into the
+ring's shift segment has 10 stages instead of 14. The setup of ``ring_frame``
+fell from 3.49 to 2.43 ns and the least period from 4.44 to 3.12 ns. The
+clock-to-output of ``ring_out`` rose from 1.62 to 1.92 ns and that of
+``scan_out[7]`` from 1.57 to 2.39 ns, as chain 7 now ends at
+``u_ring.cmd_wdata[8]``, 0.93 mm from its pin. The sample inputs' hold fell
+from 1.03 to 0.86 ns, since every sample input but ``smp_valid`` now passes a
+hold delay cell. ``rst_n``'s setup rose from -0.86 to -0.70 ns and
+``ring_rst_n``'s from -0.01 to 0.34 ns, with one and three more buffers before
+their synchronizers. Every other figure of the tables below moved by 0.14 ns
+or less. The block still meets the port budgets below, and sign-off's slack
+check of run 29's layout passes. At the slow corner the ``cfx_*`` outputs keep
+2.72 ns of slack against their budget (release 2.0: 1.48 ns) and the ``dec_*``
+outputs 1.89 ns (release 2.0: 2.66 ns).
 
 Views
 =====
@@ -82,11 +86,11 @@ just built, so a change of the layout can't leave a stale copy there.
      - size
      - content and origin
    * - ``xpic.gds``
-     - 78.2 MB
+     - 80.6 MB
      - the filled layout, with the six SRAMs' layouts merged in, copied from
        the fill stage
    * - ``xpic.lef``
-     - 92 kB
+     - 85 kB
      - the abstract: outline, pins as placed with their antenna areas,
        obstructions over the L only (see below)
    * - ``xpic_slow_1p08V_125C.lib``, ``xpic_typ_1p20V_25C.lib``,
@@ -97,7 +101,7 @@ just built, so a change of the layout can't leave a stale copy there.
      - 6.2 MB
      - the routed netlist
    * - ``xpic.spef``
-     - 74.7 MB
+     - 74.5 MB
      - parasitics of the routed nets at the nominal corner
    * - ``xpic_func.sdc``, ``xpic_shift.sdc``
      - 5 kB each
@@ -226,13 +230,13 @@ assumed to cross the block's. The assumed TopMetal2 straps run level every
 200 um from y = 100 um, with a via on every TopMetal1 strap of their own net
 that they cross, which gives 147 feed points for ``VDD`` and 143 for ``VSS``
 (signoff/xpic_supply.toml, written by scripts/supply_sources.py from the routed
-DEF). In the sign-off of run 24's layout this gave a worst drop of 0.09% at
-full load (1.11 mV on ``VDD`` and 1.06 mV on ``VSS``), against the
+DEF). In run 31's sign-off this gave a worst drop of 0.11% at full load
+(1.27 mV on ``VDD`` and 1.26 mV on ``VSS``), against the
 specification's 3% a rail. The block's figure holds only if the chip brings
 TopMetal2 straps of each net at a pitch of 200 um or closer, with at least one
 TopVia2 at every crossing.
 
-As an example, at full load the block draws 83.35 mW at the typical corner, or
+As an example, at full load the block draws 83.53 mW at the typical corner, or
 about 70 mA a net at 1.2 V, which is about 0.5 mA at each feed point. The
 technology LEF gives TopVia2 a current density of 10 mA per um2, which makes
 about 8 mA for one 0.9 um cut. One cut at each crossing therefore has ample
@@ -245,7 +249,7 @@ Timing
 The clock ports are ``clk`` (7.5 ns in ``func``) and ``ring_clk`` (50 ns,
 asynchronous). Both trees are inside the block, and the models give their
 insertion delay as clock tree paths. The tables are printed by ``make
-model-arcs`` from the timing models of run 24's layout (release 2.0) and the
+model-arcs`` from the timing models of run 29's layout (release 2.0.1) and the
 logs of the sessions that wrote them. The first gives the models' clock tree
 paths, the shortest and the longest, at a clock slew of 0.1 ns. They carry no
 derates; the constraints' 5% derates are in the setup and hold arcs, least
@@ -259,62 +263,72 @@ periods and slacks.
      - typical
      - fast
    * - ``clk`` insertion delay (ns)
-     - 0.89 to 1.42
-     - 0.59 to 0.92
-     - 0.40 to 0.63
+     - 0.86 to 1.44
+     - 0.56 to 0.94
+     - 0.39 to 0.65
    * - ``ring_clk`` insertion delay (ns)
-     - 0.59 to 0.62
-     - 0.39 to 0.41
-     - 0.27 to 0.29
+     - 0.71 to 0.76
+     - 0.46 to 0.50
+     - 0.32 to 0.34
    * - ``clk`` least period (ns)
-     - 6.82
-     - 4.37
-     - 2.96
+     - 6.83
+     - 4.39
+     - 2.98
    * - ``ring_clk`` least period (ns)
-     - 4.44
-     - 2.86
-     - 1.94
+     - 3.12
+     - 2.05
+     - 1.44
    * - worst setup and hold slack inside (ns)
-     - +0.684, +0.143
-     - +2.184, +0.079
-     - +2.640, +0.043
+     - +0.673, +0.197
+     - +2.259, +0.127
+     - +2.704, +0.073
 
 The ``clk`` tree runs from the pin to three trunk buffers at the notch's inner
 corner and on to a tap in each region (floorplan document, Clocking and scan).
-Its registers see the clock 1.39 to 1.57 ns after the port at the slow corner
-on sign-off's parasitics, without derates, and 1.65 ns at the latest with them,
-through 8 to 12 levels with a skew of 0.187 ns. At the fast corner they see it
-0.58 to 0.70 ns after the port, and 0.73 ns at the latest with derates. Release
-1.1 gave 1.50 to 1.69 ns at the slow corner and release 1.0 2.31 to 2.82 ns
-(runs/clock_run24.txt, runs/clock_run19.txt, runs/clock_run17.txt). The SRAM
-clock pins see the clock 1.03 to 1.13 ns after the port at the slow corner,
-0.352 to 0.425 ns ahead of the registers that take their read data. The models'
-paths are shorter, because they take nominal wires and their own set of clock
-pins. The chip's tree must bring its own registers in line with the registers'
-figures.
+Its registers see the clock 1.42 to 1.62 ns after the port at the slow corner
+on sign-off's parasitics, without derates, and 1.70 ns at the latest with them,
+through 9 to 13 levels with a skew of 0.196 ns. At the fast corner they see it
+0.59 to 0.72 ns after the port, and 0.76 ns at the latest with derates. Release
+2.0 gave 1.39 to 1.57 ns at the slow corner, release 1.1 1.50 to 1.69 ns and
+release 1.0 2.31 to 2.82 ns (runs/clock_run29.txt, runs/clock_run24.txt,
+runs/clock_run19.txt, runs/clock_run17.txt). The SRAM clock pins see the clock
+1.01 to 1.20 ns after the port at the slow corner, 0.329 to 0.505 ns ahead of
+the registers that take their read data. The models' paths are shorter,
+because they take nominal wires and their own set of clock pins. The chip's
+tree must bring its own registers in line with the registers' figures.
 
 The least period counts the constraints' setup uncertainty of 0.225 ns. The
-setup and hold arcs of the ports do not, and the chip adds its own. The least
-period is timed with the clock pin at its slowest edge (the pin's
-max_transition, about 2.5 ns), while the session that writes the model gives
-the port a sharp edge. That edge slows the first clock buffers, which CRPR
-takes back where launch and capture share a trunk buffer but not where their
-trees part at the port. So the least period is never below the session's own
-figure and at most the session's figure at that slow edge, and
-``make model-arcs`` holds it to both within 1 ps. At the fast corner the
-session gives 2.959 ns for ``clk``, and 2.959 ns again at a clock slew of
-2.505 ns, and the model gives 2.959 ns. The slacks are those of the sessions
-that wrote the models, with nominal wires. Sign-off's own worst slacks, on its
-wire spread, are +0.606 ns (setup, slow) and +0.085 ns (hold, fast) on run
-24's layout.
+setup and hold arcs of the ports do not, and the chip adds its own. The model
+times the least period with each input pin in turn at its slowest edge (the
+pin's max_transition, about 2.5 ns), the clock pin and the data inputs alike,
+while the session that writes the model gives the ports sharp edges. A slow
+clock edge slows the first clock buffers, which CRPR takes back where launch
+and capture share a trunk buffer but not where their trees part at the port. A
+slow data input slows a register path where the two meet at a shared gate, and
+CRPR takes nothing back there. On ``ring_clk`` the slow edge of ``ring_frame``
+sets the least period, since it meets the path from ``u_ring.armed`` at a
+shared nand2. The sessions log their own figure, the figure at the slowest
+clock edge and the worst figure at the slowest edge of any one data input. So
+the least period is never below the session's own figure and at most the
+larger of the two slow figures, and ``make model-arcs`` holds it to both bounds
+within 1 ps. At the slow corner the session gives 3.116 ns for ``ring_clk``,
+3.117 ns at the slow clock edge and 3.119 ns at the slow edge of
+``ring_frame``, and the model gives 3.119 ns.
+At the fast corner the session gives 2.965 ns for ``clk``, 2.984 ns at a clock
+slew of 2.505 ns and 2.965 ns at an input slew of 2.507 ns (on
+``cfx_ready``), and the model gives 2.984 ns. The slacks are those of the
+sessions that wrote the models, with nominal wires. Sign-off's own worst
+slacks, on its wire spread, are +0.639 ns (setup, slow) and +0.077 ns (hold,
+fast) on run 29's layout.
 
 The port arcs below are taken at a clock and data slew of 0.1 ns, with each
 output at its own pin capacitance, the worst of each group. Setup and hold
 count from the edge at the clock port. The inputs on ``clk`` reach their first
 registers over a short path while the clock has its whole tree to go, so they
 need a hold time of most of the insertion delay and a setup time near zero.
-The sample inputs need 1.03 ns of hold at the slow corner, against 0.93 ns in
-release 1.1 and 1.76 ns in release 1.0 with its deeper tree.
+The sample inputs need 0.86 ns of hold at the slow corner, against 1.03 ns in
+release 2.0, 0.93 ns in release 1.1 and 1.76 ns in release 1.0 with its deeper
+tree.
 
 .. list-table::
    :header-rows: 1
@@ -326,56 +340,57 @@ release 1.1 and 1.76 ns in release 1.0 with its deeper tree.
      - fast
    * - ``smp_valid``, ``smp_h_*``, ``smp_v_*`` (setup, hold)
      - ``clk``
-     - 0.13, 1.03
-     - 0.06, 0.66
-     - 0.01, 0.45
+     - 0.00, 0.86
+     - -0.02, 0.56
+     - -0.05, 0.39
    * - ``cfx_ready``
      - ``clk``
-     - 0.85, 0.53
-     - 0.54, 0.33
-     - 0.34, 0.23
+     - 0.44, 0.84
+     - 0.26, 0.54
+     - 0.13, 0.39
    * - ``ring_in``, ``ring_frame``
      - ``ring_clk``
-     - 3.49, -0.09
-     - 2.19, -0.05
-     - 1.42, -0.03
+     - 2.43, -0.08
+     - 1.52, -0.04
+     - 1.01, -0.01
    * - ``scan_in[0]`` to ``scan_in[6]``
      - ``clk``
-     - -0.26, 0.93
-     - -0.19, 0.60
-     - -0.15, 0.41
+     - -0.19, 0.99
+     - -0.14, 0.63
+     - -0.11, 0.43
    * - ``scan_in[7]``
      - ``ring_clk``
-     - 0.16, 0.05
-     - 0.10, 0.04
-     - 0.05, 0.03
+     - 0.04, 0.19
+     - 0.02, 0.13
+     - -0.01, 0.10
    * - ``dec_*`` (clock to output, latest, earliest)
      - ``clk``
-     - 2.09, 1.87
-     - 1.33, 1.20
-     - 0.90, 0.82
+     - 2.75, 1.93
+     - 1.75, 1.25
+     - 1.17, 0.85
    * - ``cfx_valid``, ``cfx_last``, ``cfx_data``
      - ``clk``
-     - 3.38, 2.25
-     - 2.14, 1.44
-     - 1.42, 0.99
+     - 2.33, 1.83
+     - 1.49, 1.18
+     - 1.01, 0.81
    * - ``ring_out``
      - ``ring_clk``
-     - 1.62, 1.54
-     - 1.03, 0.97
-     - 0.69, 0.66
+     - 1.92, 1.83
+     - 1.23, 1.15
+     - 0.82, 0.78
    * - ``scan_out[0]`` to ``scan_out[6]``
      - ``clk``
-     - 3.22, 2.24
-     - 2.05, 1.42
-     - 1.37, 0.96
+     - 3.08, 2.10
+     - 1.97, 1.34
+     - 1.31, 0.90
    * - ``scan_out[7]``
      - ``ring_clk``
-     - 1.57, 1.51
-     - 1.01, 0.96
-     - 0.68, 0.65
+     - 2.39, 2.24
+     - 1.52, 1.41
+     - 1.01, 0.94
 
-The resets carry only a setup arc, -0.86 ns for ``rst_n`` and -0.01 ns for ``ring_rst_n`` at the slow corner. ``scan_en`` and ``test_mode`` carry none,
+The resets carry only a setup arc, -0.70 ns for ``rst_n`` and 0.34 ns for
+``ring_rst_n`` at the slow corner. ``scan_en`` and ``test_mode`` carry none,
 since the functional mode holds them low and the models are of that mode.
 ``scan_en`` is timed in mode ``shift`` instead (see "Scan enable" below).
 
@@ -425,7 +440,7 @@ Worst path of each class
 
 The path classes (``make path-classes``) split the block's paths by region and
 kind and report the worst of each, timed as sign-off times them. On the
-sign-off timing run of run 24's layout every mode and corner agrees with
+sign-off timing run of run 29's layout every mode and corner agrees with
 sign-off's worst slack, and no class is under its margin. The worst paths are:
 
 .. list-table::
@@ -436,49 +451,49 @@ sign-off's worst slack, and no class is under its margin. The worst paths are:
      - mode, corner
      - worst slack (ns)
      - what limits it
-   * - register to register, hub (setup)
+   * - register to register, V column (setup)
      - ``func``, slow
-     - +0.606
-     - a cancellation term of the H feedback lane,
-       ``u_fbm.u_lane_h.write_cancel_word[5]`` to
-       ``u_fbm.u_lane_h.cancel_term[15]`` in 31 stages, captured 0.20 ns
-       earlier in the tree than launched
-   * - ``scan_out[2]`` (output)
+     - +0.638
+     - a product of lane HV, ``u_lane_hv.tap[9]`` to
+       ``u_lane_hv.product_qi[20]`` in 33 stages, captured 0.22 ns earlier
+       in the tree than launched
+   * - ``scan_out[3]`` (output)
      - ``func``, typical
-     - +2.191
-     - ``g_lms_shared.u_lms_v.product_q[9]`` to the pin through two buffers,
-       under the output delay of half the period that ``func`` sets on the
-       scan outputs
-   * - sample inputs (hold)
-     - ``func``, fast and slow
-     - +0.085, +0.268
-     - ``smp_v_i[9]`` through its input buffer straight to
-       ``u_smp_v.pin_sample[19]``, whose clock comes 0.04 ns (fast) and
-       0.13 ns (slow) after the reference register's
+     - +2.331
+     - ``u_lane_hv.term_i[9]`` to the pin through two buffers, under the
+       output delay of half the period that ``func`` sets on the scan outputs
    * - register to register, hub (hold)
+     - ``func``, fast and slow
+     - +0.077, +0.302
+     - a flop feeding the next flop's scan data pin directly, with the
+       capture clock 0.11 ns later (fast, ``u_ring.answer_data[9]`` to
+       ``u_regs.rsp_data[10]``) and 0.27 ns later (slow,
+       ``u_cfx.words[11][13]`` to ``u_fbm.u_lane_h.fetch_word[15]``)
+   * - ``cfx_ready`` (hold)
      - ``func``, fast
-     - +0.087
-     - a flop feeding the next flop's scan data pin directly
-       (``u_fbm.g_divider[0].u_div.bits_q[15]`` to
-       ``u_seq.symbol_export[9]``), with the capture clock 0.11 ns later
+     - +0.081
+     - ``cfx_ready`` through its input buffer and two gates to
+       ``u_cfx.cfx_valid``, whose clock comes 0.10 ns after the reference
+       register's
    * - ``rst_n`` pin (recovery)
      - ``shift``, slow
-     - +12.576
-     - ``rst_n`` straight from the pin with ``test_mode`` high, through 28
-       stages to ``u_cfx.cfx_data[16]``, under the 40 ns bound
+     - +12.981
+     - ``rst_n`` straight from the pin with ``test_mode`` high, through 20
+       stages to ``u_fbm.u_lane_h.feedback_direct_q[20]``, under the 40 ns
+       bound
    * - ``scan_en`` (hold, setup)
      - ``shift``, fast and slow
-     - +0.147, +14.769
-     - ``scan_en`` through a delay cell to the first stage of the ring's
-       reset synchronizer (hold), and through its buffer tree to
-       ``u_fbm.u_lane_v.fetch_product[21]`` under the bound between the
-       clocks (setup)
+     - +0.139, +15.330
+     - ``scan_en`` through a buffer to the second stage of the ring's reset
+       synchronizer (hold), and through its buffer tree to
+       ``u_hist_v.b_wdata_q[30]`` under the bound between the clocks (setup)
 
-The worst hold in ``shift`` is the functional one, +0.085 ns fast and +0.268 ns
-slow on the same path. SRAM input hold, the one class under its margin on
-run 15's layout, is +0.118 ns fast and +0.443 ns slow. The excerpts of every
-class, with the largest stages of each path, are in runs/paths_run24.txt
-(run 23's in runs/paths_run23.txt).
+The worst hold in ``shift`` is the functional one, +0.077 ns fast and +0.302 ns
+slow. The sample inputs keep a hold slack of +0.116 ns fast and +0.336 ns slow.
+SRAM input hold, the one class under its margin on run 15's layout, is
++0.140 ns fast and +0.424 ns slow. The excerpts of every class, with the
+largest stages of each path, are in runs/paths_run29.txt (release 2.0's, run
+24, in runs/paths_run24.txt).
 
 What the models leave out
 -------------------------
@@ -562,7 +577,7 @@ input delay of 0, it may change h ahead of L, that is L - h after the edge.
 For example, at the slow corner on ``clk`` the late L is 1.669 ns and s is
 +14.429 ns, so the latest change is 36.10 ns after an edge, 3.90 ns before the
 next, and the early L is 1.510 ns and h is +0.558 ns, so the earliest is
-0.95 ns after the edge. The window has not been worked out again on run 24's
+0.95 ns after the edge. The window has not been worked out again on run 29's
 layout.
 
 .. list-table::
@@ -619,11 +634,12 @@ bounds between the clocks, which keep each flop to its own clock, pass with
 Power
 =====
 
-The reports come from the sign-off power runs of run 24's layout at the
+The reports come from the sign-off power runs of run 29's layout at the
 typical corner in mode ``func``, with the activity of three testbench runs.
 Flat synthesis keeps unit names on registers only, so most of the logic between
 them is counted as unnamed logic. The clock tree's share counts the cells that
-the tree builder placed and the six trunk and tap buffers of ``clk``.
+the tree builder placed and the six trunk and tap buffers of ``clk``. The three
+buffers that the route stage put before clock gates count as unnamed logic.
 
 .. list-table::
    :header-rows: 1
@@ -633,21 +649,21 @@ the tree builder placed and the six trunk and tap buffers of ``clk``.
      - idle
      - co-polar-only
    * - total (mW)
-     - 83.35
-     - 3.85
-     - 51.74
+     - 83.53
+     - 4.19
+     - 51.72
    * - SRAMs (mW)
      - 32.23
      - 0.00
-     - 16.56
+     - 16.55
    * - standard cells (mW)
-     - 51.12
-     - 3.85
-     - 35.18
+     - 51.30
+     - 4.19
+     - 35.17
    * - largest shares of the cells
-     - unnamed logic 11.55, ``u_fbm`` 9.22, clock tree 8.33
-     - clock tree 2.64
-     - unnamed logic 7.63, ``u_fbm`` 7.60, clock tree 6.24
+     - unnamed logic 11.84, ``u_fbm`` 9.22, clock tree 8.49
+     - clock tree 2.97
+     - unnamed logic 7.87, ``u_fbm`` 7.82, clock tree 6.36
 
 Fill and density
 ================
@@ -790,10 +806,10 @@ The fill adds capacitance that the SPEF, the models and sign-off's timing do
 not count. ``make fill-rc`` extracts the routed block without and with its
 metal fill and times both sign-off corners on their wire spread. It takes the
 fill as one grounded net, which is the upper bound, since floating fill puts
-its coupling in series and adds less. On run 24's layout its own extraction
-gave 492.9 pF of nominal wire capacitance without the fill and 549.6 pF with it
-(+11.5%). On run 17's layout a typical net of 2.8 fF (the median) gained
-0.24 fF or 8.6%, and one net in ten 26% or more. The worst slacks of run 24
+its coupling in series and adds less. On run 29's layout its own extraction
+gave 465.5 pF of nominal wire capacitance without the fill and 523.2 pF with it
+(+12.4%). On run 17's layout a typical net of 2.8 fF (the median) gained
+0.24 fF or 8.6%, and one net in ten 26% or more. The worst slacks of run 29
 moved as follows.
 
 .. list-table::
@@ -803,31 +819,30 @@ moved as follows.
      - without fill
      - with grounded fill
    * - setup, slow
-     - +0.606
-     - +0.489
+     - +0.639
+     - +0.453
    * - hold, slow
-     - +0.268
-     - +0.234
+     - +0.302
+     - +0.284
    * - setup, fast
-     - +2.705
-     - +2.676
+     - +2.808
+     - +2.726
    * - hold, fast
-     - +0.085
-     - +0.073
+     - +0.077
+     - +0.076
 
 Without the fill, the run gives sign-off's own figures, so the two columns
-compare directly. Even as grounded metal the fill leaves 0.489 ns of setup
-slack, 6.5% of the period (run 23, before the route stage's setup repair:
-0.360 ns; run 19: 0.426 ns). The real,
+compare directly. Even as grounded metal the fill leaves 0.453 ns of setup
+slack, 6.0% of the period (release 2.0: 0.489 ns; run 19: 0.426 ns). The real,
 floating fill lies between the two columns.
 
 What the GDS and the netlist leave out
 ======================================
 
-The GDS holds the standard-cell fillers, three antenna diodes, the six SRAMs,
+The GDS holds the standard-cell fillers, two antenna diodes, the six SRAMs,
 the fill above, and pin shapes and labels on Metal1 to Metal4 and TopMetal1.
 It has no fill-exclusion marks, so the chip's fill run must leave the block's
 layers alone over the L, which its prBoundary marks, and fill only the notch
 and TopMetal2. The netlist leaves out the fillers and the antenna diodes, which
 have no logic, and has no supply ports, so a chip LVS has to allow for the
-three diodes of the layout.
+two diodes of the layout.

@@ -2,6 +2,122 @@
 XPIC release notes
 ===================
 
+Release 2.0.1
+=============
+
+Release 2.0.1 corrects the direction of the feedback-matrix estimator's tap
+update. The slicer subtracts the feedback term, so a least-mean-squares step
+must go against ``e_p * conj(dx_q)``, and release 2.0's specification, model
+and RTL stepped with it: in training the taps grew away from the post-cursor
+interference and the error grew with them, and in precoding the exported taps
+were of no use to the far end. Release 2.0.1 subtracts the rounded step. The
+block was built afresh by release 2.0's flow with two new steps for the
+``clk`` skew. Runs 26 to 29 (runs/26_release_2_0_1.rst) built it, and run 31
+is its release run.
+
+- ``xpic_fbm_lane`` subtracts the rounded step with saturation wherever the
+  update is applied: the taps in use, the run-up and the taps ahead. The
+  specification's Arithmetic table and update rule and the reference model
+  state the same rule, and ten vector sets changed with it.
+- The testbench has a twelfth run, ``feedback``: a post-cursor of 0.08 on each
+  polarization with the FFE frozen, in training and then in precoding with the
+  generator as the far end's precoder fed by the exported frames. The
+  generator stops unless the monitor's error with the feedback adapting falls
+  below a tenth of the frozen one and tap 1 of HH and VV comes within a tenth
+  of 0.08. Release 2.0's RTL fails it at the fifth decision after the feedback
+  starts adapting.
+- The first build, run 26, met every target but the ``clk`` skew, 0.238 ns
+  against 0.200. After the tree, each clock gate whose registers lie more than
+  30 ps off the mean is now hung on the tree net that brings it nearest, and
+  after the route stage's setup repair, the gates of branches that still come
+  too early get a buffer on extracted wires (floorplan document, Clocking and
+  scan). The skew is 0.196 ns.
+- ``make model-arcs`` also bounds each model's least period by the timer's
+  figure with each data input at its slowest edge. On run 26's layout the
+  ``ring_clk`` model lay 6 to 7 ps above the earlier bounds, because a slow
+  ``ring_frame`` edge slows a register path that shares a gate with it
+  (integration notes, Timing).
+- The interface and block specifications state nine outcomes that a reader
+  had to guess: the not-ready flag while disabled, bit 39 of the error value,
+  the answer of a refused tap access, the bit order of ``BANKS``,
+  co-polar-only between a pass and its sample, a snapshot during
+  initialization, an error value after ``rst_n`` rises, the drain after
+  initialization, and the far end's precoder. The design did not change with
+  them.
+- The views in views/ are release 2.0.1's. Pins, their sides and their order
+  are unchanged.
+
+Release 2.0.1 is commit 9db9350, and the block is signed off there. Its
+release run, run 31, ran ``make signoff SIGNOFF_ARGS=--release`` from a clean
+checkout of 9db9350 with an empty build folder in 58 minutes, and ended
+``SIGNOFF PASS xpic: 32 passed`` with signoff/pending empty. All 24 own checks
+passed in the same run. It rebuilt run 29's layout byte for byte (filled GDS
+399198649d2d...), on which the kit's extra DRC rules passed in a sign-off run
+of their own. Run 30, the same command from a checkout without the locked
+files beside it, gave the same layout and figures with 31 checks passed and
+the lock check not applicable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 32 16
+
+   * - target of 2.0.1
+     - target
+     - run 31
+     - met
+   * - sign-off
+     - SIGNOFF PASS with ``--release``, signoff/pending empty
+     - SIGNOFF PASS, 32 passed, nothing pending
+     - yes
+   * - setup, slow corner
+     - +0.469 ns at least (release 2.0: +0.606 ns)
+     - +0.639 ns, from ``u_lane_hv.tap[9]`` to ``u_lane_hv.product_qi[20]``
+     - yes
+   * - setup with the fill taken as grounded
+     - +0.375 ns at least
+     - +0.453 ns, ``make fill-rc``
+     - yes
+   * - hold, fast and slow
+     - 0 ns at least
+     - +0.077 ns fast, +0.302 ns slow (release 2.0: +0.085 ns fast)
+     - yes
+   * - full-load power
+     - 84.33 mW at most (release 2.0: 83.35 mW)
+     - 83.53 mW
+     - yes
+   * - idle and co-polar-only power
+     - 15% and 65% at most
+     - 8.2% and 61.9%
+     - yes
+   * - ``clk`` skew, latest register, levels, slow corner
+     - 0.200 ns, 1.702 ns and 18 levels at most
+     - 0.196 ns, 1.616 ns, 9 to 13 levels
+     - yes
+   * - gated flops
+     - 90% at least, every monitor flop gated
+     - 97.7% (6,784 of 6,943), the monitor's 157 of 157
+     - yes
+   * - scan
+     - every flop on a chain, ``clk`` chains within one flop of each other
+     - seven ``clk`` chains of 978 or 979 flops, one ``ring_clk`` chain of 91, none unchained
+     - yes
+   * - global route
+     - no overflow at the final route, first pass recorded
+     - first pass 7,813 tracks on 5,532 gcell edges; after the repairs no edge short of tracks, two edges each one track over the adjusted capacity; detailed routing clean
+     - yes, on physical tracks
+   * - static IR drop
+     - 3% a rail
+     - 0.11% (1.27 mV on ``VDD``)
+     - yes
+   * - DRC, LVS, antennas
+     - clean, the kit's extra DRC rules once on the released GDS
+     - no marker, LVS matched, no antenna violation; the extra DRC rules passed on the same GDS in run 29's DRC run (2,933 s)
+     - yes
+   * - cells at synthesis
+     - reported against the plan
+     - 41,581 (sign-off's count; 41,587 by synthesis), against about 32,000 planned and 64,000 at most
+     - reported
+
 Release 2.0
 ===========
 
