@@ -995,8 +995,9 @@ constraints of mode ``shift``, the fill, the views and the tests changed. The
 sign-off passes are runs 19 (release 1.1), 18 (release 1.0.1), 16, 14 and 13.
 Release 1.2 changes the design only through the ECO patches and the ECO stage
 (runs 20 and 21), both in commit fed9932. Release 2.0 applies those patches to
-the RTL, the model, the testbench and the vectors (commit 0a214d5), and the RTL
-has been frozen there since. The changes up to release 1.0 are:
+the RTL, the model, the testbench and the vectors (commit 0a214d5), and release
+2.0.1 changes only the sign of the feedback update (commit 56a9a8a). The
+changes up to release 1.0 are:
 
 .. list-table::
    :header-rows: 1
